@@ -1,0 +1,180 @@
+LAHORE-IOMMU design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it and recomputed its budgets, and each finding below is a case that
+failed. Findings R1 to R17 come from the first review. The revised plan was reviewed again, and findings S1 to S6
+come from that second review. Every fix is part of the specification. Runs named ``test=NAME`` are runs of the
+testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - One function misses on eight pages and occupies every walker, a ninth page waits for a walker, and the
+       first eight pages miss again and join the busy walkers. The joiners become ready behind the ninth page, no
+       walker is ever freed, and every miss hangs.
+     - No order per function. A freed walker goes to the oldest entry waiting for one, ahead of new misses, and a
+       walker is freed only when no entry names it.
+     - ``test=walkers`` (nine pages round robin in one function), message model
+   * - R2
+     - high
+     - A request that hits both caches arrives one cycle after an older request of its function has missed. It
+       parks behind the miss and leaves hundreds of cycles later.
+     - Hits pass older parked requests, and parked requests leave oldest ready first.
+     - 7-cycle assertion in every run, ``hit_latency_max_cycles`` of ``test=workload``
+   * - R3
+     - high
+     - Two consecutive requests set reference bits, so the key cache is written at edges 5 and 6 and the third
+       request reads it two cycles late and leaves at edge 8. A notice needs two macro cycles, and a burst of
+       replays needs many.
+     - An accepted request never stalls. Every other user of a macro takes a hole made by holding ``req_ready``
+       low. Changed keys wait in a key write buffer that ``kc`` forwards from.
+     - ``test=workload`` mixed phase, key pipeline model
+   * - R4
+     - high
+     - A miss joins a walker in the cycle in which that walker returns. The entry is never woken, or the walker is
+       reused and later wakes it with another function's frame.
+     - A join to a walker that returns in that cycle, or has returned, writes the entry as ready. A walker is
+       freed only when no entry names it.
+     - ``test=walkers`` (second request timed around the first one's return), message model
+   * - R5
+     - high
+     - The pending queue is full of walk misses when a TLB hit misses the key cache at ``kc``. It cannot park,
+       replays cannot pass it, and nothing is freed.
+     - ``req_ready`` stays low unless an entry is reserved for every request in ``rq`` to ``ob``. An entry is freed
+       once its replay has passed ``kc``.
+     - ``test=walkers`` (queue full of walks, then key misses), message model
+   * - R6
+     - high
+     - A woken entry waits while four fills evict its frame's key, so its replay misses the key cache again and
+       younger entries pass it. A TLB hit that misses the key at ``kc`` is passed by a younger hit still in
+       ``cmp``.
+     - The walker's result carries frame, protection and key, and the replay uses it. ``kc`` is the only park
+       point, with reserved entries.
+     - ``test=keys`` (evictions of one key set during a long walk), key pipeline model
+   * - R7
+     - high
+     - A ``kcn_ready`` that depends on the offered frame needs 500 ps in and 550 ps out within one period. A
+       registered one starves notices while DMA to the frame streams, or accepts a notice while an old
+       write-back is still on AXI4.
+     - ``kcn_ready`` is a register output. Key records keep reference and change in bytes of their own that
+       write-backs only set, and byte 0 is never written by the block.
+     - port budgets of ``kcn_`` at sign-off, ``test=keys`` (notice while requests to its frame stream)
+   * - R8
+     - high
+     - A notice reads the key cache at edge n and writes at n+2. A request to the same frame reads at n+1, gets
+       the old key, and writes it back over the new one at n+3.
+     - A notice enters the key write buffer at ``kc`` as a replacement of the whole key, so requests behind it
+       are forwarded the new key. Walkers that hold or fetch the frame's key take it too.
+     - ``test=keys`` (notice and request on one frame in adjacent cycles), key pipeline model
+   * - R9
+     - high
+     - A write sets change and its write-back waits on ``axi_awready``. The key is evicted, a read misses, its
+       fetch overtakes the write-back and returns change 0, and the read's write-back clears change in memory.
+     - Reference and change live in bytes of their own that write-backs only set, so no write-back clears a bit.
+     - ``test=keys`` (change bit queued while its key is evicted and fetched again), the bench memory fails any
+       write of 0 to a reference or change byte or any write of byte 0, message model
+   * - R10
+     - high
+     - Sizing lands near 40 entries, but three 32x46 macros hold only 32 entries of 138 bits.
+     - Entries 32 and up keep their payload in flops, counted in the cell estimate and in the wake-and-pick
+       timing.
+     - bench built at ``PENDING_DEPTH`` 24 and 40 by the project's own script (planned), first synthesis at the
+       chosen depth
+   * - R11
+     - high
+     - After power-on or a core reset the first request reads unwritten macro sets, so valid is unknown and the
+       outputs go unknown. After a core reset alone, a revoked key survives in the key cache.
+     - After each core reset the core clears all 256 sets of the context, IOTLB, walk-cache and key-cache macros
+       with ``req_ready`` and ``kcn_ready`` low.
+     - ``test=core_reset`` (mid-traffic reset, access in the first cycle after the sweep), four-state reset
+       simulation (planned)
+   * - R12
+     - high
+     - An APB reset alone drops a request toggle and the core runs a command nobody issued. ``key_base`` moves
+       bit by bit through separate synchronizers while key fetches use it. A core reset alone replays the last
+       command.
+     - Four-phase handshakes whose idle state is each side's reset state. A side leaving reset waits until the
+       other is idle. Words cross whole into copies that the core keeps.
+     - ``test=apb_reset``, ``test=core_reset``, clock-domain crossing check at sign-off
+   * - R13
+     - high
+     - A walker reads an old table entry, firmware changes the table and invalidates, and the walker fills the
+       stale translation after the invalidation has completed.
+     - An invalidation marks walks in flight. A marked walk serves its entries and fills nothing, and the command
+       completes only when none is left. A walker reads its context when it starts.
+     - ``test=invalidate`` (walk reads the old entry, the entry changes, the page is invalidated), message model
+   * - R14
+     - medium
+     - With synchronous resets, ``req_ready`` or an AXI4 valid stays high until the first clock edge after the
+       reset is asserted, and a neighbour completes a transfer that the block then drops.
+     - Handshake outputs are ANDed with the synchronized reset, whose assertion is asynchronous.
+     - ``test=core_reset`` and ``test=apb_reset`` check that no transfer completes once a reset is asserted,
+       four-state reset simulation (planned)
+   * - R15
+     - medium
+     - ``kc`` takes about 870 ps, and the ECO's gates would take it to about 990 ps.
+     - The write-back decision, and with it the ECO, sits in ``ob`` and uses registered ``kc`` results.
+     - setup timing at the slow corner at sign-off, sign-off of the ECO revision
+   * - R16
+     - medium
+     - The IOTLB pairs as first drawn turned their pins away from the channel or put the read data at the bottom.
+     - The west macro of each pair is R180 and the east one MX.
+     - floorplan check in CI (orientations and pin sides, planned)
+   * - R17
+     - medium
+     - The locked planned size of 100,000 cells lets synthesis reach 150,000 cells, three times the target.
+     - None. The locked figure is a ceiling on synthesis only. The target of about 50,000 cells is met through
+       ``PENDING_DEPTH`` and reported against 50,000 in the README.
+     - first synthesis count, README target table
+   * - S1
+     - high
+     - New misses to a page join a walk that an invalidation has marked. They receive the old frame, and the
+       walker, named by entries that keep arriving, is never freed.
+     - Marked walkers are left out of the join compare, so a new miss starts a walk of its own.
+     - ``test=invalidate`` (requests sent while the marked walk is outstanding), message model
+   * - S2
+     - high
+     - An invalidation completes while parked requests, or translated requests still in the output buffer, hold
+       the old frame, which then reaches the host after firmware was told the page is gone.
+     - The command completes only when every request accepted before the clear ended has left on ``out_`` or
+       ``cpl_``.
+     - ``test=invalidate`` (parked and buffered requests keep the invalidation busy)
+   * - S3
+     - high
+     - Requests waiting for a walker are not woken by a walk that starts for another request of their page, and
+       younger requests of that page take walkers ahead of them.
+     - Every pending entry keeps its function and page in flops. When a walker starts for an entry, every waiting
+       entry of the same function and page attaches to it in the same cycle.
+     - ``test=walkers`` (nine pages in one function, sixteen pages over two functions), message model
+   * - S4
+     - high
+     - The four-entry key write buffer overflows when requests, replays and a notice all add entries before a
+       drain, and the notice is lost.
+     - Eight entries, and an entry reserved before admission for every request, replay, notice and fill that can
+       add one.
+     - ``test=keys`` (key write buffer full, then a notice), key pipeline model
+   * - S5
+     - high
+     - With ``key_wb_skip`` set, the host clears a change bit while a write to the frame is in flight. The write was
+       checked against the cached key with change set, skips its write-back, and the modification is never
+       recorded.
+     - The host updates memory before it sends the notice, and ``kcn_ready`` completes the handshake only after
+       the notice is applied and every request checked before it has left. The clear takes effect at the
+       handshake.
+     - ``test=keys`` on the ECO revision with ``key_wb_skip`` set (planned), notice handshake in ``test=keys``
+   * - S6
+     - high
+     - Two walkers fetch the key of one frame and fill it into two ways of the key-cache set. A later notice
+       updates one way, and the stale copy in the other still serves requests.
+     - A fill reads the set again and overwrites the way that holds the frame, allocating a way only when none
+       does.
+     - ``test=keys`` (two functions map one frame, then a notice), key pipeline model
