@@ -1,0 +1,428 @@
+module iommu_walkers
+  import iommu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // parking request
+  input  logic park_valid,
+  input  logic park_key_only,
+  input  logic [FUNCTION_W-1:0] park_function,
+  input  logic [PAGE_W-1:0] park_page,
+  input  logic [FRAME_W-1:0] park_frame,
+  input  logic park_protection,
+  output logic park_join,
+  output logic park_join_ready,
+  output logic [WALKER_ID_W-1:0] join_walker,
+  output logic park_start,
+  input  logic park_attach_loading,
+
+  // oldest entry waiting for a walker
+  input  logic wait_valid,
+  input  logic wait_key_only,
+  input  logic [5:0] wait_entry,
+  output logic wait_start,
+  output logic [WALKER_ID_W-1:0] start_walker,
+
+  // pending queue view
+  input  logic [WALKERS-1:0] walker_named,
+  output logic [WALKERS-1:0] walker_returning,
+  output logic [WALKERS-1:0] walker_loading,
+  output logic [WALKERS-1:0][FRAME_W-1:0] result_frame,
+  output logic [WALKERS-1:0] result_protection,
+  output logic [WALKERS-1:0][KEY_W-1:0] result_key,
+  output logic [WALKERS-1:0][FAULT_W-1:0] result_fault,
+
+  // payload of a waiting entry that starts a walker
+  output logic load_read_valid,
+  output logic [5:0] load_read_entry,
+  output logic [WALKER_ID_W-1:0] load_read_walker,
+  input  logic load_read_accept,
+  input  logic load_response_valid,
+  input  logic [WALKER_ID_W-1:0] load_response_walker,
+  input  logic [FUNCTION_W-1:0] load_response_function,
+  input  logic [PAGE_W-1:0] load_response_page,
+  input  logic [FRAME_W-1:0] load_response_frame,
+  input  logic load_response_protection,
+
+  // context read through the pipeline
+  output logic ctx_read_valid,
+  output logic [FUNCTION_W-1:0] ctx_read_function,
+  output logic [WALKER_ID_W-1:0] ctx_read_walker,
+  input  logic ctx_read_ready,
+  input  logic ctx_resp_valid,
+  input  logic [WALKER_ID_W-1:0] ctx_resp_walker,
+  input  logic [127:0] ctx_resp_data,
+
+  // walk cache
+  output logic cache_valid,
+  output logic cache_fill,
+  output logic [1:0] cache_level,
+  output logic [FUNCTION_W-1:0] cache_function,
+  output logic [43:0] cache_prefix,
+  output logic [FRAME_W-1:0] cache_frame,
+  output logic [WALKER_ID_W-1:0] cache_walker,
+  input  logic cache_response_valid,
+  input  logic [WALKER_ID_W-1:0] cache_response_walker,
+  input  logic cache_response_hit,
+  input  logic [FRAME_W-1:0] cache_response_frame,
+  input  logic cache_clearing,
+
+  // memory reads
+  output logic [WALKERS-1:0] read_request,
+  output logic [WALKERS-1:0] read_key,
+  output logic [WALKERS-1:0][FRAME_W-1:0] read_frame,
+  output logic [WALKERS-1:0][10:0] read_index,
+  input  logic [WALKERS-1:0] read_accept,
+  input  logic read_response_valid,
+  input  logic [3:0] read_response_id,
+  input  logic [63:0] read_response_data,
+  input  logic read_response_error,
+
+  // fills
+  output logic tlb_fill_valid,
+  output logic [FUNCTION_W-1:0] tlb_fill_function,
+  output logic [PAGE_W-1:0] tlb_fill_page,
+  output logic [FRAME_W-1:0] tlb_fill_frame,
+  output logic tlb_fill_protection,
+  input  logic tlb_fill_ready,
+  output logic key_fill_valid,
+  output logic [FRAME_W-1:0] key_fill_frame,
+  output logic [KEY_W-1:0] key_fill_key,
+  input  logic key_fill_ready,
+
+  // notices and invalidations
+  input  logic notice_apply_valid,
+  input  logic [FRAME_W-1:0] notice_apply_frame,
+  input  logic [KEY_W-1:0] notice_apply_key,
+  input  logic inval_valid,
+  input  logic [1:0] inval_scope,
+  input  logic [FUNCTION_W-1:0] inval_function,
+  input  logic [PAGE_W-1:0] inval_page,
+  input  logic pending_barrier,
+  output logic inval_busy
+);
+
+  logic [WALKERS-1:0] walker_idle;
+  logic [WALKERS-1:0] walker_done;
+  logic [WALKERS-1:0] walker_marked;
+  logic [WALKERS-1:0] walker_marking;
+  logic [WALKERS-1:0] walker_join;
+  logic [WALKERS-1:0] walker_notice;
+  logic [WALKERS-1:0][FUNCTION_W-1:0] walker_function;
+  logic [WALKERS-1:0][PAGE_W-1:0] walker_page;
+  logic [WALKERS-1:0] walker_start;
+  logic [WALKERS-1:0] walker_release;
+
+  logic [WALKERS-1:0] load_request;
+  logic [WALKERS-1:0][5:0] load_entry;
+  logic [WALKERS-1:0] context_request;
+  logic [WALKERS-1:0] cache_request;
+  logic [WALKERS-1:0] cache_request_fill;
+  logic [WALKERS-1:0][1:0] cache_request_level;
+  logic [WALKERS-1:0][FRAME_W-1:0] cache_request_frame;
+  logic [WALKERS-1:0] tlb_fill_request;
+  logic [WALKERS-1:0] key_fill_request;
+
+  logic any_idle;
+  logic [WALKER_ID_W-1:0] lowest_idle;
+  logic any_join;
+  logic start_now;
+  logic start_key_only;
+
+  logic load_grant_valid;
+  logic [WALKER_ID_W-1:0] load_grant_index;
+
+  logic context_load;
+  logic context_grant_valid;
+  logic [WALKER_ID_W-1:0] context_grant_index;
+  logic [WALKERS-1:0] context_grant;
+
+  logic cache_grant_valid;
+  logic [WALKER_ID_W-1:0] cache_grant_index;
+  logic [WALKERS-1:0] cache_grant;
+
+  logic tlb_fill_load;
+  logic tlb_fill_grant_valid;
+  logic [WALKER_ID_W-1:0] tlb_fill_grant_index;
+  logic [WALKERS-1:0] tlb_fill_grant;
+  logic [WALKERS-1:0] tlb_fill_grant_raw;
+  logic [WALKER_ID_W-1:0] tlb_fill_walker;
+
+  logic key_fill_load;
+  logic key_fill_grant_valid;
+  logic [WALKER_ID_W-1:0] key_fill_grant_index;
+  logic [WALKERS-1:0] key_fill_grant;
+  logic [WALKERS-1:0] key_fill_grant_raw;
+  logic [WALKER_ID_W-1:0] key_fill_walker;
+
+  logic [WALKERS-1:0] fill_held;
+
+  // lowest idle walker and lowest joinable walker
+  always_comb begin
+    any_idle = 1'b0;
+    lowest_idle = '0;
+    any_join = 1'b0;
+    join_walker = '0;
+    for (int walker = WALKERS - 1; walker >= 0; walker--) begin
+      if (walker_idle[walker]) begin
+        any_idle = 1'b1;
+        lowest_idle = WALKER_ID_W'(walker);
+      end
+      if (walker_join[walker]) begin
+        any_join = 1'b1;
+        join_walker = WALKER_ID_W'(walker);
+      end
+    end
+  end
+
+  // one start per cycle, waiting entries ahead of new misses
+  assign park_join = park_valid && any_join;
+  assign park_join_ready = walker_done[join_walker] || walker_returning[join_walker];
+  assign wait_start = wait_valid && any_idle;
+  assign park_start = park_valid && !any_join && !park_attach_loading && !wait_valid && any_idle;
+  assign start_now = wait_start || park_start;
+  assign start_walker = lowest_idle;
+
+  assign start_key_only = wait_start ? wait_key_only : park_key_only;
+
+  always_comb begin
+    walker_start = '0;
+    walker_start[lowest_idle] = start_now;
+  end
+
+  // a walker is released when nothing names it or waits on its fills
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      walker_release[walker] = walker_done[walker]
+                               && !walker_named[walker]
+                               && !(park_join && (join_walker == WALKER_ID_W'(walker)))
+                               && !tlb_fill_request[walker]
+                               && !key_fill_request[walker]
+                               && !fill_held[walker];
+    end
+  end
+
+  // walkers
+  for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
+    iommu_walker walker_unit (
+      .clk                      (clk),
+      .rst_n                    (rst_n),
+      .start                    (walker_start[walker]),
+      .start_key_only           (start_key_only),
+      .start_from_park          (!wait_start),
+      .start_function           (park_function),
+      .start_page               (park_page),
+      .start_frame              (park_frame),
+      .start_protection         (park_protection),
+      .start_entry              (wait_entry),
+      .release_walker           (walker_release[walker]),
+      .park_function            (park_function),
+      .park_page                (park_page),
+      .join_match               (walker_join[walker]),
+      .inval_valid              (inval_valid),
+      .inval_scope              (inval_scope),
+      .inval_function           (inval_function),
+      .inval_page               (inval_page),
+      .marking                  (walker_marking[walker]),
+      .marked                   (walker_marked[walker]),
+      .notice_valid             (notice_apply_valid),
+      .notice_frame             (notice_apply_frame),
+      .notice_key               (notice_apply_key),
+      .notice_hit               (walker_notice[walker]),
+      .loading                  (walker_loading[walker]),
+      .load_request             (load_request[walker]),
+      .load_entry               (load_entry[walker]),
+      .load_accept              (load_read_accept && (load_read_walker == WALKER_ID_W'(walker))),
+      .load_response            (load_response_valid && (load_response_walker == WALKER_ID_W'(walker))),
+      .load_function            (load_response_function),
+      .load_page                (load_response_page),
+      .load_frame               (load_response_frame),
+      .load_protection          (load_response_protection),
+      .context_request          (context_request[walker]),
+      .context_accept           (context_load && context_grant[walker]),
+      .context_response         (ctx_resp_valid && (ctx_resp_walker == WALKER_ID_W'(walker))),
+      .context_data             (ctx_resp_data),
+      .cache_request            (cache_request[walker]),
+      .cache_fill               (cache_request_fill[walker]),
+      .cache_level              (cache_request_level[walker]),
+      .cache_frame              (cache_request_frame[walker]),
+      .cache_accept             (cache_grant[walker]),
+      .cache_response           (cache_response_valid && (cache_response_walker == WALKER_ID_W'(walker))),
+      .cache_hit                (cache_response_hit),
+      .cache_response_frame     (cache_response_frame),
+      .read_request             (read_request[walker]),
+      .read_key                 (read_key[walker]),
+      .read_frame               (read_frame[walker]),
+      .read_index               (read_index[walker]),
+      .read_accept              (read_accept[walker]),
+      .read_response            (read_response_valid && (read_response_id == 4'(walker))),
+      .read_data                (read_response_data),
+      .read_error               (read_response_error),
+      .tlb_fill_request         (tlb_fill_request[walker]),
+      .tlb_fill_accept          (tlb_fill_grant[walker]),
+      .key_fill_request         (key_fill_request[walker]),
+      .key_fill_accept          (key_fill_grant[walker]),
+      .idle                     (walker_idle[walker]),
+      .done                     (walker_done[walker]),
+      .returning                (walker_returning[walker]),
+      .function_number          (walker_function[walker]),
+      .page                     (walker_page[walker]),
+      .frame                    (result_frame[walker]),
+      .protection               (result_protection[walker]),
+      .result_key               (result_key[walker]),
+      .fault                    (result_fault[walker])
+    );
+  end
+
+  // payload reads, lowest walker first
+  always_comb begin
+    load_grant_valid = 1'b0;
+    load_grant_index = '0;
+    for (int walker = WALKERS - 1; walker >= 0; walker--) begin
+      if (load_request[walker]) begin
+        load_grant_valid = 1'b1;
+        load_grant_index = WALKER_ID_W'(walker);
+      end
+    end
+  end
+
+  assign load_read_valid = load_grant_valid;
+  assign load_read_walker = load_grant_index;
+  assign load_read_entry = load_entry[load_grant_index];
+
+  // context reads
+  assign context_load = !ctx_read_valid || ctx_read_ready;
+
+  iommu_round_robin context_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (context_request),
+    .advance    (context_load),
+    .grant_valid(context_grant_valid),
+    .grant_index(context_grant_index),
+    .grant      (context_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_read_valid <= 1'b0;
+    end else if (context_load) begin
+      ctx_read_valid <= context_grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_load && context_grant_valid) begin
+      ctx_read_walker <= context_grant_index;
+      ctx_read_function <= walker_function[context_grant_index];
+    end
+  end
+
+  // walk-cache requests, one per cycle
+  iommu_round_robin cache_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (cache_request),
+    .advance    (1'b1),
+    .grant_valid(cache_grant_valid),
+    .grant_index(cache_grant_index),
+    .grant      (cache_grant)
+  );
+
+  assign cache_valid = cache_grant_valid;
+  assign cache_fill = cache_request_fill[cache_grant_index];
+  assign cache_level = cache_request_level[cache_grant_index];
+  assign cache_function = walker_function[cache_grant_index];
+  assign cache_prefix = walker_page[cache_grant_index][PAGE_W-1:8];
+  assign cache_frame = cache_request_frame[cache_grant_index];
+  assign cache_walker = cache_grant_index;
+
+  // iotlb fills
+  assign tlb_fill_load = !tlb_fill_valid || tlb_fill_ready;
+
+  iommu_round_robin tlb_fill_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (tlb_fill_request),
+    .advance    (tlb_fill_load),
+    .grant_valid(tlb_fill_grant_valid),
+    .grant_index(tlb_fill_grant_index),
+    .grant      (tlb_fill_grant_raw)
+  );
+
+  assign tlb_fill_grant = tlb_fill_load ? tlb_fill_grant_raw : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tlb_fill_valid <= 1'b0;
+    end else if (tlb_fill_load) begin
+      tlb_fill_valid <= tlb_fill_grant_valid;
+    end else if (walker_marking[tlb_fill_walker]) begin
+      tlb_fill_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tlb_fill_load && tlb_fill_grant_valid) begin
+      tlb_fill_walker <= tlb_fill_grant_index;
+      tlb_fill_function <= walker_function[tlb_fill_grant_index];
+      tlb_fill_page <= walker_page[tlb_fill_grant_index];
+      tlb_fill_frame <= result_frame[tlb_fill_grant_index];
+      tlb_fill_protection <= result_protection[tlb_fill_grant_index];
+    end
+  end
+
+  // key-cache fills
+  assign key_fill_load = !key_fill_valid || key_fill_ready;
+
+  iommu_round_robin key_fill_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (key_fill_request),
+    .advance    (key_fill_load),
+    .grant_valid(key_fill_grant_valid),
+    .grant_index(key_fill_grant_index),
+    .grant      (key_fill_grant_raw)
+  );
+
+  assign key_fill_grant = key_fill_load ? key_fill_grant_raw : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_fill_valid <= 1'b0;
+    end else if (key_fill_load) begin
+      key_fill_valid <= key_fill_grant_valid;
+    end else if (walker_marking[key_fill_walker]) begin
+      key_fill_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_fill_load && key_fill_grant_valid) begin
+      key_fill_walker <= key_fill_grant_index;
+      key_fill_frame <= result_frame[key_fill_grant_index];
+      key_fill_key <= result_key[key_fill_grant_index];
+    end else if (walker_notice[key_fill_walker]) begin
+      key_fill_key <= notice_apply_key;
+    end
+  end
+
+  // a walker stays busy while a fill of its own waits at the outputs
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      fill_held[walker] = (tlb_fill_valid && (tlb_fill_walker == WALKER_ID_W'(walker)))
+                          || (key_fill_valid && (key_fill_walker == WALKER_ID_W'(walker)));
+    end
+  end
+
+  // invalidation completion
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inval_busy <= 1'b0;
+    end else begin
+      inval_busy <= inval_valid || |(walker_marked & ~walker_idle) || cache_clearing || pending_barrier;
+    end
+  end
+
+endmodule
