@@ -1,0 +1,45 @@
+source flow/setup.tcl
+read_db $::env(FLOW_DIR)/2_floorplan.odb
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# standard cell grid, fed from the block's M9 pins
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays above M6 break the cut spacing rules, so the cut pitch is set for those two layer pairs.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# memories, joined from their M4 supply pins to the M5 straps that cross them
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_32x46} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis. The values are the extraction
+# rules'. No signal uses these layers, so M7's capacitance stands in.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
+
+# every supply pin on the grid
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $::env(FLOW_DIR)/3_pdn.odb

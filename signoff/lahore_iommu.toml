@@ -1,0 +1,154 @@
+include = "signoff/lahore_iommu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lahore_iommu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lahore_iommu.shift.sdc"]
+
+# memories, with the project's simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+# single bits between the register bus and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.control_translate", "u_regs.control_key_check", "u_regs.fault_rx.ready", "u_regs.core_side_ready"]
+reason = "control and status bits, each through its own two-flop synchronizer"
+
+# four-phase handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.command_tx.req", "u_regs.key_tx.req", "u_regs.fault_tx.req", "u_regs.command_rx.ack", "u_regs.key_rx.ack", "u_regs.fault_rx.ack"]
+reason = "request and acknowledge of the command, key base and fault record handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command_tx.data", "u_regs.key_tx.data", "u_regs.fault_tx.data", "u_regs.core_response", "u_regs.core_response_ok"]
+reason = "words held by the sender from request until acknowledge, and the command response held by the core, each taken only after a synchronized handshake signal"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the 16 chains and the clock gates' test enables are added by the placement stage"
+
+# fixed AXI4 fields
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
+reason = "every AXI4 transfer is a single 8-byte beat, so length, size, burst type and last are fixed"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
+reason = "table entries and key records are read as aligned 8-byte words"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[3]", "axi_awid"]
+reason = "reads carry the walker number, 0 to 7, and every write-back uses ID 0"
+
+# reserved fields
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]",
+  "out_data[81]", "out_data[82]", "out_data[83]", "out_data[84]", "out_data[85]", "out_data[86]", "out_data[87]", "out_data[88]", "out_data[89]", "out_data[90]",
+  "out_data[91]", "out_data[92]", "out_data[93]", "out_data[94]", "out_data[95]", "out_data[96]", "out_data[97]", "out_data[98]", "out_data[99]", "out_data[100]",
+  "out_data[101]", "out_data[102]", "out_data[103]", "out_data[104]", "out_data[105]", "out_data[106]", "out_data[107]", "out_data[108]", "out_data[109]", "out_data[110]",
+  "out_data[111]", "out_data[112]", "out_data[113]", "out_data[114]", "out_data[115]", "out_data[116]", "out_data[117]", "out_data[118]", "out_data[119]", "out_data[120]",
+  "out_data[121]", "out_data[122]", "out_data[123]", "out_data[124]", "out_data[125]", "out_data[126]", "out_data[127]"]
+reason = "the reserved bits of completions and translated requests are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[103]", "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]", "req_data[110]", "req_data[111]", "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]",
+  "req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "the reserved bits of a request are ignored"
+
+# AXI4 responses
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read is a single beat, so rlast carries nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "EXOKAY counts as OKAY, so bit 1 alone tells an error response"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_bresp"]
+reason = "write responses are only counted, and neither their ID nor their response code is used"
+
+[power]
+workload = "test=workload"
+
+# The die's bumps stand on a 50 um grid for each rail, with the VSS grid offset by half a pitch, and are 16 um
+# wide. Each bump feeds the block's M9 straps of its rail that pass under it, at its centre and 8 um either side.
+sources.VDD = [
+  ["M9", 17.78, 17.0], ["M9", 17.78, 25.0], ["M9", 17.78, 33.0], ["M9", 28.58, 17.0], ["M9", 28.58, 25.0],
+  ["M9", 28.58, 33.0], ["M9", 17.78, 67.0], ["M9", 17.78, 75.0], ["M9", 17.78, 83.0], ["M9", 28.58, 67.0],
+  ["M9", 28.58, 75.0], ["M9", 28.58, 83.0], ["M9", 17.78, 117.0], ["M9", 17.78, 125.0], ["M9", 17.78, 133.0],
+  ["M9", 28.58, 117.0], ["M9", 28.58, 125.0], ["M9", 28.58, 133.0], ["M9", 71.78, 17.0], ["M9", 71.78, 25.0],
+  ["M9", 71.78, 33.0], ["M9", 82.58, 17.0], ["M9", 82.58, 25.0], ["M9", 82.58, 33.0], ["M9", 71.78, 67.0],
+  ["M9", 71.78, 75.0], ["M9", 71.78, 83.0], ["M9", 82.58, 67.0], ["M9", 82.58, 75.0], ["M9", 82.58, 83.0],
+  ["M9", 71.78, 117.0], ["M9", 71.78, 125.0], ["M9", 71.78, 133.0], ["M9", 82.58, 117.0], ["M9", 82.58, 125.0],
+  ["M9", 82.58, 133.0], ["M9", 125.78, 17.0], ["M9", 125.78, 25.0], ["M9", 125.78, 33.0], ["M9", 125.78, 67.0],
+  ["M9", 125.78, 75.0], ["M9", 125.78, 83.0], ["M9", 125.78, 117.0], ["M9", 125.78, 125.0], ["M9", 125.78, 133.0],
+  ["M9", 168.98, 17.0], ["M9", 168.98, 25.0], ["M9", 168.98, 33.0], ["M9", 179.78, 17.0], ["M9", 179.78, 25.0],
+  ["M9", 179.78, 33.0], ["M9", 168.98, 67.0], ["M9", 168.98, 75.0], ["M9", 168.98, 83.0], ["M9", 179.78, 67.0],
+  ["M9", 179.78, 75.0], ["M9", 179.78, 83.0], ["M9", 168.98, 117.0], ["M9", 168.98, 125.0], ["M9", 168.98, 133.0],
+  ["M9", 179.78, 117.0], ["M9", 179.78, 125.0], ["M9", 179.78, 133.0], ["M9", 222.98, 17.0], ["M9", 222.98, 25.0],
+  ["M9", 222.98, 33.0], ["M9", 222.98, 67.0], ["M9", 222.98, 75.0], ["M9", 222.98, 83.0], ["M9", 222.98, 117.0],
+  ["M9", 222.98, 125.0], ["M9", 222.98, 133.0],
+]
+sources.VSS = [
+  ["M9", 46.98, 42.0], ["M9", 46.98, 50.0], ["M9", 46.98, 58.0], ["M9", 57.78, 42.0], ["M9", 57.78, 50.0],
+  ["M9", 57.78, 58.0], ["M9", 46.98, 92.0], ["M9", 46.98, 100.0], ["M9", 46.98, 108.0], ["M9", 57.78, 92.0],
+  ["M9", 57.78, 100.0], ["M9", 57.78, 108.0], ["M9", 46.98, 142.0], ["M9", 46.98, 150.0], ["M9", 57.78, 142.0],
+  ["M9", 57.78, 150.0], ["M9", 100.98, 42.0], ["M9", 100.98, 50.0], ["M9", 100.98, 58.0], ["M9", 100.98, 92.0],
+  ["M9", 100.98, 100.0], ["M9", 100.98, 108.0], ["M9", 100.98, 142.0], ["M9", 100.98, 150.0], ["M9", 144.18, 42.0],
+  ["M9", 144.18, 50.0], ["M9", 144.18, 58.0], ["M9", 154.98, 42.0], ["M9", 154.98, 50.0], ["M9", 154.98, 58.0],
+  ["M9", 144.18, 92.0], ["M9", 144.18, 100.0], ["M9", 144.18, 108.0], ["M9", 154.98, 92.0], ["M9", 154.98, 100.0],
+  ["M9", 154.98, 108.0], ["M9", 144.18, 142.0], ["M9", 144.18, 150.0], ["M9", 154.98, 142.0], ["M9", 154.98, 150.0],
+  ["M9", 198.18, 42.0], ["M9", 198.18, 50.0], ["M9", 198.18, 58.0], ["M9", 198.18, 92.0], ["M9", 198.18, 100.0],
+  ["M9", 198.18, 108.0], ["M9", 198.18, 142.0], ["M9", 198.18, 150.0],
+]
