@@ -1,10 +1,12 @@
 const
+  -- run.sh also checks a write run: FRAMES 2, WRITES true, LOCK_CHANGES false
   FRAMES: 3;
   WAYS: 2;
   KWB_ENTRIES: 2;
-  WALKER_ENTRIES: 2;
-  KEY_CHANGES: 2;
-  WRITES: true;
+  WALKER_ENTRIES: 1;
+  KEY_CHANGES: 1;
+  WRITES: false;
+  LOCK_CHANGES: true;
 
   -- pipeline rules; run.sh --selftest clears them one at a time
   RULE_KWB_FORWARD: true;
@@ -12,10 +14,10 @@ const
   RULE_DRAIN_KEEPS_UPDATED: true;
   RULE_FILL_WAY_HOLDING_FRAME: true;
   RULE_RESERVE_KR_USERS: true;
-  RULE_REPLAY_PREFERS_CACHE: true;
-  RULE_FILL_PREFERS_CACHE: true;
-  RULE_FILL_ACCEPT_SEES_NOTICE: true;
   RULE_NOTICE_TO_WALKER: true;
+  RULE_WALKER_BYPASS: true;
+  RULE_NOTICE_TO_INCOMING_FILL: true;
+  RULE_WRITE_NEEDS_CHANGE: true;
 
   KEY_WB_SKIP: true;
 
@@ -172,7 +174,8 @@ begin
   return k = request;
 end;
 
--- entries that ops between rq and ob may still take in the buffer
+-- buffer entries held or reserved; requests enter at cmp, since rq and lk only delay them
+
 function reserved(): small_count_t;
 var n: small_count_t;
 begin
@@ -274,6 +277,16 @@ begin
   end;
 end;
 
+-- the walker key as handed over, with the notice of the last kc bypassed onto it
+
+function walker_result(): key_t;
+begin
+  if RULE_WALKER_BYPASS & notice_apply.valid & notice_apply.frame = walker.frame then
+    return notice_apply.key;
+  end;
+  return walker.key;
+end;
+
 procedure release_walker();
 begin
   if walker.phase = holding & walker.entries = 0 & !walker.fill_pending then
@@ -323,7 +336,7 @@ begin
   -- ob: write-back decision from the key registered at kc
   if ob.valid & ob.allowed then
     if KEY_WB_SKIP then
-      wb_needed := !(ob.key.reference & (!ob.write | ob.key.change));
+      wb_needed := !(ob.key.reference & (!ob.write | ob.key.change | !RULE_WRITE_NEEDS_CHANGE));
     else
       wb_needed := true;
     end;
@@ -382,8 +395,6 @@ begin
   case replay:
     if kwb_holds(kc.frame) then
       k := kwb[kwb_slot(kc.frame)].key;
-    elsif RULE_REPLAY_PREFERS_CACHE & kc.hit then
-      k := kc.hit_key;
     else
       k := kc.key;
     end;
@@ -395,11 +406,7 @@ begin
     walker.issued := walker.issued - 1;
     release_walker();
   case fill:
-    if kwb_holds(kc.frame) then
-      -- the buffer key is newer than the fill
-    elsif RULE_FILL_PREFERS_CACHE & kc.hit then
-      -- the cached key is at least as new as the fill
-    else
+    if !kwb_holds(kc.frame) then
       kwb_write(kc, kc.key, touched);
     end;
   case notice:
@@ -463,29 +470,17 @@ begin
       next_kr.kind := replay;
       next_kr.frame := walker.frame;
       next_kr.write := replay_write;
-      next_kr.key := walker.key;
+      next_kr.key := walker_result();
       walker.issued := walker.issued + 1;
     else
     end;
   end;
 
-  -- walker side: notice broadcast one cycle after kc, then the fill handshake
-  if RULE_NOTICE_TO_WALKER & notice_apply.valid & walker.phase != idle then
-    if walker.frame = notice_apply.frame then
-      walker.key := notice_apply.key;
-      walker.key_valid := true;
-    end;
-  end;
-
+  -- fill handshake, then the notice broadcast one cycle after kc
   if walker.phase = holding & walker.fill_pending & !fill_queue.valid then
-    fill_key := walker.key;
-    if RULE_FILL_ACCEPT_SEES_NOTICE then
-      if notice_apply.valid & notice_apply.frame = walker.frame then
-        fill_key := notice_apply.key;
-      end;
-      if next_apply.valid & next_apply.frame = walker.frame then
-        fill_key := next_apply.key;
-      end;
+    fill_key := walker_result();
+    if RULE_NOTICE_TO_INCOMING_FILL & next_apply.valid & next_apply.frame = walker.frame then
+      fill_key := next_apply.key;
     end;
     fill_queue.valid := true;
     fill_queue.frame := walker.frame;
@@ -494,7 +489,14 @@ begin
     release_walker();
   end;
 
-  -- front of the pipeline
+  if RULE_NOTICE_TO_WALKER & notice_apply.valid & walker.phase != idle then
+    if walker.frame = notice_apply.frame then
+      walker.key := notice_apply.key;
+      walker.key_valid := true;
+    end;
+  end;
+
+  -- registers take their next values
   ob := next_ob;
   kc := next_kc;
   kr := next_kr;
@@ -523,38 +525,38 @@ begin
 end;
 
 startstate
-  begin
-    undefine cmp;
-    cmp.valid := false;
-    undefine kr;
-    kr.kind := empty;
-    undefine kc;
-    kc.kind := empty;
-    undefine ob;
-    ob.valid := false;
-    for w: way_t do
-      undefine cache[w];
-      cache[w].valid := false;
-    end;
-    round_robin := 0;
-    undefine kwb;
-    kwb_count := 0;
-    undefine walker;
-    walker.phase := idle;
-    undefine fill_queue;
-    fill_queue.valid := false;
-    undefine notice_apply;
-    notice_apply.valid := false;
-    host := key_stable;
-    undefine notice_frame;
-    undefine notice_key;
-    for y: frame_t do
-      memory_key[y].locked := false;
-      memory_key[y].reference := false;
-      memory_key[y].change := false;
-    end;
-    key_changes_left := KEY_CHANGES;
-    draining := false;
+begin
+  undefine cmp;
+  cmp.valid := false;
+  undefine kr;
+  kr.kind := empty;
+  undefine kc;
+  kc.kind := empty;
+  undefine ob;
+  ob.valid := false;
+  for w: way_t do
+    undefine cache[w];
+    cache[w].valid := false;
+  end;
+  round_robin := 0;
+  undefine kwb;
+  kwb_count := 0;
+  undefine walker;
+  walker.phase := idle;
+  undefine fill_queue;
+  fill_queue.valid := false;
+  undefine notice_apply;
+  notice_apply.valid := false;
+  host := key_stable;
+  undefine notice_frame;
+  undefine notice_key;
+  for y: frame_t do
+    memory_key[y].locked := false;
+    memory_key[y].reference := false;
+    memory_key[y].change := false;
+  end;
+  key_changes_left := KEY_CHANGES;
+  draining := false;
 end;
 
 -- clock edges
@@ -603,17 +605,22 @@ begin
   walker.fill_pending := true;
 end;
 
-ruleset x: frame_t; clear_bits: boolean do
+-- host record changes: lock flip, clear reference, clear reference and change
+ruleset x: frame_t; change_kind: 0..2 do
   rule "key change"
     !draining & host = key_stable & key_changes_left > 0
+    & (change_kind != 0 | LOCK_CHANGES) & (change_kind != 2 | WRITES)
   ==>
   begin
     key_changes_left := key_changes_left - 1;
-    if clear_bits then
+    switch change_kind
+    case 0:
+      memory_key[x].locked := !memory_key[x].locked;
+    case 1:
+      memory_key[x].reference := false;
+    else
       memory_key[x].reference := false;
       memory_key[x].change := false;
-    else
-      memory_key[x].locked := !memory_key[x].locked;
     end;
     host := key_changed;
     notice_frame := x;

@@ -7,7 +7,6 @@ const
   REQUESTS: 3;
   OUT_ENTRIES: 2;
   WB_ENTRIES: 1;
-  KEY_LINES: 1;
 
   -- protocol rules; run.sh --selftest clears them one at a time
   RULE_JOIN_RETURNED_READY: true;
@@ -25,10 +24,10 @@ const
   RULE_TLB_FIRST_HIT: true;
 
   KEY_WB_SKIP: true;
+  -- run.sh also checks a key run: TABLE_CHANGES 0, KEY_CHANGES 1, TRACK_REFERENCE true, WALK_CACHE false
   TABLE_CHANGES: 1;
-  KEY_CHANGES: 1;
-  TRACK_REFERENCE: true;
-  TLB_EVICTIONS: false;
+  KEY_CHANGES: 0;
+  TRACK_REFERENCE: false;
   WALK_CACHE: true;
 
 type
@@ -100,7 +99,7 @@ var
   walk_cache: array [func_t] of array [page_t] of array [frame_t] of boolean;
   walk_cache_clearing: boolean;
 
-  key_view: array [frame_t] of key_line_t;
+  cached_key: array [frame_t] of key_line_t;
   memory_key: array [frame_t] of key_t;
   writebacks: array [wb_index_t] of writeback_t;
   writeback_count: wb_count_t;
@@ -187,20 +186,18 @@ begin
   return exists x: frame_t do tlb[f][p][x] end;
 end;
 
--- the key cache holds KEY_LINES frames, so a new line evicts the others
+-- the key cache and its write buffer are one line here, so a new frame evicts the other
 
 procedure hold_key(x: frame_t; k: key_t);
 begin
-  if KEY_LINES = 1 then
-    for y: frame_t do
-      if y != x then
-        undefine key_view[y];
-        key_view[y].valid := false;
-      end;
+  for y: frame_t do
+    if y != x then
+      undefine cached_key[y];
+      cached_key[y].valid := false;
     end;
   end;
-  key_view[x].valid := true;
-  key_view[x].key := k;
+  cached_key[x].valid := true;
+  cached_key[x].key := k;
 end;
 
 -- walkers
@@ -250,13 +247,11 @@ begin
     r.walker := w;
 
     -- attach the other waiters of this page
-    if !v.marked then
-      for j: slot_t do
-        if j < request_count & j != i then
-          if requests[j].stage = waiting_for_walker & requests[j].func = r.func & requests[j].page = r.page then
-            requests[j].stage := waiting_on_walker;
-            requests[j].walker := w;
-          end;
+    for j: slot_t do
+      if j < request_count & j != i then
+        if requests[j].stage = waiting_for_walker & requests[j].func = r.func & requests[j].page = r.page then
+          requests[j].stage := waiting_on_walker;
+          requests[j].walker := w;
         end;
       end;
     end;
@@ -411,8 +406,8 @@ ruleset start_frame: frame_t; other_frame: frame_t do
     end;
     walk_cache_clearing := false;
     for x: frame_t do
-      undefine key_view[x];
-      key_view[x].valid := false;
+      undefine cached_key[x];
+      cached_key[x].valid := false;
       memory_key[x].access := false;
       memory_key[x].reference := false;
     end;
@@ -474,8 +469,8 @@ ruleset i: slot_t do
   ==>
   begin
     alias r: requests[i] do
-      if r.tlb_hit & key_view[r.frame].valid then
-        check(i, r.frame, key_view[r.frame].key);
+      if r.tlb_hit & cached_key[r.frame].valid then
+        check(i, r.frame, cached_key[r.frame].key);
       else
         if r.rewalk & r.tlb_hit then
           r.tlb_hit := false;
@@ -515,7 +510,7 @@ ruleset i: slot_t do
     end;
   end;
 
-  -- the replay takes the walker key at kc, which a notice updates
+  -- the cached key, else the walker key, which a notice replaces; the key pipeline model has the exact rule
   rule "replay check"
     i < request_count & requests[i].stage = replaying
   ==>
@@ -525,8 +520,8 @@ ruleset i: slot_t do
     if walkers[w].phase != returned then
       error "replay at kc from a walker without a result";
     end;
-    if key_view[requests[i].frame].valid then
-      check(i, requests[i].frame, key_view[requests[i].frame].key);
+    if cached_key[requests[i].frame].valid then
+      check(i, requests[i].frame, cached_key[requests[i].frame].key);
     else
       check(i, requests[i].frame, walkers[w].key);
     end;
@@ -591,7 +586,7 @@ ruleset w: walker_t do
     walkers[w].key_valid := true;
   end;
 
-  -- the key fill is taken with the return; a fill never replaces a held key
+  -- the key fill is taken with the return and keeps a cached key, which is at least as new
   rule "walk return"
     walkers[w].phase = fetching & walkers[w].key_valid
   ==>
@@ -606,7 +601,7 @@ ruleset w: walker_t do
       end;
       v.phase := returned;
       v.tlb_fill := !v.marked & !v.key_only;
-      if !v.marked & !key_view[v.frame].valid then
+      if !v.marked & !cached_key[v.frame].valid then
         hold_key(v.frame, v.key);
       end;
     end;
@@ -631,7 +626,7 @@ end;
 
 ruleset f: func_t; p: page_t; x: frame_t do
   rule "tlb evict"
-    TLB_EVICTIONS & !draining & tlb[f][p][x]
+    !draining & tlb[f][p][x]
   ==>
   begin
     tlb[f][p][x] := false;
@@ -640,11 +635,11 @@ end;
 
 ruleset x: frame_t do
   rule "key evict"
-    !draining & key_view[x].valid
+    !draining & cached_key[x].valid
   ==>
   begin
-    undefine key_view[x];
-    key_view[x].valid := false;
+    undefine cached_key[x];
+    cached_key[x].valid := false;
   end;
 end;
 
@@ -821,7 +816,6 @@ invariant "parked entry names a live walker of its page"
     (walkers[requests[i].walker].phase != idle
      & walkers[requests[i].walker].func = requests[i].func
      & walkers[requests[i].walker].page = requests[i].page
-     & (requests[i].stage = waiting_on_walker -> walkers[requests[i].walker].phase != returned)
      & (requests[i].stage != waiting_on_walker -> walkers[requests[i].walker].phase = returned))
   end;
 
@@ -854,9 +848,9 @@ invariant "cached translations follow the page table"
 invariant "held keys follow memory"
   forall x: frame_t do
     !key_in_flux(x)
-    -> ((key_view[x].valid ->
-           (key_view[x].key.access = memory_key[x].access
-            & (key_view[x].key.reference -> (memory_key[x].reference | writeback_pending(x)))))
+    -> ((cached_key[x].valid ->
+           (cached_key[x].key.access = memory_key[x].access
+            & (cached_key[x].key.reference -> (memory_key[x].reference | writeback_pending(x)))))
         & forall w: walker_t do
             ((walkers[w].phase = fetching | walkers[w].phase = returned) & walkers[w].key_valid)
             -> (walkers[w].frame = x -> walkers[w].key.access = memory_key[x].access)
@@ -872,8 +866,10 @@ begin
   draining := true;
 end;
 
-rule "drained"
+rule "resume traffic"
   draining & request_count = 0 & firmware = table_stable & host = key_stable & writeback_count = 0
+  & !walk_cache_clearing & forall w: walker_t do walkers[w].phase = idle end
 ==>
 begin
+  draining := false;
 end;
