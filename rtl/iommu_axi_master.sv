@@ -69,10 +69,9 @@ module iommu_axi_master
 
   // read arbitration
   logic stage_valid;
-  logic stage_key;
   logic [WALKER_ID_W-1:0] stage_walker;
-  logic [FRAME_W-1:0] stage_frame;
-  logic [10:0] stage_index;
+  logic [WORD_W-1:0] stage_base;
+  logic [FRAME_W-2:0] stage_offset;
   logic stage_load;
   logic stage_move;
 
@@ -80,8 +79,9 @@ module iommu_axi_master
   logic [WALKER_ID_W-1:0] grant_index;
   logic [WALKERS-1:0] grant;
 
+  logic [FRAME_W-1:0] grant_frame;
   logic [WORD_W-1:0] word_base;
-  logic [WORD_W-1:0] word_offset;
+  logic [FRAME_W-2:0] word_offset;
   logic [ABSOLUTE_W-1:0] stage_address;
 
   logic ar_skid_valid;
@@ -112,27 +112,29 @@ module iommu_axi_master
     end
   end
 
+  // table entry at origin * 4096 + index * 8, key word at key_base + 4 * frame; the
+  // operands are chosen before the stage register, so that the adder starts from flops
+  assign grant_frame = read_frame[grant_index];
+
+  always_comb begin
+    if (read_key[grant_index]) begin
+      word_base = key_base_word;
+      word_offset = grant_frame[FRAME_W-1:1];
+    end else begin
+      word_base = {grant_frame, 9'b0};
+      word_offset = (FRAME_W-1)'(read_index[grant_index]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage_load && grant_valid) begin
       stage_walker <= grant_index;
-      stage_key <= read_key[grant_index];
-      stage_frame <= read_frame[grant_index];
-      stage_index <= read_index[grant_index];
+      stage_base <= word_base;
+      stage_offset <= word_offset;
     end
   end
 
-  // table entry at origin * 4096 + index * 8, key word at key_base + 4 * frame
-  always_comb begin
-    if (stage_key) begin
-      word_base = key_base_word;
-      word_offset = WORD_W'(stage_frame[FRAME_W-1:1]);
-    end else begin
-      word_base = {stage_frame, 9'b0};
-      word_offset = WORD_W'(stage_index);
-    end
-  end
-
-  assign stage_address = {word_base + word_offset, 3'b000};
+  assign stage_address = {stage_base + WORD_W'(stage_offset), 3'b000};
 
   // read address channel with a skid register, so that arready only steers enables
   assign ar_free = !axi_arvalid || axi_arready;

@@ -20,6 +20,7 @@ module iommu_command
   // invalidation clears at lk
   output logic [1:0]            clear_demand,
   output logic [SET_W-1:0]      clear_set,
+  output logic                  clear_write,
   input  logic                  clear_grant,
   output logic                  tlb_fill_block,
 
@@ -59,8 +60,9 @@ module iommu_command
   } state_t;
 
   state_t     state;
-  logic [8:0] clear_left;
+  logic [9:0] clear_left;
   logic [SET_W-1:0] clear_counter;
+  logic       clear_phase;
   logic [1:0] settle_count;
   logic [3:0] out_ahead;
   logic [3:0] cpl_ahead;
@@ -105,6 +107,7 @@ module iommu_command
       inval_valid <= 1'b0;
       clear_left <= '0;
       clear_counter <= '0;
+      clear_phase <= 1'b0;
       settle_count <= '0;
       out_ahead <= '0;
       cpl_ahead <= '0;
@@ -143,19 +146,25 @@ module iommu_command
           if (pipeline_empty) begin
             inval_valid <= 1'b1;
             clear_counter <= '0;
+            clear_phase <= 1'b0;
             if (inval_scope == SCOPE_PAGE) begin
-              clear_left <= 9'd1;
+              clear_left <= 10'd2;
+            end else if (inval_scope == SCOPE_FUNCTION) begin
+              clear_left <= 10'd512;
             end else begin
-              clear_left <= 9'd256;
+              clear_left <= 10'd256;
             end
             state <= CLEAR;
           end
         end
         CLEAR: begin
           if (clear_grant) begin
-            clear_counter <= clear_counter + 1'b1;
+            clear_phase <= ~clear_write;
+            if (clear_write) begin
+              clear_counter <= clear_counter + 1'b1;
+            end
             clear_left <= clear_left - 1'b1;
-            if (clear_left == 9'd1) begin
+            if (clear_left == 10'd1) begin
               state <= WAIT;
             end
           end
@@ -200,7 +209,7 @@ module iommu_command
   always_comb begin
     if (state != CLEAR) begin
       clear_demand = 2'd0;
-    end else if (clear_left == 9'd1) begin
+    end else if (clear_left == 10'd1) begin
       clear_demand = 2'd1;
     end else begin
       clear_demand = 2'd2;
@@ -208,5 +217,8 @@ module iommu_command
   end
 
   assign clear_set = (inval_scope == SCOPE_PAGE) ? (inval_page[SET_W-1:0] ^ inval_function) : clear_counter;
+
+  // a page or function scope reads each set and then clears the matching ways
+  assign clear_write = (inval_scope == SCOPE_ALL) | clear_phase;
 
 endmodule

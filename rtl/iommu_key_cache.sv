@@ -91,15 +91,16 @@ module iommu_key_cache
   logic [KEY_WAYS-1:0]      chip_enable;
   logic [KEY_WAYS-1:0]      write_enable;
 
-  logic [FRAME_W-1:0]       op_frame;
-  logic [REQUEST_W-1:0]     op_request;
   logic                     op_write;
   logic [ACCESS_KEY_W-1:0]  op_access_key;
   logic                     op_protection;
   logic [FAULT_W-1:0]       prior_fault;
   logic                     op_request_or_replay;
 
-  logic [KWB_ENTRIES-1:0]   kwb_match_kr;
+  logic [KWB_ENTRIES-1:0]   kr_kwb_match;
+  logic [FRAME_W-1:0]       next_frame;
+  logic [KWB_ENTRIES-1:0]   next_match;
+  logic                     next_match_new;
   logic [KWB_ENTRIES-1:0]   kwb_match_replay;
   logic [KWB_ENTRIES-1:0]   kwb_match;
   logic                     kwb_hit;
@@ -253,23 +254,45 @@ module iommu_key_cache
   assign victim_way = victim[kr_frame[SET_W-1:0]] + 2'(victim_advance && victim_set == kr_frame[SET_W-1:0]);
 
   // operand at kr
-  assign op_frame = kr_replay ? replay_frame : kr_frame;
-  assign op_request = kr_replay ? replay_request : kr_request;
-  assign op_write = op_request[REQ_WRITE_BIT];
-  assign op_access_key = op_request[REQ_ACCESS_KEY_LSB +: ACCESS_KEY_W];
+  assign op_write = kr_replay ? replay_request[REQ_WRITE_BIT] : kr_request[REQ_WRITE_BIT];
+  assign op_access_key = kr_replay ? replay_request[REQ_ACCESS_KEY_LSB +: ACCESS_KEY_W] : kr_request[REQ_ACCESS_KEY_LSB +: ACCESS_KEY_W];
   assign op_protection = kr_replay ? replay_protection : kr_protection;
   assign prior_fault = kr_replay ? replay_fault : kr_fault;
   assign op_request_or_replay = kr_request_valid | kr_replay;
 
   // forwarding from the key write buffer, at most one entry per frame
-  // both frames are compared so that the replay select comes last
+  // the match for the operation entering kr is compared a cycle early against
+  // the buffer as it will be after this edge, and a replay, whose frame arrives
+  // with it, compares in its own cycle
+  always_comb begin
+    if (cmp_valid) begin
+      next_frame = cmp_frame;
+    end else if (notice_eligible) begin
+      next_frame = notice_frame;
+    end else begin
+      next_frame = key_fill_frame;
+    end
+  end
+
+  assign next_match_new = (kr_frame == next_frame);
+
+  always_comb begin
+    for (int i = 0; i < KWB_ENTRIES; i++) begin
+      next_match[i] = (kwb_valid[i] & ~(release_head & (kwb_head == KWB_POINTER_W'(i))) & (kwb_frame[i] == next_frame))
+                    | (allocate & (kwb_tail == KWB_POINTER_W'(i)) & next_match_new);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    kr_kwb_match <= next_match;
+  end
+
   always_comb begin
     kwb_hit_key = '0;
     kwb_hit_index = '0;
     for (int i = 0; i < KWB_ENTRIES; i++) begin
-      kwb_match_kr[i] = kwb_valid[i] & (kwb_frame[i] == kr_frame);
       kwb_match_replay[i] = kwb_valid[i] & (kwb_frame[i] == replay_frame);
-      kwb_match[i] = kr_replay ? kwb_match_replay[i] : kwb_match_kr[i];
+      kwb_match[i] = kr_replay ? kwb_match_replay[i] : kr_kwb_match[i];
       kwb_hit_key = kwb_hit_key | (kwb_key[i] & {KEY_W{kwb_match[i]}});
       kwb_hit_index = kwb_hit_index | (KWB_POINTER_W'(i) & {KWB_POINTER_W{kwb_match[i]}});
     end
@@ -432,18 +455,29 @@ module iommu_key_cache
     end
   end
 
+  // wide fields are selected by the kr valid bits, which keeps kr_replay on the
+  // access check alone
   always_ff @(posedge clk) begin
-    if (op_request_or_replay) begin
-      kc_request <= op_request;
-      kc_park_key_only <= park_key_only;
-      kc_protection <= op_protection;
-      kc_fault <= fault;
+    if (kr_request_valid) begin
+      kc_request <= kr_request;
+    end else if (kr_replay) begin
+      kc_request <= replay_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op_request_or_replay | kr_notice) begin
-      kc_frame <= op_frame;
+    if (kr_request_valid | kr_notice) begin
+      kc_frame <= kr_frame;
+    end else if (kr_replay) begin
+      kc_frame <= replay_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_request_or_replay) begin
+      kc_park_key_only <= park_key_only;
+      kc_protection <= op_protection;
+      kc_fault <= fault;
     end
   end
 

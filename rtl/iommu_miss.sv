@@ -98,19 +98,23 @@ module iommu_miss
 );
 
   // pending queue and walkers
-  logic park_join;
-  logic park_join_ready;
-  logic [WALKER_ID_W-1:0] join_walker;
-  logic park_start;
-  logic park_attach_loading;
-  logic wait_valid;
-  logic wait_key_only;
-  logic [5:0] wait_entry;
-  logic wait_start;
-  logic [WALKER_ID_W-1:0] start_walker;
+  logic [WALKERS-1:0] walker_idle;
+  logic [WALKERS-1:0] walker_done;
   logic [WALKERS-1:0] walker_returning;
-  logic [WALKERS-1:0] walker_named;
-  logic [WALKERS-1:0] walker_loading;
+  logic [WALKERS-1:0] walker_marked;
+  logic [WALKERS-1:0] walker_join;
+  logic [FUNCTION_W-1:0] check_function;
+  logic [PAGE_W-1:0] check_page;
+  logic [WALKERS-1:0] walker_hold;
+  logic start_valid;
+  logic start_from_park;
+  logic [WALKER_ID_W-1:0] start_walker;
+  logic start_key_only;
+  logic [FUNCTION_W-1:0] start_function;
+  logic [PAGE_W-1:0] start_page;
+  logic [FRAME_W-1:0] start_frame;
+  logic start_protection;
+  logic [5:0] start_entry;
   logic [WALKERS-1:0][FRAME_W-1:0] result_frame;
   logic [WALKERS-1:0] result_protection;
   logic [WALKERS-1:0][KEY_W-1:0] result_key;
@@ -167,19 +171,23 @@ module iommu_miss
     .park_request             (park_request),
     .park_frame               (park_frame),
     .park_protection          (park_protection),
-    .park_join                (park_join),
-    .park_join_ready          (park_join_ready),
-    .join_walker              (join_walker),
-    .park_start               (park_start),
-    .park_attach_loading      (park_attach_loading),
-    .wait_valid               (wait_valid),
-    .wait_key_only            (wait_key_only),
-    .wait_entry               (wait_entry),
-    .wait_start               (wait_start),
-    .start_walker             (start_walker),
+    .walker_idle              (walker_idle),
+    .walker_done              (walker_done),
     .walker_returning         (walker_returning),
-    .walker_named             (walker_named),
-    .walker_loading           (walker_loading),
+    .walker_marked            (walker_marked),
+    .walker_join              (walker_join),
+    .check_function           (check_function),
+    .check_page               (check_page),
+    .walker_hold              (walker_hold),
+    .start_valid              (start_valid),
+    .start_from_park          (start_from_park),
+    .start_walker             (start_walker),
+    .start_key_only           (start_key_only),
+    .start_function           (start_function),
+    .start_page               (start_page),
+    .start_frame              (start_frame),
+    .start_protection         (start_protection),
+    .start_entry              (start_entry),
     .result_frame             (result_frame),
     .result_protection        (result_protection),
     .result_key               (result_key),
@@ -211,25 +219,23 @@ module iommu_miss
   iommu_walkers walkers (
     .clk                      (clk),
     .rst_n                    (rst_n),
-    .park_valid               (park_valid),
-    .park_key_only            (park_key_only),
-    .park_function            (park_request[REQ_FUNCTION_LSB +: FUNCTION_W]),
-    .park_page                (park_request[REQ_ADDRESS_LSB + 12 +: PAGE_W]),
-    .park_frame               (park_frame),
-    .park_protection          (park_protection),
-    .park_join                (park_join),
-    .park_join_ready          (park_join_ready),
-    .join_walker              (join_walker),
-    .park_start               (park_start),
-    .park_attach_loading      (park_attach_loading),
-    .wait_valid               (wait_valid),
-    .wait_key_only            (wait_key_only),
-    .wait_entry               (wait_entry),
-    .wait_start               (wait_start),
+    .check_function           (check_function),
+    .check_page               (check_page),
+    .walker_join              (walker_join),
+    .start_valid              (start_valid),
+    .start_from_park          (start_from_park),
     .start_walker             (start_walker),
-    .walker_named             (walker_named),
-    .walker_loading           (walker_loading),
+    .start_key_only           (start_key_only),
+    .start_function           (start_function),
+    .start_page               (start_page),
+    .start_frame              (start_frame),
+    .start_protection         (start_protection),
+    .start_entry              (start_entry),
+    .walker_hold              (walker_hold),
+    .walker_idle              (walker_idle),
+    .walker_done              (walker_done),
     .walker_returning         (walker_returning),
+    .walker_marked            (walker_marked),
     .result_frame             (result_frame),
     .result_protection        (result_protection),
     .result_key               (result_key),

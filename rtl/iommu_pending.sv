@@ -13,24 +13,28 @@ module iommu_pending
   input  logic [FRAME_W-1:0] park_frame,
   input  logic park_protection,
 
-  // park outcome from the walkers
-  input  logic park_join,
-  input  logic park_join_ready,
-  input  logic [WALKER_ID_W-1:0] join_walker,
-  input  logic park_start,
-  output logic park_attach_loading,
-
-  // oldest entry waiting for a walker
-  output logic wait_valid,
-  output logic wait_key_only,
-  output logic [5:0] wait_entry,
-  input  logic wait_start,
-  input  logic [WALKER_ID_W-1:0] start_walker,
-
-  // walkers
+  // walker state and the join compare of the checked park
+  input  logic [WALKERS-1:0] walker_idle,
+  input  logic [WALKERS-1:0] walker_done,
   input  logic [WALKERS-1:0] walker_returning,
-  input  logic [WALKERS-1:0] walker_loading,
-  output logic [WALKERS-1:0] walker_named,
+  input  logic [WALKERS-1:0] walker_marked,
+  input  logic [WALKERS-1:0] walker_join,
+  output logic [FUNCTION_W-1:0] check_function,
+  output logic [PAGE_W-1:0] check_page,
+  output logic [WALKERS-1:0] walker_hold,
+
+  // walker start
+  output logic start_valid,
+  output logic start_from_park,
+  output logic [WALKER_ID_W-1:0] start_walker,
+  output logic start_key_only,
+  output logic [FUNCTION_W-1:0] start_function,
+  output logic [PAGE_W-1:0] start_page,
+  output logic [FRAME_W-1:0] start_frame,
+  output logic start_protection,
+  output logic [5:0] start_entry,
+
+  // walker results
   input  logic [WALKERS-1:0][FRAME_W-1:0] result_frame,
   input  logic [WALKERS-1:0] result_protection,
   input  logic [WALKERS-1:0][KEY_W-1:0] result_key,
@@ -77,8 +81,7 @@ module iommu_pending
   typedef enum logic [1:0] {
     WAIT_WALKER = 2'd0,
     WAIT_ON_WALKER = 2'd1,
-    READY = 2'd2,
-    ISSUED = 2'd3
+    READY = 2'd2
   } entry_state_t;
 
   // pair (row, column) with row < column in the packed age triangle
@@ -127,25 +130,60 @@ module iommu_pending
   logic [DEPTH-1:0] older [DEPTH];
   logic [DEPTH-1:0] ahead [DEPTH];
 
-  logic [FUNCTION_W-1:0] park_function;
-  logic [PAGE_W-1:0] park_page;
-  logic [PAYLOAD_W-1:0] park_payload;
+  // park stages: check compares, place decides and allocates
+  logic check_valid;
+  logic check_key_only;
+  logic [REQUEST_W-1:0] check_request;
+  logic [FRAME_W-1:0] check_frame;
+  logic check_protection;
+  logic same_as_place;
+  logic [DEPTH-1:0] check_leader_match;
+
+  logic place_valid;
+  logic place_key_only;
+  logic [REQUEST_W-1:0] place_request;
+  logic [FRAME_W-1:0] place_frame;
+  logic place_protection;
+  logic [FUNCTION_W-1:0] place_function;
+  logic [PAGE_W-1:0] place_page;
+  logic [PAYLOAD_W-1:0] place_payload;
+  logic [WALKERS-1:0] place_walker_match;
+  logic [DEPTH-1:0] place_leader_match;
+  logic place_same_previous;
+
+  logic previous_started;
+  logic [WALKER_ID_W-1:0] previous_walker;
+  logic previous_leader;
+  logic [DEPTH-1:0] previous_entry;
+
+  logic [WALKERS-1:0] walker_named;
+  logic any_idle;
+  logic [WALKER_ID_W-1:0] lowest_idle;
+  logic wait_valid;
+  logic wait_start;
+  logic [WALKERS-1:0] walker_match;
+  logic park_join;
+  logic park_join_ready;
+  logic [WALKER_ID_W-1:0] join_walker;
+  logic [DEPTH-1:0] leader_match;
+  logic leader_waiting;
+  logic leader_attached;
+  logic [WALKER_ID_W-1:0] leader_walker;
+  logic park_start;
+  logic new_leader;
 
   logic [DEPTH-1:0] waiting;
   logic [DEPTH-1:0] waiting_leader;
   logic [DEPTH-1:0] attached;
   logic [DEPTH-1:0] ready;
-  logic [DEPTH-1:0] issued;
   logic [DEPTH-1:0] wake;
   logic [DEPTH-1:0] loading_leader;
   logic [DEPTH-1:0] key_equal;
-  logic [DEPTH-1:0] leader_match;
   logic [DEPTH-1:0] follower_start;
   logic [DEPTH-1:0] wait_blocked;
   logic [DEPTH-1:0] wait_pick;
   logic [5:0] wait_index;
   logic park_attach;
-  logic [WALKER_ID_W-1:0] loading_walker;
   logic [5:0] park_leader_index;
 
   logic [5:0] free_index;
@@ -154,6 +192,8 @@ module iommu_pending
   logic [DEPTH-1:0] next_valid;
   logic [5:0] free_index_next;
   logic [5:0] ready_and_waking;
+  logic [5:0] ready_count_more;
+  logic park_ready;
 
   entry_state_t park_state;
   logic [WALKER_ID_W-1:0] park_walker;
@@ -161,7 +201,10 @@ module iommu_pending
   logic [DEPTH-1:0] pick;
   logic pick_valid;
   logic [5:0] pick_index;
-  logic issue;
+  logic [DEPTH-1:0] issued_pick;
+  logic [DEPTH-1:0] issued;
+  logic [DEPTH-1:0] ready_left;
+  logic load_port;
   logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] blocked;
   logic [DEPTH-1:0] fresh_pick;
@@ -171,7 +214,7 @@ module iommu_pending
   logic [5:0] next_pick_index;
   logic [WALKER_ID_W-1:0] pick_walker;
 
-  logic [2:0] barrier_window;
+  logic [3:0] barrier_window;
   logic barrier_open;
 
   logic [BANK_W-1:0] bank_read_data [3];
@@ -186,9 +229,63 @@ module iommu_pending
   logic [PAYLOAD_W-1:0] load_flop_payload;
   logic [PAYLOAD_W-1:0] load_payload;
 
-  assign park_function = park_request[REQ_FUNCTION_LSB +: FUNCTION_W];
-  assign park_page = park_request[REQ_ADDRESS_LSB + 12 +: PAGE_W];
-  assign park_payload = {park_protection, park_frame, park_request};
+  // check stage: the park is registered next to the entries, and its function and page
+  // are compared with every waiting or loading leader, the walkers and the park ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      place_valid <= 1'b0;
+    end else begin
+      check_valid <= park_valid;
+      place_valid <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_valid) begin
+      check_key_only <= park_key_only;
+      check_request <= park_request;
+      check_frame <= park_frame;
+      check_protection <= park_protection;
+    end
+  end
+
+  assign check_function = check_request[REQ_FUNCTION_LSB +: FUNCTION_W];
+  assign check_page = check_request[REQ_ADDRESS_LSB + 12 +: PAGE_W];
+  assign same_as_place = place_valid && (check_function == place_function) && (check_page == place_page);
+
+  // place stage
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      place_key_only <= check_key_only;
+      place_request <= check_request;
+      place_frame <= check_frame;
+      place_protection <= check_protection;
+      place_walker_match <= walker_join;
+      place_leader_match <= check_leader_match;
+      place_same_previous <= same_as_place;
+    end
+  end
+
+  assign place_function = place_request[REQ_FUNCTION_LSB +: FUNCTION_W];
+  assign place_page = place_request[REQ_ADDRESS_LSB + 12 +: PAGE_W];
+  assign place_payload = {place_protection, place_frame, place_request};
+
+  // what the park ahead did, for a park of the same page right behind it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_started <= 1'b0;
+      previous_leader <= 1'b0;
+    end else begin
+      previous_started <= park_start;
+      previous_leader <= new_leader;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_walker <= lowest_idle;
+    previous_entry <= free_target;
+  end
 
   // age relation in both orientations
   always_comb begin
@@ -230,7 +327,6 @@ module iommu_pending
     assign waiting[entry] = entry_valid[entry] && (entry_state[entry] == WAIT_WALKER);
     assign attached[entry] = entry_valid[entry] && (entry_state[entry] == WAIT_ON_WALKER);
     assign ready[entry] = entry_valid[entry] && (entry_state[entry] == READY);
-    assign issued[entry] = entry_valid[entry] && (entry_state[entry] == ISSUED);
     assign waiting_leader[entry] = waiting[entry] && entry_leader[entry];
     // registered a cycle early from the walker's return condition
     always_ff @(posedge clk) begin
@@ -240,9 +336,20 @@ module iommu_pending
         wake[entry] <= attached[entry] && walker_returning[entry_walker[entry]];
       end
     end
-    assign loading_leader[entry] = attached[entry] && entry_leader[entry] && walker_loading[entry_walker[entry]];
-    assign key_equal[entry] = (entry_function[entry] == park_function) && (entry_page[entry] == park_page);
-    assign leader_match[entry] = (waiting_leader[entry] || loading_leader[entry]) && key_equal[entry];
+
+    // set while the walker this leader started loads the payload
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        loading_leader[entry] <= 1'b0;
+      end else if (wait_start && wait_pick[entry]) begin
+        loading_leader[entry] <= 1'b1;
+      end else if (load_response_valid && (load_response_walker == entry_walker[entry])) begin
+        loading_leader[entry] <= 1'b0;
+      end
+    end
+
+    assign key_equal[entry] = (entry_function[entry] == check_function) && (entry_page[entry] == check_page);
+    assign check_leader_match[entry] = (waiting_leader[entry] || loading_leader[entry]) && key_equal[entry];
     assign follower_start[entry] = waiting[entry] && !entry_leader[entry]
                                    && (entry_leader_index[entry] == wait_index);
   end
@@ -257,33 +364,71 @@ module iommu_pending
   assign wait_pick = waiting_leader & ~wait_blocked;
   assign wait_valid = |waiting_leader;
   assign wait_index = encode(wait_pick);
-  assign wait_entry = wait_index;
 
-  assign wait_key_only = |(wait_pick & entry_key_only);
-
-  // park outcome: a match on a leading entry whose walker is still loading
-  // the payload joins that walker, since its function and page are not known yet
-  assign park_attach = wait_start && |(leader_match & wait_pick);
-  assign park_attach_loading = |(leader_match & loading_leader);
-  assign park_leader_index = encode(leader_match);
-
+  // lowest idle walker; one walker starts per cycle, and an entry waiting for a walker
+  // goes ahead of the park
   always_comb begin
-    loading_walker = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (leader_match[entry] && loading_leader[entry]) begin
-        loading_walker = loading_walker | entry_walker[entry];
+    any_idle = 1'b0;
+    lowest_idle = '0;
+    for (int walker = WALKERS - 1; walker >= 0; walker--) begin
+      if (walker_idle[walker]) begin
+        any_idle = 1'b1;
+        lowest_idle = WALKER_ID_W'(walker);
       end
     end
   end
 
+  assign wait_start = wait_valid && any_idle;
+
+  // place decision. A walker started by the park ahead, or a leader it became, was not
+  // there at the check and is added here; a walker marked since the check is not joined.
   always_comb begin
-    park_walker = start_walker;
+    walker_match = place_walker_match;
+    if (place_same_previous && previous_started) begin
+      walker_match[previous_walker] = 1'b1;
+    end
+    walker_match = walker_match & ~walker_idle & ~walker_marked;
+  end
+
+  always_comb begin
+    join_walker = '0;
+    for (int walker = WALKERS - 1; walker >= 0; walker--) begin
+      if (walker_match[walker]) begin
+        join_walker = WALKER_ID_W'(walker);
+      end
+    end
+  end
+
+  assign park_join = place_valid && |walker_match;
+  assign park_join_ready = walker_done[join_walker] || walker_returning[join_walker];
+
+  assign leader_match = place_leader_match | ((place_same_previous && previous_leader) ? previous_entry : '0);
+  assign leader_waiting = |(leader_match & waiting);
+  assign park_attach = wait_start && |(leader_match & wait_pick);
+  assign park_leader_index = encode(leader_match);
+
+  // a leader that has started a walker since the check is joined through that walker
+  always_comb begin
+    leader_walker = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (leader_match[entry] && attached[entry]) begin
+        leader_walker = leader_walker | entry_walker[entry];
+      end
+    end
+  end
+
+  assign leader_attached = |(leader_match & attached) && !walker_marked[leader_walker];
+  assign park_start = place_valid && !park_join && !leader_attached && !leader_waiting && !wait_valid && any_idle;
+  assign new_leader = place_valid && !park_join && !leader_attached && !leader_waiting && !park_start;
+
+  always_comb begin
+    park_walker = lowest_idle;
     if (park_join) begin
       park_walker = join_walker;
       park_state = park_join_ready ? READY : WAIT_ON_WALKER;
-    end else if (park_attach_loading) begin
-      park_walker = loading_walker;
-      park_state = WAIT_ON_WALKER;
+    end else if (leader_attached) begin
+      park_walker = leader_walker;
+      park_state = (walker_done[leader_walker] || walker_returning[leader_walker]) ? READY : WAIT_ON_WALKER;
     end else if (park_start || park_attach) begin
       park_state = WAIT_ON_WALKER;
     end else begin
@@ -291,8 +436,22 @@ module iommu_pending
     end
   end
 
+  // walker start
+  assign start_valid = wait_start || park_start;
+  assign start_from_park = !wait_start;
+  assign start_walker = lowest_idle;
+  assign start_key_only = wait_start ? |(wait_pick & entry_key_only) : place_key_only;
+  assign start_function = place_function;
+  assign start_page = place_page;
+  assign start_frame = place_frame;
+  assign start_protection = place_protection;
+  assign start_entry = wait_index;
+
+  // a walker stays while an entry or a park in flight names it
+  assign walker_hold = walker_named | (check_valid ? walker_join : '0) | (place_valid ? place_walker_match : '0);
+
   // allocation at the lowest free entry
-  assign allocate = park_valid ? free_target : '0;
+  assign allocate = place_valid ? free_target : '0;
   assign next_valid = allocate | (entry_valid & ~issued);
 
   always_comb begin
@@ -305,7 +464,10 @@ module iommu_pending
   end
 
   // counts; at most one entry is freed per cycle
-  assign ready_and_waking = count_ones(ready | wake);
+  // the join compare and the grant arrive late, so they only choose among precomputed counts
+  assign ready_and_waking = count_ones(ready_left | wake);
+  assign ready_count_more = ready_and_waking + 6'd1;
+  assign park_ready = place_valid && (park_state == READY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,8 +480,8 @@ module iommu_pending
       for (int entry = 0; entry < DEPTH; entry++) begin
         free_target[entry] <= !next_valid[entry] && (free_index_next == 6'(entry));
       end
-      pending_free_count <= pending_free_count - 6'(park_valid) + 6'(|issued);
-      replay_ready_count <= ready_and_waking + 6'(park_join && park_join_ready) - 6'(issue);
+      pending_free_count <= pending_free_count - 6'(park_valid) + 6'(replay_valid);
+      replay_ready_count <= park_ready ? ready_count_more : ready_and_waking;
     end
   end
 
@@ -350,8 +512,9 @@ module iommu_pending
             end
           end
           READY: begin
-            if (issue && pick[entry]) begin
-              entry_state[entry] <= ISSUED;
+            if (issued[entry]) begin
+              entry_valid[entry] <= 1'b0;
+              entry_barrier[entry] <= 1'b0;
             end
           end
           default: begin
@@ -367,9 +530,9 @@ module iommu_pending
         entry_walker[entry] <= park_walker;
         entry_leader[entry] <= !(|leader_match);
         entry_leader_index[entry] <= park_leader_index;
-        entry_key_only[entry] <= park_key_only;
-        entry_function[entry] <= park_function;
-        entry_page[entry] <= park_page;
+        entry_key_only[entry] <= place_key_only;
+        entry_function[entry] <= place_function;
+        entry_page[entry] <= place_page;
       end else if (wait_start && waiting[entry] && (wait_pick[entry] || follower_start[entry])) begin
         entry_walker[entry] <= start_walker;
       end
@@ -386,11 +549,15 @@ module iommu_pending
     end
   end
 
-  // wake and oldest-ready pick in one cycle. The entry picked last cycle is left out of the
-  // candidates, and its own blocked bit tells whether a candidate is older, so the late
-  // replay grant only steers the final select.
-  assign issue = replay_grant && pick_valid;
-  assign candidate = (ready & ~pick) | wake;
+  // The replay grant arrives late in its cycle, so it only sets replay_valid and clears
+  // replay_available for one cycle. The entry it took is the pick registered with it, and
+  // it leaves the candidates in the next cycle, while its replay is at kr.
+  assign issued = replay_valid ? issued_pick : '0;
+  assign ready_left = ready & ~issued;
+
+  // wake and oldest-ready pick in one cycle; the entry picked last cycle is left out of
+  // the candidates, and its own blocked bit tells whether a candidate is older
+  assign candidate = (ready_left & ~pick) | wake;
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -400,7 +567,7 @@ module iommu_pending
 
   assign fresh_pick = candidate & ~blocked;
   assign pick_blocked = |(pick & blocked);
-  assign pick_hold = pick_valid && !pick_blocked && !replay_grant;
+  assign pick_hold = pick_valid && !pick_blocked && !(|(pick & issued));
   assign next_pick = pick_hold ? pick : fresh_pick;
   assign next_pick_index = pick_hold ? pick_index : encode(fresh_pick);
 
@@ -408,17 +575,20 @@ module iommu_pending
     if (!rst_n) begin
       pick <= '0;
       pick_valid <= 1'b0;
+      replay_available <= 1'b0;
+      replay_valid <= 1'b0;
     end else begin
       pick <= next_pick;
       pick_valid <= |next_pick;
+      replay_available <= |next_pick && !(replay_grant && replay_available);
+      replay_valid <= replay_grant && replay_available;
     end
   end
 
   always_ff @(posedge clk) begin
     pick_index <= next_pick_index;
+    issued_pick <= pick;
   end
-
-  assign replay_available = pick_valid;
 
   always_comb begin
     pick_walker = '0;
@@ -430,10 +600,11 @@ module iommu_pending
   end
 
   // payload macros for entries 0 to 31
-  assign macro_write = park_valid && (free_index < 6'(MACRO_ENTRIES));
-  assign read_enable = issue || load_read_valid;
-  assign read_address = issue ? pick_index[4:0] : load_read_entry[4:0];
-  assign load_read_accept = load_read_valid && !issue;
+  assign macro_write = place_valid && (free_index < 6'(MACRO_ENTRIES));
+  assign load_port = !replay_available;
+  assign read_enable = replay_available || load_read_valid;
+  assign read_address = load_port ? load_read_entry[4:0] : pick_index[4:0];
+  assign load_read_accept = load_read_valid && load_port;
 
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
     iommu_regfile_32x46 payload (
@@ -443,7 +614,7 @@ module iommu_pending
       .read_data    (bank_read_data[bank]),
       .write_enable (macro_write),
       .write_address(free_index[4:0]),
-      .write_data   (park_payload[bank * BANK_W +: BANK_W])
+      .write_data   (place_payload[bank * BANK_W +: BANK_W])
     );
     assign macro_payload[bank * BANK_W +: BANK_W] = bank_read_data[bank];
   end
@@ -457,7 +628,7 @@ module iommu_pending
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < FLOP_ENTRIES; entry++) begin
         if (free_target[MACRO_ENTRIES + entry]) begin
-          payload[entry] <= park_payload;
+          payload[entry] <= place_payload;
         end
       end
     end
@@ -476,7 +647,7 @@ module iommu_pending
     end
 
     always_ff @(posedge clk) begin
-      if (issue) begin
+      if (replay_available) begin
         replay_flop_request <= flop_request;
       end
       if (load_read_accept) begin
@@ -488,17 +659,9 @@ module iommu_pending
     assign load_flop_payload = '0;
   end
 
-  // replay at kr, the cycle after the grant
+  // replay at kr, the cycle after the grant, from registers loaded in every cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      replay_valid <= 1'b0;
-    end else begin
-      replay_valid <= issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
+    if (replay_available) begin
       replay_from_flops <= pick_index >= 6'(MACRO_ENTRIES);
       replay_frame <= result_frame[pick_walker];
       replay_protection <= result_protection[pick_walker];
@@ -536,13 +699,14 @@ module iommu_pending
     if (!rst_n) begin
       barrier_window <= '0;
     end else if (inval_valid) begin
-      barrier_window <= 3'd7;
-    end else if (barrier_window != 3'd0) begin
-      barrier_window <= barrier_window - 3'd1;
+      barrier_window <= 4'd9;
+    end else if (barrier_window != 4'd0) begin
+      barrier_window <= barrier_window - 4'd1;
     end
   end
 
-  assign barrier_open = inval_valid || (barrier_window != 3'd0);
-  assign barrier_busy = |entry_barrier || (barrier_window != 3'd0);
+  // a park reaches its entry two cycles after ob, so the window covers ten cycles
+  assign barrier_open = inval_valid || (barrier_window != 4'd0);
+  assign barrier_busy = |entry_barrier || (barrier_window != 4'd0);
 
 endmodule

@@ -23,9 +23,13 @@ module iommu_tlb
   input  logic [FRAME_W-1:0]    tlb_fill_frame,
   input  logic                  tlb_fill_protection,
 
-  // invalidation clear of one set
+  // invalidation, a read of one set and then a clear of its matching ways
   input  logic                  clear_grant,
+  input  logic                  clear_write,
   input  logic [SET_W-1:0]      clear_set,
+  input  logic [1:0]            clear_scope,
+  input  logic [FUNCTION_W-1:0] clear_function,
+  input  logic [BOUND_W-1:0]    clear_tag,
 
   // cmp stage
   output logic                  cmp_hit,
@@ -46,11 +50,17 @@ module iommu_tlb
   logic [1:0]           fill_way;
   logic [SET_W-1:0]     address;
   logic                 clearing;
+  logic                 clear_read;
+  logic                 clear_read_seen;
+  logic [TLB_WAYS-1:0]  clear_hit;
+  logic [TLB_WAYS-1:0]  clear_mask;
+  logic [TLB_WAYS-1:0]  clear_ways;
   logic [127:0]         write_word;
   logic [127:0]         read_word [TLB_WAYS];
   logic [TLB_WAYS-1:0]  chip_enable;
   logic [TLB_WAYS-1:0]  write_enable;
   logic [TLB_WAYS-1:0]  match;
+  logic [TLB_WAYS-1:0]  lowest_match;
   logic [FRAME_W-1:0]   frame;
   logic                 protection;
 
@@ -84,8 +94,41 @@ module iommu_tlb
     end
   end
 
+  // invalidation match, taken straight from the macros when the clear follows its read
+  assign clear_read = clear_grant & ~clear_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_read_seen <= 1'b0;
+    end else begin
+      clear_read_seen <= clear_read;
+    end
+  end
+
+  for (genvar w = 0; w < TLB_WAYS; w++) begin : g_clear
+    assign clear_hit[w] = read_word[w][0]
+                        & (read_word[w][FUNCTION_LSB +: FUNCTION_W] == clear_function)
+                        & ((clear_scope != SCOPE_PAGE) | (read_word[w][TAG_LSB +: BOUND_W] == clear_tag));
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_read_seen) begin
+      clear_mask <= clear_hit;
+    end
+  end
+
+  always_comb begin
+    if (clear_scope == SCOPE_ALL) begin
+      clear_ways = '1;
+    end else if (clear_read_seen) begin
+      clear_ways = clear_hit;
+    end else begin
+      clear_ways = clear_mask;
+    end
+  end
+
   // macro ports
-  assign clearing = sweep_active | clear_grant;
+  assign clearing = sweep_active | (clear_grant & clear_write);
 
   always_comb begin
     if (sweep_active) begin
@@ -111,8 +154,8 @@ module iommu_tlb
   end
 
   for (genvar w = 0; w < TLB_WAYS; w++) begin : g_way
-    assign write_enable[w] = clearing | (tlb_fill_grant & (fill_way == 2'(w)));
-    assign chip_enable[w] = write_enable[w] | rq_valid;
+    assign write_enable[w] = sweep_active | (clear_grant & clear_write & clear_ways[w]) | (tlb_fill_grant & (fill_way == 2'(w)));
+    assign chip_enable[w] = write_enable[w] | clear_read | rq_valid;
 
     iommu_sram_256x128 u_way (
       .clk         (clk),
@@ -128,13 +171,21 @@ module iommu_tlb
                     & (read_word[w][TAG_LSB +: BOUND_W] == lk_region);
   end
 
+  // lowest hit way wins
+  // A page can sit in two ways with different frames between a table change and its invalidation, so the ways
+  // are never ORed together.
+  assign lowest_match[0] = match[0];
+  assign lowest_match[1] = match[1] & ~match[0];
+  assign lowest_match[2] = match[2] & ~match[1] & ~match[0];
+  assign lowest_match[3] = match[3] & ~match[2] & ~match[1] & ~match[0];
+
   // only the hit way's frame and protection are selected
   always_comb begin
     frame = '0;
     protection = 1'b0;
     for (int w = 0; w < TLB_WAYS; w++) begin
-      frame = frame | (read_word[w][FRAME_LSB +: FRAME_W] & {FRAME_W{match[w]}});
-      protection = protection | (read_word[w][PROTECTION_BIT] & match[w]);
+      frame = frame | (read_word[w][FRAME_LSB +: FRAME_W] & {FRAME_W{lowest_match[w]}});
+      protection = protection | (read_word[w][PROTECTION_BIT] & lowest_match[w]);
     end
   end
 

@@ -15,9 +15,9 @@ module iommu_walker
   input  logic [5:0] start_entry,
   input  logic release_walker,
 
-  // join compare against a parking request
-  input  logic [FUNCTION_W-1:0] park_function,
-  input  logic [PAGE_W-1:0] park_page,
+  // join compare against a checked park
+  input  logic [FUNCTION_W-1:0] check_function,
+  input  logic [PAGE_W-1:0] check_page,
   output logic join_match,
 
   // invalidation
@@ -35,7 +35,6 @@ module iommu_walker
   output logic notice_hit,
 
   // payload of a waiting entry
-  output logic loading,
   output logic load_request,
   output logic [5:0] load_entry,
   input  logic load_accept,
@@ -107,6 +106,7 @@ module iommu_walker
 
   walker_state_t state;
   logic frame_valid;
+  logic loading;
   logic key_only;
   logic [KEY_W-1:0] key;
   logic notice_seen;
@@ -135,7 +135,7 @@ module iommu_walker
   assign marked_now = marked | marking;
 
   // join compare; a loading walker is joined through its leading entry instead
-  assign join_match = !idle && !loading && !marked && (function_number == park_function) && (page == park_page);
+  assign join_match = !idle && !loading && !marked && (function_number == check_function) && (page == check_page);
 
   // invalidation scope; a loading walker has read nothing yet
   always_comb begin

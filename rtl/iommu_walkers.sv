@@ -4,30 +4,28 @@ module iommu_walkers
   input  logic clk,
   input  logic rst_n,
 
-  // parking request
-  input  logic park_valid,
-  input  logic park_key_only,
-  input  logic [FUNCTION_W-1:0] park_function,
-  input  logic [PAGE_W-1:0] park_page,
-  input  logic [FRAME_W-1:0] park_frame,
-  input  logic park_protection,
-  output logic park_join,
-  output logic park_join_ready,
-  output logic [WALKER_ID_W-1:0] join_walker,
-  output logic park_start,
-  input  logic park_attach_loading,
+  // join compare of the checked park
+  input  logic [FUNCTION_W-1:0] check_function,
+  input  logic [PAGE_W-1:0] check_page,
+  output logic [WALKERS-1:0] walker_join,
 
-  // oldest entry waiting for a walker
-  input  logic wait_valid,
-  input  logic wait_key_only,
-  input  logic [5:0] wait_entry,
-  output logic wait_start,
-  output logic [WALKER_ID_W-1:0] start_walker,
+  // start and release
+  input  logic start_valid,
+  input  logic start_from_park,
+  input  logic [WALKER_ID_W-1:0] start_walker,
+  input  logic start_key_only,
+  input  logic [FUNCTION_W-1:0] start_function,
+  input  logic [PAGE_W-1:0] start_page,
+  input  logic [FRAME_W-1:0] start_frame,
+  input  logic start_protection,
+  input  logic [5:0] start_entry,
+  input  logic [WALKERS-1:0] walker_hold,
 
-  // pending queue view
-  input  logic [WALKERS-1:0] walker_named,
+  // walker state and results
+  output logic [WALKERS-1:0] walker_idle,
+  output logic [WALKERS-1:0] walker_done,
   output logic [WALKERS-1:0] walker_returning,
-  output logic [WALKERS-1:0] walker_loading,
+  output logic [WALKERS-1:0] walker_marked,
   output logic [WALKERS-1:0][FRAME_W-1:0] result_frame,
   output logic [WALKERS-1:0] result_protection,
   output logic [WALKERS-1:0][KEY_W-1:0] result_key,
@@ -103,11 +101,7 @@ module iommu_walkers
   output logic inval_busy
 );
 
-  logic [WALKERS-1:0] walker_idle;
-  logic [WALKERS-1:0] walker_done;
-  logic [WALKERS-1:0] walker_marked;
   logic [WALKERS-1:0] walker_marking;
-  logic [WALKERS-1:0] walker_join;
   logic [WALKERS-1:0] walker_notice;
   logic [WALKERS-1:0][FUNCTION_W-1:0] walker_function;
   logic [WALKERS-1:0][PAGE_W-1:0] walker_page;
@@ -123,12 +117,6 @@ module iommu_walkers
   logic [WALKERS-1:0][FRAME_W-1:0] cache_request_frame;
   logic [WALKERS-1:0] tlb_fill_request;
   logic [WALKERS-1:0] key_fill_request;
-
-  logic any_idle;
-  logic [WALKER_ID_W-1:0] lowest_idle;
-  logic any_join;
-  logic start_now;
-  logic start_key_only;
 
   logic load_grant_valid;
   logic [WALKER_ID_W-1:0] load_grant_index;
@@ -158,45 +146,16 @@ module iommu_walkers
 
   logic [WALKERS-1:0] fill_held;
 
-  // lowest idle walker and lowest joinable walker
-  always_comb begin
-    any_idle = 1'b0;
-    lowest_idle = '0;
-    any_join = 1'b0;
-    join_walker = '0;
-    for (int walker = WALKERS - 1; walker >= 0; walker--) begin
-      if (walker_idle[walker]) begin
-        any_idle = 1'b1;
-        lowest_idle = WALKER_ID_W'(walker);
-      end
-      if (walker_join[walker]) begin
-        any_join = 1'b1;
-        join_walker = WALKER_ID_W'(walker);
-      end
-    end
-  end
-
-  // one start per cycle, waiting entries ahead of new misses
-  assign park_join = park_valid && any_join;
-  assign park_join_ready = walker_done[join_walker] || walker_returning[join_walker];
-  assign wait_start = wait_valid && any_idle;
-  assign park_start = park_valid && !any_join && !park_attach_loading && !wait_valid && any_idle;
-  assign start_now = wait_start || park_start;
-  assign start_walker = lowest_idle;
-
-  assign start_key_only = wait_start ? wait_key_only : park_key_only;
-
   always_comb begin
     walker_start = '0;
-    walker_start[lowest_idle] = start_now;
+    walker_start[start_walker] = start_valid;
   end
 
   // a walker is released when nothing names it or waits on its fills
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
       walker_release[walker] = walker_done[walker]
-                               && !walker_named[walker]
-                               && !(park_join && (join_walker == WALKER_ID_W'(walker)))
+                               && !walker_hold[walker]
                                && !tlb_fill_request[walker]
                                && !key_fill_request[walker]
                                && !fill_held[walker];
@@ -210,15 +169,15 @@ module iommu_walkers
       .rst_n                    (rst_n),
       .start                    (walker_start[walker]),
       .start_key_only           (start_key_only),
-      .start_from_park          (!wait_start),
-      .start_function           (park_function),
-      .start_page               (park_page),
-      .start_frame              (park_frame),
-      .start_protection         (park_protection),
-      .start_entry              (wait_entry),
+      .start_from_park          (start_from_park),
+      .start_function           (start_function),
+      .start_page               (start_page),
+      .start_frame              (start_frame),
+      .start_protection         (start_protection),
+      .start_entry              (start_entry),
       .release_walker           (walker_release[walker]),
-      .park_function            (park_function),
-      .park_page                (park_page),
+      .check_function           (check_function),
+      .check_page               (check_page),
       .join_match               (walker_join[walker]),
       .inval_valid              (inval_valid),
       .inval_scope              (inval_scope),
@@ -230,7 +189,6 @@ module iommu_walkers
       .notice_frame             (notice_apply_frame),
       .notice_key               (notice_apply_key),
       .notice_hit               (walker_notice[walker]),
-      .loading                  (walker_loading[walker]),
       .load_request             (load_request[walker]),
       .load_entry               (load_entry[walker]),
       .load_accept              (load_read_accept && (load_read_walker == WALKER_ID_W'(walker))),
@@ -291,8 +249,9 @@ module iommu_walkers
   assign load_read_walker = load_grant_index;
   assign load_read_entry = load_entry[load_grant_index];
 
-  // context reads
-  assign context_load = !ctx_read_valid || ctx_read_ready;
+  // context reads; the register is loaded only when empty, so that the late ready only
+  // clears it
+  assign context_load = !ctx_read_valid;
 
   iommu_round_robin context_arbiter (
     .clk        (clk),
@@ -309,6 +268,8 @@ module iommu_walkers
       ctx_read_valid <= 1'b0;
     end else if (context_load) begin
       ctx_read_valid <= context_grant_valid;
+    end else if (ctx_read_ready) begin
+      ctx_read_valid <= 1'b0;
     end
   end
 
@@ -338,8 +299,8 @@ module iommu_walkers
   assign cache_frame = cache_request_frame[cache_grant_index];
   assign cache_walker = cache_grant_index;
 
-  // iotlb fills
-  assign tlb_fill_load = !tlb_fill_valid || tlb_fill_ready;
+  // iotlb fills, loaded only into an empty register like the context reads
+  assign tlb_fill_load = !tlb_fill_valid;
 
   iommu_round_robin tlb_fill_arbiter (
     .clk        (clk),
@@ -358,7 +319,7 @@ module iommu_walkers
       tlb_fill_valid <= 1'b0;
     end else if (tlb_fill_load) begin
       tlb_fill_valid <= tlb_fill_grant_valid;
-    end else if (walker_marking[tlb_fill_walker]) begin
+    end else if (tlb_fill_ready || walker_marking[tlb_fill_walker]) begin
       tlb_fill_valid <= 1'b0;
     end
   end
@@ -374,7 +335,7 @@ module iommu_walkers
   end
 
   // key-cache fills
-  assign key_fill_load = !key_fill_valid || key_fill_ready;
+  assign key_fill_load = !key_fill_valid;
 
   iommu_round_robin key_fill_arbiter (
     .clk        (clk),
@@ -393,7 +354,7 @@ module iommu_walkers
       key_fill_valid <= 1'b0;
     end else if (key_fill_load) begin
       key_fill_valid <= key_fill_grant_valid;
-    end else if (walker_marking[key_fill_walker]) begin
+    end else if (key_fill_ready || walker_marking[key_fill_walker]) begin
       key_fill_valid <= 1'b0;
     end
   end

@@ -1,7 +1,7 @@
 module lahore_iommu
   import iommu_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 32
+  parameter int PENDING_DEPTH = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -147,6 +147,7 @@ module lahore_iommu
   logic                   lk_served;
   logic [1:0]             clear_demand;
   logic [SET_W-1:0]       clear_set;
+  logic                   clear_write;
   logic                   clear_grant;
   logic                   tlb_fill_block;
   logic                   command_valid;
@@ -379,6 +380,7 @@ module lahore_iommu
     .command_grant   (command_grant),
     .clear_demand    (clear_demand),
     .clear_set       (clear_set),
+    .clear_write     (clear_write),
     .clear_grant     (clear_grant),
     .tlb_fill_block  (tlb_fill_block),
     .inval_valid     (inval_valid),
@@ -441,7 +443,11 @@ module lahore_iommu
     .tlb_fill_frame     (tlb_fill_frame),
     .tlb_fill_protection(tlb_fill_protection),
     .clear_grant        (clear_grant),
+    .clear_write        (clear_write),
     .clear_set          (clear_set),
+    .clear_scope        (inval_scope),
+    .clear_function     (inval_function),
+    .clear_tag          (inval_page[PAGE_W-1:SET_W]),
     .cmp_hit            (cmp_hit),
     .cmp_frame          (cmp_frame),
     .cmp_protection     (cmp_protection)
