@@ -59,10 +59,10 @@
   "bench": {
     "top": "lahore_iommu_tb",
     "files": [
-      "tb/iommu_tb_apb.sv",
       "tb/iommu_tb_memory.sv",
-      "tb/iommu_tb_notices.sv",
+      "tb/iommu_tb_apb.sv",
       "tb/iommu_tb_requests.sv",
+      "tb/iommu_tb_notices.sv",
       "tb/iommu_tb_scoreboard.sv",
       "tb/lahore_iommu_tb.sv"
     ],
@@ -78,7 +78,10 @@
       "+test=walkers",
       "+test=keys",
       "+test=invalidate",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2 +apb_ns=10.013",
+      "+test=apb_reset +seed=3 +apb_ns=9.97",
+      "+test=core_reset +seed=4 +apb_ns=10.013"
     ]
   },
   "spec": "doc/specification.rst",
