@@ -4,8 +4,10 @@ LAHORE-IOMMU design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and recomputed its budgets, and each finding below is a case that
 failed. Findings R1 to R17 come from the first review. The revised plan was reviewed again, and findings S1 to S6
-come from that second review. Every fix is part of the specification. Runs named ``test=NAME`` are runs of the
-testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist yet.
+come from that second review. Findings M1 to M9 are counterexamples of the protocol models that changed the design
+after both reviews. Every fix is part of the specification. Runs named ``test=NAME`` are runs of the testbench
+(``tb/lahore_iommu_tb.sv``), the message model's runs are ``translation`` and ``keys``, the key pipeline model's are
+``notices`` and ``writes``, and checks marked as planned do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist y
        walker is ever freed, and every miss hangs.
      - No order per function. A freed walker goes to the oldest entry waiting for one, ahead of new misses, and a
        walker is freed only when no entry names it.
-     - ``test=walkers`` (nine pages round robin in one function), message model
+     - ``test=walkers`` (nine pages round robin in one function), message model ``translation`` and ``keys``
    * - R2
      - high
      - A request that hits both caches arrives one cycle after an older request of its function has missed. It
@@ -37,21 +39,21 @@ testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist y
        replays needs many.
      - An accepted request never stalls. Every other user of a macro takes a hole made by holding ``req_ready``
        low. Changed keys wait in a key write buffer that ``kc`` forwards from.
-     - ``test=workload`` mixed phase, key pipeline model
+     - ``test=workload`` mixed phase, key pipeline model ``notices``
    * - R4
      - high
      - A miss joins a walker in the cycle in which that walker returns. The entry is never woken, or the walker is
        reused and later wakes it with another function's frame.
      - A join to a walker that returns in that cycle, or has returned, writes the entry as ready. A walker is
        freed only when no entry names it.
-     - ``test=walkers`` (second request timed around the first one's return), message model
+     - ``test=walkers`` (second request timed around the first one's return), message model ``keys``
    * - R5
      - high
      - The pending queue is full of walk misses when a TLB hit misses the key cache at ``kc``. It cannot park,
        replays cannot pass it, and nothing is freed.
      - ``req_ready`` stays low unless an entry is reserved for every request in ``rq`` to ``ob``. An entry is freed
        once its replay has passed ``kc``.
-     - ``test=walkers`` (queue full of walks, then key misses), message model
+     - ``test=walkers`` (queue full of walks, then key misses), message model ``keys``
    * - R6
      - high
      - A woken entry waits while four fills evict its frame's key, so its replay misses the key cache again and
@@ -59,7 +61,7 @@ testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist y
        ``cmp``.
      - The walker's result carries frame, protection and key, and the replay uses it. ``kc`` is the only park
        point, with reserved entries.
-     - ``test=keys`` (evictions of one key set during a long walk), key pipeline model
+     - ``test=keys`` (evictions of one key set during a long walk), key pipeline model ``notices``
    * - R7
      - high
      - A ``kcn_ready`` that depends on the offered frame needs 500 ps in and 550 ps out within one period. A
@@ -74,21 +76,21 @@ testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist y
        the old key, and writes it back over the new one at n+3.
      - A notice enters the key write buffer at ``kc`` as a replacement of the whole key, so requests behind it
        are forwarded the new key. Walkers that hold or fetch the frame's key take it too.
-     - ``test=keys`` (notice and request on one frame in adjacent cycles), key pipeline model
+     - ``test=keys`` (notice and request on one frame in adjacent cycles), key pipeline model ``notices``
    * - R9
      - high
      - A write sets change and its write-back waits on ``axi_awready``. The key is evicted, a read misses, its
        fetch overtakes the write-back and returns change 0, and the read's write-back clears change in memory.
      - Reference and change live in bytes of their own that write-backs only set, so no write-back clears a bit.
      - ``test=keys`` (change bit queued while its key is evicted and fetched again), the bench memory fails any
-       write of 0 to a reference or change byte or any write of byte 0, message model
+       write of 0 to a reference or change byte or any write of byte 0, message model ``keys``
    * - R10
      - high
      - Sizing lands near 40 entries, but three 32x46 macros hold only 32 entries of 138 bits.
      - Entries 32 and up keep their payload in flops, counted in the cell estimate and in the wake-and-pick
        timing.
-     - bench built at ``PENDING_DEPTH`` 24 and 40 by the project's own script (planned), first synthesis at the
-       chosen depth
+     - ``make bench-depths`` (every testbench run at ``PENDING_DEPTH`` 24 and 40), first synthesis at 32 entries
+       and at the chosen 24
    * - R11
      - high
      - After power-on or a core reset the first request reads unwritten macro sets, so valid is unknown and the
@@ -112,6 +114,7 @@ testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist y
      - An invalidation marks walks in flight. A marked walk serves its entries and fills nothing, and the command
        completes only when none is left. A walker reads its context when it starts.
      - ``test=invalidate`` (walk reads the old entry, the entry changes, the page is invalidated), message model
+       ``translation``
    * - R14
      - medium
      - With synchronous resets, ``req_ready`` or an AXI4 valid stays high until the first clock edge after the
@@ -128,19 +131,19 @@ testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist y
      - medium
      - The IOTLB pairs as first drawn turned their pins away from the channel or put the read data at the bottom.
      - The west macro of each pair is R180 and the east one MX.
-     - floorplan check in CI (orientations and pin sides, planned)
+     - floorplan check of ``make ci-flow`` (orientations and pin sides)
    * - R17
      - medium
      - The locked planned size of 100,000 cells lets synthesis reach 150,000 cells, three times the target.
      - None. The locked figure is a ceiling on synthesis only. The target of about 50,000 cells is met through
        ``PENDING_DEPTH`` and reported against 50,000 in the README.
-     - first synthesis count, README target table
+     - first synthesis count (53,800 cells at 32 entries, so ``PENDING_DEPTH`` is 24), README target table
    * - S1
      - high
      - New misses to a page join a walk that an invalidation has marked. They receive the old frame, and the
        walker, named by entries that keep arriving, is never freed.
      - Marked walkers are left out of the join compare, so a new miss starts a walk of its own.
-     - ``test=invalidate`` (requests sent while the marked walk is outstanding), message model
+     - ``test=invalidate`` (requests sent while the marked walk is outstanding), message model ``translation``
    * - S2
      - high
      - An invalidation completes while parked requests, or translated requests still in the output buffer, hold
@@ -155,13 +158,14 @@ testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist y
      - Every pending entry keeps its function and page in flops. When a walker starts for an entry, every waiting
        entry of the same function and page attaches to it in the same cycle.
      - ``test=walkers`` (nine pages in one function, sixteen pages over two functions), message model
+       ``translation``
    * - S4
      - high
      - The four-entry key write buffer overflows when requests, replays and a notice all add entries before a
        drain, and the notice is lost.
      - Eight entries, and an entry reserved before admission for every request, replay, notice and fill that can
        add one.
-     - ``test=keys`` (key write buffer full, then a notice), key pipeline model
+     - ``test=keys`` (key write buffer full, then a notice), key pipeline model ``notices``
    * - S5
      - high
      - With ``key_wb_skip`` set, the host clears a change bit while a write to the frame is in flight. The write was
@@ -170,11 +174,66 @@ testbench (``tb/lahore_iommu_tb.sv``), and runs marked as planned do not exist y
      - The host updates memory before it sends the notice, and ``kcn_ready`` completes the handshake only after
        the notice is applied and every request checked before it has left. The clear takes effect at the
        handshake.
-     - ``test=keys`` on the ECO revision with ``key_wb_skip`` set (planned), notice handshake in ``test=keys``
+     - ``test=keys`` on the ECO revision with ``key_wb_skip`` set (planned), notice handshake in ``test=keys``,
+       key pipeline model ``notices`` and ``writes`` (``key_wb_skip`` set)
    * - S6
      - high
      - Two walkers fetch the key of one frame and fill it into two ways of the key-cache set. A later notice
        updates one way, and the stale copy in the other still serves requests.
      - A fill reads the set again and overwrites the way that holds the frame, allocating a way only when none
        does.
-     - ``test=keys`` (two functions map one frame, then a notice), key pipeline model
+     - ``test=keys`` (two functions map one frame, then a notice), key pipeline model ``notices``
+   * - M1
+     - high
+     - A key-only miss looked up the IOTLB before an invalidation of its page, parks after it, and is given the old
+       frame with the fetched key.
+     - It parks as an IOTLB miss. At ``inval_valid`` the pipeline converts key-only parks between ``cmp`` and ``ob``,
+       and the miss unit converts waiting key-only entries.
+     - message model ``translation``, no directed test yet
+   * - M2
+     - high
+     - A walker probes the walk cache while an invalidation clears it and finds an old upper-level entry.
+     - Walkers do not use the walk cache while its clear runs.
+     - message model ``translation``, no directed test yet
+   * - M3
+     - high
+     - A walker has returned but its IOTLB fill is still pending when an invalidation is applied. It is not marked,
+       and fills the old translation after the clear.
+     - A walker in flight includes a returned walker with a pending IOTLB fill, and a marked walker drops that fill.
+       A walker is freed only once its fills are accepted.
+     - message model ``translation``, no directed test yet
+   * - M4
+     - high
+     - Between a table change and its invalidation one page sits in two IOTLB ways with different frames, and an OR
+       of the hit ways gives a frame that is neither.
+     - The compare selects the lowest hit way and never ORs ways.
+     - message model ``translation``, no directed test yet
+   * - M5
+     - high
+     - A replay reaches ``ob`` when the write-back queue is full, and its write-back has no slot.
+     - A replay is granted only with a write-back slot reserved, and ``req_ready`` counts replays.
+     - message model ``keys``, reached in ``test=backpressure`` (write channel held), no directed test
+       yet
+   * - M6
+     - high
+     - A notice, a key fill and replays all add key write buffer entries before a drain, and an update is lost.
+     - A notice, key fill or replay gets its ``kr`` slot only with a key write buffer entry reserved, and
+       ``req_ready`` counts them.
+     - key pipeline model ``notices``, reached by ``test=keys`` (key write buffer full, then a notice)
+   * - M7
+     - high
+     - A notice is applied at ``kc`` in the cycle in which a walker hands its key over for a fill or a replay, and
+       the old key is carried on.
+     - In that cycle ``key_fill_key`` and ``replay_key`` carry the notice's key.
+     - key pipeline model ``notices``, no directed test yet
+   * - M8
+     - high
+     - A key fill is accepted in the cycle in which a notice for its frame is at ``kc``, and fills the old key.
+     - The notice also updates a key fill accepted in the same cycle.
+     - key pipeline model ``notices``, no directed test yet
+   * - M9
+     - high
+     - ``kc`` updates the key write buffer entry that drains in the same cycle. The entry is freed and the update is
+       lost.
+     - The entry stays in the buffer and drains again.
+     - key pipeline model ``notices``, no directed test yet

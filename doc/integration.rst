@@ -119,6 +119,8 @@ The host firmware drives the block through the registers of the interface docume
   is 0 before the next command. A ``COMMAND`` write that ends with ``apb_pslverr`` was not taken.
 * After changing a table entry, issue the invalidation that covers it and wait until it completes before reusing the
   memory of the old translation or frame. After changing a context's table type or origin, issue ``INV_FUNCTION``.
+  ``INV_FUNCTION`` stops request admission for about 512 cycles and ``INV_ALL`` for about 256, so ``INV_PAGE`` is
+  preferred when it covers the change.
 * To change a storage key, update the key record in memory first and then send the notice on ``kcn_``. The new key
   rules from the notice's handshake on, and a reference or change bit that the notice clears counts as cleared from
   that point. The notice completes only after the requests checked before it have left, so the host interface must

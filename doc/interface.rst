@@ -60,7 +60,7 @@ port                                              width    dir    budget  use
 ``axi_rlast``                                     1        in     500 ps  not used (single beats)
 ``axi_awvalid``, ``axi_awready``                  1, 1     out,in 550/500 write address handshake
 ``axi_awaddr``                                    46       out    550 ps  byte address, 8-byte aligned
-``axi_awid``                                      4        out    550 ps  write ID, carries no information
+``axi_awid``                                      4        out    550 ps  write ID, always 0
 ``axi_awlen``, ``axi_awsize``, ``axi_awburst``    8, 3, 2  out    550 ps  constants 0, 3 and 1
 ``axi_wvalid``, ``axi_wready``                    1, 1     out,in 550/500 write data handshake
 ``axi_wdata``                                     64       out    550 ps  write data
@@ -104,13 +104,15 @@ for valid. The block follows these rules on ``out_``, ``cpl_``, and on the AXI4 
 and expects them on ``req_`` and ``kcn_``. Behaviour after a source withdraws valid or changes data before the
 transfer is undefined.
 
-The block may hold ``req_ready`` low in any cycle. It holds it low for one cycle at a time to make room for internal
-work, and for longer while a buffer that a new request needs is full. ``out_ready`` and ``cpl_ready`` may be held low
-for any time. A translated request or completion then waits in the block's own output buffer.
+The block may hold ``req_ready`` low in any cycle. It holds it low for a cycle when internal work needs room that
+idle cycles do not give, for longer while a buffer that a new request needs is full, and through the clearing steps
+of an invalidation. ``out_ready`` and ``cpl_ready`` may be held low for any time. A translated request or completion
+then waits in the block's output or completion buffer, which hold nine each.
 
 ``kcn_ready`` is not a plain ready. It rises for exactly one cycle, and only after the notice held on ``kcn_frame``
-and ``kcn_key`` has taken effect (see `Key-change notices`_). ``axi_rready`` and ``axi_bready`` are high whenever the
-core is out of reset, so a read or write response is never stalled.
+and ``kcn_key`` has taken effect (see `Key-change notices`_). ``axi_rready`` and ``axi_bready`` are high from the
+fifth rising edge of ``core_clk`` after ``core_rst_n`` rises, and then whenever the core is out of reset, so a read or
+write response is never stalled.
 
 While a domain is in reset, its handshake outputs are low from the moment the reset input is asserted, without
 waiting for a clock edge. These are ``req_ready``, ``out_valid``, ``cpl_valid``, ``kcn_ready``, ``axi_arvalid``,
@@ -340,6 +342,24 @@ held up by misses, walks, notices or commands once they have been accepted.
 A request that misses is parked and leaves after its walk. Its latency depends on the AXI4 responses and has no
 bound at the ports.
 
+Each handshake completes at these edges:
+
+================================= ====================================================================================
+handshake                         edge
+================================= ====================================================================================
+``req_``                          edge 0. ``req_ready`` follows the rules under `Channels`_.
+``out_`` or ``cpl_`` of a hit     edge 6 at the earliest, when the channel's buffer holds nothing older. Faults 1 to
+                                  4, 7 and 8 of a request that does not park leave the same way.
+``out_`` or ``cpl_`` of a parked  after its walk, four edges after the block picks it to return at the earliest
+request
+``kcn_``                          edge max(g + 5, L + 2), where g is the cycle in which the captured notice gets its
+                                  turn at the key cache and L the edge at which the last request checked before it
+                                  left
+``axi_`` AR, AW, W                the first edge with ready sampled high, valid being held until then
+``axi_`` R, B                     any edge from the fifth after ``core_rst_n`` rises
+``apb_``                          the access phase, without wait states outside an APB reset
+================================= ====================================================================================
+
 The block accepts one request per cycle and sustains one translation per cycle under these conditions:
 
 * ``out_ready`` is high,
@@ -347,8 +367,8 @@ The block accepts one request per cycle and sustains one translation per cycle u
 * no walk result, notice, command or newly set reference or change bit needs a cycle of its own.
 
 Walk results (cache fills and returning parked requests), notices, command steps and newly set reference or change
-bits need room that the block makes by holding ``req_ready`` low for a cycle. One such cycle can serve one user on
-the translation side and one on the key side. The workload run of the testbench measures
+bits need room. Cycles without a request give it, and when they are not enough the block makes it by holding
+``req_ready`` low for a cycle. One such cycle can serve one user on the translation side and one on the key side. The workload run of the testbench measures
 ``hit_translations_per_kcycle`` (1000 times the translated outputs over the cycles from the first to the last output,
 at least 4,000 hits with ``out_ready`` always high), which must be at least 1000, and
 ``hit_latency_max_cycles`` over mixed traffic, which must be at most 7.
@@ -358,11 +378,15 @@ Key-change notices
 
 The host changes a key record in memory first and then sends a notice with the frame number and the whole new key
 on ``kcn_``. The notice must stay on ``kcn_valid``, ``kcn_frame`` and ``kcn_key`` until ``kcn_ready`` is sampled high.
-The block raises ``kcn_ready`` for one cycle when both of these hold:
+The block captures it while ``kcn_ready`` is low, only when no earlier notice is in progress and the core is out of
+reset with its sweep done. It raises ``kcn_ready`` for one cycle when both of these hold:
 
 * the new key has replaced every copy of the frame's key in the block (key cache, pending key updates, and any walk
   that holds or is fetching the key),
 * every request that was checked against the old key has left on ``out_`` or ``cpl_``.
+
+The requests checked against the old key are those in the output and completion buffers when the notice reaches the
+key check, and ``kcn_ready`` is raised two edges after the last of them has left at the earliest (see `Timing`_).
 
 Every request that leaves after the notice's transfer was checked against the new key, or a later one. Every request
 that left before ``kcn_valid`` was first sampled high was checked against the old key. A request that leaves in
@@ -442,7 +466,9 @@ by ``INV_FUNCTION``.
 An invalidation clears the cached translations in its scope and the whole cache of upper-level table entries, and
 marks every walk in its scope that is in progress. A marked walk still serves the requests that wait on it with its
 result, fills no cache, and is never joined by a new request. The invalidation is done when no marked walk is left
-and every request accepted before the clear ended has left on ``out_`` or ``cpl_``, parked ones included. Every
+and every request accepted before the clear ended has left on ``out_`` or ``cpl_``, parked ones included. While the
+command waits for requests to leave the pipeline and while it clears, ``req_ready`` is low. That takes a few cycles
+for ``INV_PAGE``, about 512 cycles for ``INV_FUNCTION`` and about 256 for ``INV_ALL``. Every
 request in scope that is accepted after the command is done is translated from the tables as they are in memory
 after the command was issued. Requests accepted while the command is busy may use either the old or the new
 translation. Invalidations do not touch storage keys, which change only by notices.
@@ -454,8 +480,9 @@ The fault log keeps one record, the first fault after a ``FAULT_CLEAR``. It sets
 ``FAULT_INFO`` and ``FAULT_ADDR`` with the request's function, tag, fault code, write bit and I/O address. Any later
 fault sets ``fault_overflow``, and both bits stay set until the next ``FAULT_CLEAR`` write, after which the next
 fault is logged. A record crosses from the core in a few ``apb_pclk`` cycles, and a fault that occurs while the
-previous record is crossing is counted as an overflow without a record. A fault that occurred just before the
-``FAULT_CLEAR`` write can therefore still arrive after it and be logged. Firmware polls ``fault_valid``. The log is for firmware only. Every failed request also returns its error completion on ``cpl_``.
+previous record is crossing is counted as an overflow without a record, so ``fault_overflow`` can read 1 while
+``fault_valid`` reads 0. A fault that occurred just before the ``FAULT_CLEAR`` write can still arrive after it and be
+logged. Firmware polls ``fault_valid``. The log is for firmware only. Every failed request also returns its error completion on ``cpl_``.
 
 Meeting cases
 -------------
@@ -475,7 +502,10 @@ register, or states that their order is free.
    * - A hit and an older parked request, of the same function or page or not
      - The hit passes the parked request. There is no per-function order.
    * - Parked requests that are ready to leave
-     - They leave oldest first, each cycle the oldest ready one.
+     - They leave oldest first, each cycle the oldest one that was ready at the previous edge.
+   * - Two parked requests of one function and page
+     - They leave in acceptance order, unless an invalidation of that page is applied between their parks. The
+       older one may then wait on a marked walk while the younger one's own walk ends first.
    * - Two parked requests that wait on one walk
      - They become ready together and leave in acceptance order.
    * - Two parked requests on different walks
@@ -547,8 +577,8 @@ writes with ``wlast`` 1). Each walk has at most one read outstanding and uses it
 ``axi_arid``, so up to eight reads with different IDs can be outstanding and their responses may return in any
 order. ``axi_rresp`` 0 (``OKAY``) and 1 (``EXOKAY``) are success, 2 (``SLVERR``) and 3 (``DECERR``) give fault 9.
 
-The block may raise ``axi_awvalid`` and ``axi_wvalid`` of one write in either order, and the interconnect must accept
-both. It expects one write response for each write, in any order, and does not use ``axi_bid`` or ``axi_bresp``. A
+The block raises ``axi_awvalid`` and ``axi_wvalid`` of one write in the same cycle, and each may then transfer first.
+``axi_awid`` is always 0. It expects one write response for each write, in any order, and does not use ``axi_bid`` or ``axi_bresp``. A
 failed write-back is lost. Reference and change are hints that the next access sets again.
 
 Resets
@@ -567,7 +597,7 @@ response of an earlier reset arrives afterwards.
 
 After the release, the core clears every context, cached translation, cached table entry and cached key in a sweep
 of 256 cycles, one set per cycle. ``req_ready`` and ``kcn_ready`` stay low during the sweep, and ``req_ready`` rises
-at the end of it, at the earliest 258 edges after ``core_rst_n`` rises. A notice offered during the reset or the sweep waits and is
+at the end of it, 260 edges after ``core_rst_n`` rises. A notice offered during the reset or the sweep waits and is
 taken after it. ``STATUS.core_ready`` is 0 from the assertion until the sweep is done and the state has crossed.
 
 The APB registers keep their values, and ``CONTROL`` reaches the core again through its synchronizers. Every context

@@ -42,7 +42,7 @@ Units
      - output and completion buffers, fault records
    * - slot arbiters
      - ``iommu_lk_arbiter``, ``iommu_kr_arbiter``
-     - order of internal users in a hole
+     - order of internal users in a free slot
    * - pending queue
      - ``iommu_pending``
      - parked requests, wake and pick, replays
@@ -81,19 +81,19 @@ APB registers and crossings                           5,000
 total                                                 47,000
 ===================================================== ==================
 
-The pending queue depth is the parameter ``PENDING_DEPTH``, 32 by default and legal from 24 to 40. Each entry costs
-about 250 cells, and each entry above 32 another 140 flops of payload. After the first synthesis the depth is set
-within that range to come nearest 50,000 cells. The locked planned size of 100,000 cells is a ceiling on synthesis
-only.
+The pending queue depth is the parameter ``PENDING_DEPTH``, legal from 24 to 40 and set to 24. The first synthesis
+at 32 entries gave 53,800 cells, and an entry costs about 430 cells there, well above the estimate. Removing eight
+entries gives about 50,400 cells, so 24, the lowest legal depth, comes nearest 50,000. The locked planned size of
+100,000 cells is a ceiling on synthesis only.
 
 Pipeline
 --------
 
 One request enters per cycle and passes six stages. Edge 0 is the rising edge of ``core_clk`` at which ``req_valid``
-and ``req_ready`` are both sampled high.
+and ``req_ready`` are both sampled high, and cycle c is the cycle after edge c.
 
 ====== ======= ========================================================================================================
-edge   stage   work
+edge   stage   registers loaded and work
 ====== ======= ========================================================================================================
 0      ``rq``  request in the input register
 1      ``lk``  context macros read at the function, the four IOTLB ways read at set = address[19:12] XOR function
@@ -101,35 +101,63 @@ edge   stage   work
 3      ``kr``  the four key-cache ways read at set = frame[7:0]
 4      ``kc``  key tag compare, forwarding from the key write buffer, access check, new reference and change,
                park decision, all registered
-5      ``ob``  written into the output or completion buffer, write-back enqueued
+5      ``ob``  output register of the output or completion buffer loaded, write-back enqueued
 6              first possible transfer on ``out_`` or ``cpl_``
 ====== ======= ========================================================================================================
 
-Only the hit way's frame and protection (35 bits) are selected at ``cmp``, never the full 128-bit word. The
+Only the hit way's frame and protection (35 bits) are selected at ``cmp``, never the full 128-bit word. The compare
+takes the lowest-numbered hit way and never ORs the ways, because one page can sit in two ways between a table change
+and its invalidation. A write to a protected page fails with fault 7 at ``kc`` before any key-miss park. The
 write-back decision sits in ``ob``, from the registered results of ``kc``, because ``kc`` is the longest stage.
 
-An accepted request never stalls. Every other user of a macro port takes a hole, which is a cycle in which
-``req_ready`` was low and no request entered ``rq``. A hole passes ``lk`` one cycle after ``rq`` and ``kr`` three
-cycles after it, so one hole serves one user of the context and IOTLB macros and, three cycles later, one user of the
-key-cache macros.
+An accepted request never stalls. Every other user of a macro port takes a free slot. The ``lk`` slot of a cycle is
+free when ``rq`` holds no request, and the ``kr`` slot when ``cmp`` holds none. Idle cycles give such slots by
+themselves. When they are not enough, the hole maker in ``iommu_req_in`` holds ``req_ready`` low for a cycle. That
+hole passes ``lk`` one cycle after ``rq`` and ``kr`` three cycles after it, so it serves one user of each side. The
+slot arbiters grant a free slot in this order:
 
 ============= =====================================================================================================
-slot          users
+slot          users, highest priority first
 ============= =====================================================================================================
-``lk``        IOTLB fill (one way), walker context read, ``CTX_WRITE`` and ``CTX_READ``, invalidation clear of one
-              set (all four ways), reset sweep
-``kr``        key write buffer drain (one way), key fill read, notice read, replay, reset sweep
+``lk``        invalidation clear, IOTLB fill (held while a clear runs), walker context read, ``CTX_WRITE`` or
+              ``CTX_READ``
+``kr``        notice, key fill, replay, key write buffer drain
 ============= =====================================================================================================
 
-The hole maker in ``iommu_req_in`` makes a hole whenever one of these users waits, and the slot arbiters pick among
-them. Their order is free and is seen at the ports only as cycles with ``req_ready`` low.
+The reset sweep owns both slots while it runs. A notice or a key fill is granted only with a key write buffer entry
+reserved, and a replay only with room in the output buffer, the completion buffer and the write-back queue. Key fills
+and replays are held while a notice is at ``kr`` or ``kc``. A walker's context arrives two edges after its ``lk``
+grant. A replay granted in cycle g is at ``kr`` in cycle g+1 and can transfer on ``out_`` or ``cpl_`` at edge g+4 at
+the earliest.
 
-``req_ready`` is a register output. It is held low unless, for every request in ``rq`` to ``ob`` and the one it may
-admit, a pending entry, a write-back queue slot, an output buffer slot, a completion buffer slot and a key write
-buffer entry are reserved. A replay is granted a ``kr`` slot only with the same reservations. The output and
-completion buffers have eight entries each, which covers every request in flight, so a low ``out_ready`` or
-``cpl_ready`` stops admission but nothing inside. The result is that every hit leaves at edge 6 when ``out_ready`` is
-high, one cycle inside the limit of 7.
+``req_ready`` is a register output. It is high in cycle c+1 only if, in cycle c, ``core_ready`` is high, no
+invalidation is draining the pipeline, no hole is needed, and every buffer has room for the requests already on their
+way plus the one it may admit. With F = lk_valid + rq_valid + req_ready, the conditions are:
+
+======================= ===========================================================================================
+buffer                  condition for ``req_ready``
+======================= ===========================================================================================
+pending queue           F + kc_park + kr_request + cmp_valid + 1 <= free pending entries
+output buffer           F + kc_out + kr_request + kr_replay + (cmp_valid or replay_grant) + 1 <= 9 - out_count,
+                        and <= free write-back queue slots
+completion buffer       as the output buffer, with kc_cpl and 9 - cpl_count
+key write buffer        F + kr_alloc + (cmp_valid or fill or notice grant) + 1 <= 8 - kwb_count
+======================= ===========================================================================================
+
+Replays are counted in these sums, so a replay never takes room that an admitted request needs. A hole is needed when
+the demand on a slot, less the demand already being served, exceeds the free slots already on their way:
+
+====== ===================================================================== ========================================
+slot   demand                                                                hole needed when demand - served >
+====== ===================================================================== ========================================
+``lk`` min(clear operations left, 2) + tlb_fill_valid + ctx_read_valid +     0 while ``req_ready`` is high, else 1
+       a waiting register context command
+``kr`` kwb_count + a waiting notice + key_fill_valid + replay_ready_count    !lk_valid + !rq_valid + !req_ready
+====== ===================================================================== ========================================
+
+The output and completion buffers hold nine each, the output register and eight entries behind it. That covers every
+request in flight, so a low ``out_ready`` or ``cpl_ready`` stops admission and nothing inside. Every hit leaves at
+edge 6 when ``out_ready`` is high, one cycle inside the limit of 7.
 
 Memories
 --------
@@ -159,7 +187,7 @@ different functions spreads over the sets. The victim way of a fill comes from a
 set, held in flops.
 
 Key-cache word. Valid, frame tag (frame bits 33:8, 26) and the 7-bit key, exactly 34 bits. A frame is held in at
-most one way. The victim of a new frame is the first invalid way, else the set's two-bit round-robin pointer.
+most one way.
 
 Walk cache. Two ways of 256 sets hold region-second, region-third and segment entries. The tag macro holds valid,
 level, function and the address tag, and the entry macro the 64-bit entry.
@@ -173,29 +201,40 @@ Key write buffer
 ----------------
 
 Changed keys wait in an eight-entry key write buffer (``iommu_key_cache``) and are written into the key cache in a
-later ``kr`` hole. An entry holds the frame, the key and the way. Entries are coalesced, so there is at most one per
-frame. At ``kc`` every request, replay, notice and fill looks the buffer up by frame, which keeps every check at ``kc``
-in one order with the effects of every earlier one.
+later ``kr`` slot. The buffer is a FIFO of entries that hold the frame, the key and the way. An update to a frame that
+is already buffered is merged into its entry in place, so there is at most one entry per frame, and the oldest entry
+drains first. At ``kc`` every request, replay, notice and fill looks the buffer up by frame, which keeps every check
+at ``kc`` in one order with the effects of every earlier one.
 
-* A request takes the buffered key when the frame is buffered, else the cached key. A replay takes the buffered key,
-  else the key that its walker carried. When the access is allowed and the request newly sets reference (read) or
-  reference and change (write), the buffer entry is created or updated.
-* A notice replaces the whole key in the buffer, updates every key fill queued in the pipeline, and is broadcast to
-  the walkers, which replace a key that they hold or are fetching for the frame.
-* A fill takes the buffered key when the frame is buffered, else its own. It reads the set again at ``kr`` and
-  writes the way that already holds the frame, allocating a way only when none does. This keeps a frame out of two
+* A request takes the buffered key when the frame is buffered, else the cached key. When the access is allowed and
+  the request newly sets reference (read) or reference and change (write), its entry is created in the hit way or
+  updated.
+* A replay takes the buffered key, else the key that its walker carried. It has not read the cache, so it only
+  updates an entry that already exists. A frame first touched by a miss therefore gets its reference and change bits
+  into the cache only at its next access, which costs one more drain and one more write-back. The replay's own
+  write-back carries them.
+* A notice replaces the key of a buffered frame. A frame that is only cached gets a new entry in the way that holds
+  it, and a frame in neither is not written, because memory already holds the new record. The notice also updates a
+  key fill accepted in the same cycle and every fill queued in the pipeline, and is broadcast to the walkers, which
+  replace a key that they hold or are fetching for the frame. In the cycle in which ``notice_apply_valid`` names a
+  walker's frame, ``key_fill_key`` and ``replay_key`` carry the notice's key.
+* A fill writes nothing when the frame is buffered or cached, because the held key is current. Otherwise it enters
+  the buffer with the first way of the set that is neither valid nor claimed by a buffered entry of the same set,
+  else with the set's two-bit round-robin pointer, which moves only when it is used. This keeps a frame out of two
   ways when two walkers fetch the same key.
-* A drain writes the oldest entry into its way in a ``kr`` hole. The entry stays visible to forwarding during that
-  cycle.
+* A drain writes the oldest entry into its way. The entry stays visible to forwarding during that cycle and is freed
+  at the edge of the write, unless ``kc`` updated it in the same cycle. It then stays in the buffer and drains again.
 
-Every operation that can add an entry (request, replay, notice or fill) has one reserved before it enters the
-pipeline, so the buffer cannot overflow and no notice is lost.
+An entry keeps its way once it has one. Every operation that can add an entry (request, replay, notice or fill) has
+one reserved before it enters the pipeline or is granted its slot, so the buffer cannot overflow and no notice is
+lost.
 
 Miss handling
 -------------
 
-A request parks at ``kc``, the one park point, in the entry reserved for it. It parks on a TLB miss, or on a TLB hit
-whose frame neither the key cache nor the key write buffer holds. Faults found at ``cmp`` (codes 1 to 4) never park.
+A request parks from the ``kc`` registers at edge 4, the one park point, in the entry reserved for it, and the miss
+unit takes it at edge 5. It parks on a TLB miss, or on a TLB hit whose frame neither the key cache nor the key write
+buffer holds. Faults found at ``cmp`` (codes 1 to 4) and fault 7 never park.
 
 An entry's state is held in flops: valid, state (waiting for a walker, waiting on a walker, ready), walker number (3
 bits), a row of the age matrix, and the function (8 bits) and page (address bits 63:12, 52 bits) for the join and
@@ -206,33 +245,42 @@ fetches a key. When that walker has already returned, the entry is written as re
 invalidation is left out of the join compare, so a new miss never receives an invalidated frame. A miss with no
 walker to join starts a free walker, or waits for one.
 
-Walker start. A freed walker goes to the oldest entry that waits for one, ahead of new misses. Every other waiting
-entry with the same function and page attaches to that walker in the same cycle, so no younger request can take a
-walker ahead of it. A walker is freed only when no entry names it.
+Walker start. One walker starts per cycle, the lowest-numbered idle one. Entries that wait for a walker go ahead of
+new parks, oldest first. Every other waiting entry with the same function and page attaches to the walker in the same
+cycle, so no younger request can take a walker ahead of it. A walker is freed only when no entry names it and its
+fills have been accepted.
 
-Wake and pick. When a walker returns, every entry attached to it becomes ready in that cycle. The oldest ready entry
-is registered as the next replay every cycle. On a replay grant from the pipeline it issues its payload read and
-enters ``kr`` in the next cycle with the walker's result (frame, protection, key and fault). A replay therefore never
-misses again, even when its key was evicted while it waited. The entry is freed two cycles after issue, when the
-replay has passed ``kc``.
+Wake and pick. When a walker returns, every entry attached to it becomes ready in that cycle. The oldest entry that
+was ready at the previous edge is registered as the next replay every cycle. On a replay grant from the pipeline it
+issues its payload read and enters ``kr`` in the next cycle with the walker's result (frame, protection, key and
+fault). A replay therefore never misses again, even when its key was evicted while it waited. The entry is freed two
+cycles after issue, when the replay has passed ``kc``.
 
-Walker. A walker reads its function's context through a ``lk`` hole when it starts. It probes the walk cache from the
+Walker. A walker reads its function's context through a ``lk`` slot when it starts. It probes the walk cache from the
 deepest level upwards (segment, region-third, region-second) and reads the remaining entries over AXI4 with its own
 number as ID. It always fetches the frame's key over AXI4 and does not probe the key cache. Unless it is marked, it
 fills the IOTLB, the walk cache, and the key cache through the pipeline's fill path. A walker for a TLB hit with a key
-miss is given frame and protection when it starts and only fetches the key.
+miss is given frame and protection when it starts and only fetches the key. The IOTLB victim comes from the set's
+round-robin pointer, which advances on every fill.
 
-Write-back queue. ``iommu_key_wb`` holds eight write-backs and issues one AXI4 write per cycle. AXI4 reads are
-arbitrated round robin over the walkers, and read responses are routed by ID.
+Walk cache. A probe answers three cycles after its request. Fills alternate between the two ways. Every invalidation
+clears the whole cache in 256 cycles, during which walkers do not use it and every probe misses.
+
+AXI4 master. Reads are arbitrated round robin over the walkers, through a staging register and a skid register, so
+that ``axi_arready`` only steers register enables. Read responses are routed by ID. ``iommu_key_wb`` holds eight
+write-backs, enqueued at edge 5, and issues one AXI4 write per cycle with ``axi_awvalid`` and ``axi_wvalid`` raised
+together and ``axi_awid`` 0.
 
 Keys and notices
 ----------------
 
-A notice is captured while ``kcn_valid`` is high and ``kcn_ready`` low, and then waits for a ``kr`` hole. At ``kc``
-it enters the key write buffer as a replacement of the whole key, so requests behind it are forwarded the new key
-and requests ahead of it were checked against the old one. ``kcn_ready`` is raised for one cycle once the notice is
-applied and every request checked before it has left on ``out_`` or ``cpl_``. Write-backs never carry the
-access-control bits, so nothing still in flight can restore the old key in memory.
+A notice is captured while ``kcn_valid`` is high and ``kcn_ready`` low, and only while the notice unit is idle and
+``core_ready`` is high. It then waits for a ``kr`` slot. At ``kc`` it enters the key write buffer as a replacement of
+the whole key, so requests behind it are forwarded the new key and requests ahead of it were checked against the old
+one. At that point the occupancy of the output and completion buffers is taken as the number of requests checked
+before it, and ``kcn_ready`` pulses for one cycle once that many have left. With the notice granted its slot in cycle
+g, and L the edge at which the last of those requests left, the handshake completes at edge max(g+5, L+2).
+Write-backs never carry the access-control bits, so nothing still in flight can restore the old key in memory.
 
 The host updates the record in memory before it sends the notice, and treats the notice as taking effect when its
 handshake completes. This matters for a cleared change bit in the ECO revision. A write checked before the notice
@@ -241,15 +289,25 @@ against a key with change set skips its write-back, and it has left before the h
 Invalidations
 -------------
 
-``INV_PAGE``, ``INV_FUNCTION`` and ``INV_ALL`` are applied by the pipeline (``iommu_command``). It first holds
-``req_ready`` low until every request in ``rq`` to ``kc`` has reached the output buffers or parked, so that the miss
-unit knows every parked request that is older than the invalidation. It then clears the IOTLB through ``lk`` holes,
-one set for ``INV_PAGE`` and all 256 for the others, writing valid = 0 into all four ways of a set. The walk cache is
-cleared completely. Every walker in scope that is in flight is marked. A marked walker serves the entries that wait on
-it, fills nothing, and is never joined. The command completes when no marked walker is left, the walk-cache clear is
-done, and every request accepted before the clear ended has left on ``out_`` or ``cpl_``, parked ones included. The
-miss unit reports the first two conditions and every entry that was valid when the invalidation was applied, and the
-pipeline tracks the requests still in its stages and buffers.
+``INV_PAGE``, ``INV_FUNCTION`` and ``INV_ALL`` are applied by the pipeline (``iommu_command``) in these steps:
+
+1. ``req_ready`` is held low until ``rq`` to ``kr`` hold no request and ``kc`` parks nothing, so that the miss unit
+   knows every parked request that is older than the invalidation.
+2. ``inval_valid`` pulses for one cycle. The miss unit marks every walker in scope that is in flight, a returned
+   walker whose IOTLB fill is still pending included, and records every valid entry. A marked walker serves the
+   entries that wait on it, fills nothing (it drops a pending fill), and is never joined. The walk-cache clear starts.
+   In the same cycle the pipeline turns a key-only park of a request between ``cmp`` and ``ob`` into an IOTLB miss,
+   and the miss unit does the same for waiting key-only entries, because their IOTLB lookup came before the clear.
+3. The IOTLB is cleared through ``lk`` slots with fills held. ``INV_PAGE`` and ``INV_FUNCTION`` take two slots per
+   set, a read and then a write that clears only the matching ways. ``INV_ALL`` writes each set once. ``req_ready``
+   stays low, for about 512 cycles for ``INV_FUNCTION`` and about 256 for ``INV_ALL``.
+4. The pipeline waits until the miss unit reports no marked walker, the walk-cache clear done and every recorded
+   entry freed, and then two cycles more, so that a replay that freed the last entry reaches the buffers.
+5. The occupancy of the output and completion buffers is taken, and the command is done once those requests have
+   left.
+
+The command therefore completes only when every request accepted before the clear ended has left on ``out_`` or
+``cpl_``, parked ones included.
 
 Registers and clock domains
 ---------------------------
@@ -263,8 +321,12 @@ idle handshake state is its reset state. A side leaving reset waits until the ot
 before it starts, so no handshake is taken twice or from a side that was reset.
 
 The APB side cancels a command or ``key_base`` crossing when it sees ``core_ready`` fall. A cancelled ``key_base`` is
-sent again once the core is ready, and a cancelled command ends busy without effect. Faults that find the fault
-crossing busy are counted as one overflow.
+sent again once the core is ready, and a cancelled command ends busy without effect. In the core a ``CTX_WRITE`` is
+done one cycle after its ``lk`` grant, and a ``CTX_READ`` two cycles after it, with the data.
+
+The core sends every fault record, and the APB side keeps the first one after a ``FAULT_CLEAR``. Faults that find the
+fault crossing busy are counted as one overflow, which crosses as soon as the crossing is free, so ``fault_overflow``
+can be set while ``fault_valid`` is still 0.
 
 Every synchronizer, reset synchronizer and word crossing is a wrapper module. Clock gates are inserted by synthesis
 from register enables (``ICGx1`` cells), so the RTL has no clock-gate instance.
@@ -283,9 +345,11 @@ copy of ``key_base`` has no reset and is kept. The APB registers keep their valu
 
 Reset sweep. After the synchronized core reset is released, the sweep counter writes valid = 0 into one set of every
 context, IOTLB and key-cache macro each cycle, and the miss unit clears the walk cache in parallel. The sweep takes
-256 cycles with ``req_ready`` and ``kcn_ready`` low. ``core_ready`` then rises, and firmware programs the contexts
-again. The sweep is needed because the macros power up with unknown contents, and because a key revoked while the
-core was in reset must not survive in the key cache.
+256 cycles with ``req_ready`` and ``kcn_ready`` low. ``core_ready`` rises one cycle after the sweep ends and the walk
+cache reports its clear done, and firmware programs the contexts again. ``req_ready`` first rises 260 edges after
+``core_rst_n`` rises, which is the synchronizer, the sweep and two register edges. The sweep is needed because the
+macros power up with unknown contents, and because a key revoked while the core was in reset must not survive in the
+key cache.
 
 APB reset alone. The APB registers and the control bits return to their reset values. The core's copies of
 ``key_base`` and the contexts stay. Crossings from the core wait until the APB side is idle again.
@@ -447,20 +511,143 @@ Verification
 
 The specification and a Python reference model come before the RTL. The model is cycle-exact at the ports, and a
 trace script compares its port traces with those of the RTL and of the netlists on the stimuli in ``tests/cases/``.
-Restructuring keeps every port cycle-exact, shown by identical traces. The self-checking testbench
-(``tb/lahore_iommu_tb.sv``) is written from this specification and the interface document by other hands than the
-RTL's, with at most twelve runs. Its workload run measures the hit throughput and the worst hit latency and gives the
-activity for power, and every run asserts the 7-cycle limit.
+In a trace, core edge k is at k + 0.5 ns and APB edge m at 10m + 1 ns, and inputs are driven 0.2 ns after the edge.
+Restructuring keeps every port cycle-exact, shown by identical traces.
+
+The self-checking testbench (``tb/lahore_iommu_tb.sv``) is written from this specification and the interface
+document by other hands than the RTL's. It has nine runs, chosen with ``+test=NAME``:
+
+================ ==============================================================================================
+run              cases
+================ ==============================================================================================
+``workload``     4,096 hits back to back, then mixed traffic with notices and ``INV_PAGE``, for the figures
+``core_reset``   core reset in mid-traffic, a key revoked during the reset, accesses right after the sweep
+``apb_reset``    APB reset with an access open and while idle, contexts kept in the core
+``faults``       every fault code, error responses at every walk level and on the key, the fault log
+``backpressure`` ``out_ready``, ``cpl_ready`` and every AXI4 channel held low, write errors
+``walkers``      more pages than walkers, joins around a walk's return, a pending queue full of walks
+``keys``         key evictions during a walk, notices against streams and adjacent requests, two ways of one
+                 frame, a full key write buffer
+``invalidate``   all three scopes against walks in flight, parked and buffered requests, walk-cache entries,
+                 a command while busy
+``random``       mixed traffic with notices, ``INV_PAGE`` and ``CONTROL`` writes
+================ ==============================================================================================
+
+The workload run measures the hit throughput and the worst hit latency and gives the activity for power, and every
+run asserts the 7-cycle limit. ``make bench-depths`` builds the testbench at ``PENDING_DEPTH`` 24 and 40 and runs
+every run at both.
 
 Protocol models
 ---------------
 
-The ordering and replay rules of the miss path and of the key pipeline are model-checked in Murphi before their RTL
-is written. The message model covers requests, walks, fills, notices, write-backs and invalidations, and checks
-ownership, data, order and deadlock. The key pipeline model follows ``kr``, ``kc`` and ``ob`` cycle by cycle with the
-key cache, the key write buffer and the walkers, and only the stalls and bypasses described above. Both run with
-``make model``, outside CI. Their sizes, what they leave out, their run times and their findings are recorded under
-`Decisions`_ as the model runs report them. Each counterexample becomes a testbench case.
+The ordering and replay rules of the miss path and of the key pipeline are model-checked in Murphi, with Rumur at
+four threads, by ``make model``, outside CI. Each of the two models is run in two configurations.
+
+The message model follows requests, walks, fills, evictions, write-backs, table changes with their invalidation,
+and notices, without cycle timing. It checks ownership (a parked entry names a live walker of its page, one open walk
+per page, a marked walk serves only requests accepted before the invalidation), data (cached translations follow the
+page table, held keys follow memory, no request is checked against a stale access-control key or leaves with an
+invalidated frame), order (oldest waiter first, oldest ready first, parked requests of one page in order), the
+reserved slots of parks and write-backs, and deadlock (once traffic stops, every request leaves and every command
+completes).
+
+The key pipeline model follows ``cmp``, ``kr``, ``kc`` and ``ob`` cycle by cycle with the key cache, the key write
+buffer, one walker and the notices, with ``key_wb_skip`` set. It checks that a frame is never in two ways, that the
+buffer holds one entry per frame and never overflows, that the forwarded key follows memory, that no younger request
+uses a stale key, that the write-back decision at ``ob`` matches the buffer update at ``kc``, that a skipped
+write-back's bits are already in memory, and that everything settles once traffic stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 52 12 8
+
+   * - run
+     - model
+     - sizes
+     - states
+     - time
+   * - translation
+     - message
+     - 2 functions x 1 page, 2 frames, 2 walkers, 2 pending entries, 3 requests in flight, one table change, walk
+       cache
+     - 5,502,882
+     - 76 s
+   * - keys
+     - message
+     - as translation, with one key change instead of the table change, reference bits tracked, no walk cache
+     - 4,665,484
+     - 65 s
+   * - notices
+     - key pipeline
+     - one set of 2 ways, 3 frames, write buffer of 2 entries, 1 walker, one key change
+     - 6,145,806
+     - 85 s
+   * - writes
+     - key pipeline
+     - as notices with 2 frames, writes, and clears of reference and change
+     - 5,215,626
+     - 49 s
+
+Both models leave out resets, the APB side, contexts and faults, and the message model walks a single table level. The key pipeline model has no translation, and requests enter it at ``cmp`` because ``rq`` and ``lk``
+only delay them. ``sh model/murphi/run.sh --selftest`` clears each of the 22 rule switches in turn, and every variant gives a
+counterexample.
+
+Nine rules were added to the first plan because the models found counterexamples without them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 60 12 24
+
+   * - rule
+     - statement
+     - run
+     - check that fails without it
+   * - 1
+     - A key-only miss whose IOTLB lookup came before an in-scope invalidation parks as an IOTLB miss, converted at
+       ``inval_valid`` in the pipeline (``cmp`` to ``ob``) and in the miss unit.
+     - translation
+     - translation differs from the page table
+   * - 2
+     - Walkers do not use the walk cache while its clear runs.
+     - translation
+     - cached translations follow the page table
+   * - 3
+     - A walker in flight includes a returned walker whose IOTLB fill is still pending, and a marked walker drops
+       that fill.
+     - translation
+     - cached translations follow the page table
+   * - 4
+     - The IOTLB compare selects the lowest hit way and never ORs ways.
+     - translation
+     - two ways of one page hit with different frames
+   * - 5
+     - A replay is granted only with a write-back slot reserved, and ``req_ready`` counts replays.
+     - keys
+     - write-back without a reserved queue slot
+   * - 6
+     - A notice, key fill or replay gets a slot only with a key write buffer entry reserved, and ``req_ready`` counts
+       them.
+     - notices
+     - key write buffer full at ``kc``, update lost
+   * - 7
+     - In the cycle in which ``notice_apply_valid`` names a walker's frame, ``key_fill_key`` and ``replay_key`` carry
+       the notice's key.
+     - notices
+     - the forwarded key follows memory
+   * - 8
+     - A notice at ``kc`` also updates a key fill accepted in the same cycle.
+     - notices
+     - the forwarded key follows memory
+   * - 9
+     - When ``kc`` updates the entry that is draining in the same cycle, the entry stays in the buffer and drains
+       again.
+     - notices
+     - the forwarded key follows memory
+
+The models check the rules, not the RTL. The RTL's conformance to rules 1 to 9 is checked only where the testbench
+reaches it. The RTL is known to follow rule 4 (lowest hit way), rule 9, and rules 5 and 6 through the reservations of
+``req_ready`` and the ``kr`` arbiter given under `Pipeline`_. Rules 1, 2, 3, 7 and 8 are not yet checked by a directed
+test.
 
 Decisions
 ---------
@@ -476,8 +663,8 @@ These decisions complete the plan where it is silent.
    * - bounds check
      - Inclusive at both ends (base <= address[63:20] <= limit), so a context of one 1 MB range has base = limit.
    * - ``axi_rready`` and ``axi_bready``
-     - High whenever the core is out of reset. Every walker has room for its one outstanding read, and write
-       responses are only counted.
+     - High from the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises, and then whenever the core is out
+       of reset. Every walker has room for its one outstanding read, and write responses are only counted.
    * - write response errors
      - ``axi_bresp`` and ``axi_bid`` are not used. A failed write-back is lost, and the next access to the frame sets
        the bit again.
@@ -487,7 +674,16 @@ These decisions complete the plan where it is silent.
    * - returning requests and the key cache
      - A replay that finds its frame outside the key write buffer does not write its new reference and change bits
        into the key cache, because it did not read the cache and cannot know the way. Its write-back still carries
-       them.
+       them, and the next access to the frame sets them in the cache.
+   * - notice for an uncached frame
+     - Nothing is written into the key cache or the key write buffer, because memory already holds the new record
+       and the next fetch reads it.
+   * - write channel
+     - ``axi_awvalid`` and ``axi_wvalid`` of a write are raised together, and ``axi_awid`` is always 0.
+   * - parked order across an invalidation
+     - Two parked requests of one function and page leave in acceptance order, unless an invalidation of that page
+       is applied between their parks. The older one may then wait on a marked walk while the younger one's walk
+       ends first.
    * - register resets
      - Every APB register resets to 0, the staging registers included, so no read returns an unknown value.
    * - ``COMMAND`` byte strobes
@@ -499,7 +695,8 @@ These decisions complete the plan where it is silent.
      - A ``key_base`` crossing cut by a core reset, or written while the core is in reset, is sent again when the
        core is ready.
    * - fault log
-     - A fault that finds the fault crossing busy counts as an overflow without a record.
+     - A fault that finds the fault crossing busy counts as an overflow without a record, so ``fault_overflow``
+       can be set while ``fault_valid`` is 0.
    * - fills and replays around a notice
      - The ``kr`` arbiter holds back a key fill or a replay while a notice is at ``kr`` or ``kc``, because its key
        was taken from the walker before the walker saw the notice.
