@@ -11,8 +11,7 @@ module iommu_axi_master
   input  logic [WALKERS-1:0][FRAME_W-1:0] read_frame,
   input  logic [WALKERS-1:0][10:0] read_index,
   output logic [WALKERS-1:0] read_accept,
-  output logic read_response_valid,
-  output logic [3:0] read_response_id,
+  output logic [WALKERS-1:0] read_response_valid,
   output logic [63:0] read_response_data,
   output logic read_response_error,
 
@@ -67,7 +66,11 @@ module iommu_axi_master
   assign axi_awburst = 2'd1;
   assign axi_wlast = 1'b1;
 
-  // read arbitration
+  // read arbitration, operand selection and address addition, one stage each
+  logic select_valid;
+  logic [WALKER_ID_W-1:0] select_walker;
+  logic select_load;
+  logic select_move;
   logic stage_valid;
   logic [WALKER_ID_W-1:0] stage_walker;
   logic [WORD_W-1:0] stage_base;
@@ -91,44 +94,59 @@ module iommu_axi_master
 
   assign stage_move = stage_valid && !ar_skid_valid;
   assign stage_load = !stage_valid || stage_move;
+  assign select_move = select_valid && stage_load;
+  assign select_load = !select_valid || select_move;
 
   iommu_round_robin read_arbiter (
     .clk        (clk),
     .rst_n      (rst_n),
     .request    (read_request),
-    .advance    (stage_load),
+    .advance    (select_load),
     .grant_valid(grant_valid),
     .grant_index(grant_index),
     .grant      (grant)
   );
 
-  assign read_accept = stage_load ? grant : '0;
+  assign read_accept = select_load ? grant : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      select_valid <= 1'b0;
       stage_valid <= 1'b0;
-    end else if (stage_load) begin
-      stage_valid <= grant_valid;
+    end else begin
+      if (select_load) begin
+        select_valid <= grant_valid;
+      end
+      if (stage_load) begin
+        stage_valid <= select_move;
+      end
     end
   end
 
-  // table entry at origin * 4096 + index * 8, key word at key_base + 4 * frame; the
-  // operands are chosen before the stage register, so that the adder starts from flops
-  assign grant_frame = read_frame[grant_index];
+  always_ff @(posedge clk) begin
+    if (select_load && grant_valid) begin
+      select_walker <= grant_index;
+    end
+  end
+
+  // table entry at origin * 4096 + index * 8, key word at key_base + 4 * frame. The
+  // walker holds its request fields until the data returns, so they are taken a cycle
+  // after the grant.
+  assign grant_frame = read_frame[select_walker];
 
   always_comb begin
-    if (read_key[grant_index]) begin
+    if (read_key[select_walker]) begin
       word_base = key_base_word;
       word_offset = grant_frame[FRAME_W-1:1];
     end else begin
       word_base = {grant_frame, 9'b0};
-      word_offset = (FRAME_W-1)'(read_index[grant_index]);
+      word_offset = (FRAME_W-1)'(read_index[select_walker]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_load && grant_valid) begin
-      stage_walker <= grant_index;
+    if (select_move) begin
+      stage_walker <= select_walker;
       stage_base <= word_base;
       stage_offset <= word_offset;
     end
@@ -166,22 +184,38 @@ module iommu_axi_master
     end
   end
 
-  // read data, always accepted; the walker named by the ID takes it next cycle
+  // read data, always accepted, captured and then decoded by ID for the walkers
+  logic capture_valid;
+  logic [3:0] capture_id;
+  logic [63:0] capture_data;
+  logic capture_error;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_rready <= 1'b0;
-      read_response_valid <= 1'b0;
+      capture_valid <= 1'b0;
+      read_response_valid <= '0;
     end else begin
       axi_rready <= 1'b1;
-      read_response_valid <= axi_rvalid && axi_rready;
+      capture_valid <= axi_rvalid && axi_rready;
+      for (int walker = 0; walker < WALKERS; walker++) begin
+        read_response_valid[walker] <= capture_valid && (capture_id == 4'(walker));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (axi_rvalid) begin
-      read_response_id <= axi_rid;
-      read_response_data <= axi_rdata;
-      read_response_error <= axi_rresp[1];
+      capture_id <= axi_rid;
+      capture_data <= axi_rdata;
+      capture_error <= axi_rresp[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      read_response_data <= capture_data;
+      read_response_error <= capture_error;
     end
   end
 

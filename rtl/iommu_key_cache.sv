@@ -18,8 +18,9 @@ module iommu_key_cache
 
   // kr slot users
   input  logic                 drain_grant,
-  input  logic                 notice_eligible,
-  input  logic                 fill_eligible,
+  input  logic                 alloc_room,
+  input  logic                 notice_candidate,
+  input  logic                 fill_candidate,
   input  logic                 fill_grant,
   input  logic [FRAME_W-1:0]   key_fill_frame,
   input  logic [KEY_W-1:0]     key_fill_key,
@@ -97,10 +98,20 @@ module iommu_key_cache
   logic [FAULT_W-1:0]       prior_fault;
   logic                     op_request_or_replay;
 
+  logic                     kr_alloc_internal;
+  logic [SET_W-1:0]         alloc_address;
+  logic [SET_W-1:0]         head_address;
+  logic                     notice_next;
   logic [KWB_ENTRIES-1:0]   kr_kwb_match;
-  logic [FRAME_W-1:0]       next_frame;
+  logic [KWB_ENTRIES-1:0]   match_cmp;
+  logic [KWB_ENTRIES-1:0]   match_notice;
+  logic [KWB_ENTRIES-1:0]   match_fill;
+  logic [KWB_ENTRIES-1:0]   match_selected;
+  logic                     new_cmp;
+  logic                     new_notice;
+  logic                     new_fill;
+  logic                     new_selected;
   logic [KWB_ENTRIES-1:0]   next_match;
-  logic                     next_match_new;
   logic [KWB_ENTRIES-1:0]   kwb_match_replay;
   logic [KWB_ENTRIES-1:0]   kwb_match;
   logic                     kwb_hit;
@@ -146,12 +157,14 @@ module iommu_key_cache
       kr_replay <= 1'b0;
       kr_notice <= 1'b0;
       kr_read <= 1'b0;
+      kr_alloc <= 1'b0;
     end else begin
       kr_request_valid <= cmp_valid;
       kr_fill <= fill_grant;
       kr_replay <= replay_grant;
       kr_notice <= notice_grant;
       kr_read <= read_request | fill_grant | notice_grant;
+      kr_alloc <= cmp_valid | fill_grant | notice_grant;
     end
   end
 
@@ -182,21 +195,33 @@ module iommu_key_cache
     end
   end
 
-  assign kr_alloc = kr_request_valid | kr_fill | kr_notice;
+  // kr_alloc is a copy for the hole maker, so the buffer logic below keeps its own
+  assign kr_alloc_internal = kr_request_valid | kr_fill | kr_notice;
 
   // macro ports
-  // the select follows the kr arbiter's priority, so it needs no grant
+  // the select follows the kr arbiter's priority, so it needs no grant, and the
+  // late buffer room picks between addresses prepared without it
+  assign head_address = kwb_frame[kwb_head][SET_W-1:0];
+
+  always_comb begin
+    if (notice_candidate) begin
+      alloc_address = notice_frame[SET_W-1:0];
+    end else if (fill_candidate) begin
+      alloc_address = key_fill_frame[SET_W-1:0];
+    end else begin
+      alloc_address = head_address;
+    end
+  end
+
   always_comb begin
     if (sweep_active) begin
       address = sweep_set;
     end else if (cmp_valid) begin
       address = cmp_frame[SET_W-1:0];
-    end else if (notice_eligible) begin
-      address = notice_frame[SET_W-1:0];
-    end else if (fill_eligible) begin
-      address = key_fill_frame[SET_W-1:0];
+    end else if (alloc_room) begin
+      address = alloc_address;
     end else begin
-      address = kwb_frame[kwb_head][SET_W-1:0];
+      address = head_address;
     end
   end
 
@@ -264,22 +289,38 @@ module iommu_key_cache
   // the match for the operation entering kr is compared a cycle early against
   // the buffer as it will be after this edge, and a replay, whose frame arrives
   // with it, compares in its own cycle
+  // every candidate frame is compared, and the late room and release only select
   always_comb begin
-    if (cmp_valid) begin
-      next_frame = cmp_frame;
-    end else if (notice_eligible) begin
-      next_frame = notice_frame;
-    end else begin
-      next_frame = key_fill_frame;
+    for (int i = 0; i < KWB_ENTRIES; i++) begin
+      match_cmp[i] = (kwb_frame[i] == cmp_frame);
+      match_notice[i] = (kwb_frame[i] == notice_frame);
+      match_fill[i] = (kwb_frame[i] == key_fill_frame);
     end
   end
 
-  assign next_match_new = (kr_frame == next_frame);
+  assign new_cmp = (kr_frame == cmp_frame);
+  assign new_notice = (kr_frame == notice_frame);
+  assign new_fill = (kr_frame == key_fill_frame);
+
+  assign notice_next = alloc_room & notice_candidate;
+
+  always_comb begin
+    if (cmp_valid) begin
+      match_selected = match_cmp;
+      new_selected = new_cmp;
+    end else if (notice_next) begin
+      match_selected = match_notice;
+      new_selected = new_notice;
+    end else begin
+      match_selected = match_fill;
+      new_selected = new_fill;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < KWB_ENTRIES; i++) begin
-      next_match[i] = (kwb_valid[i] & ~(release_head & (kwb_head == KWB_POINTER_W'(i))) & (kwb_frame[i] == next_frame))
-                    | (allocate & (kwb_tail == KWB_POINTER_W'(i)) & next_match_new);
+      next_match[i] = (kwb_valid[i] & ~(release_head & (kwb_head == KWB_POINTER_W'(i))) & match_selected[i])
+                    | (allocate & (kwb_tail == KWB_POINTER_W'(i)) & new_selected);
     end
   end
 
@@ -426,7 +467,7 @@ module iommu_key_cache
 
   // the free entry at the tail is written whenever kr holds an operation, and
   // only its valid bit waits for the late allocate decision
-  assign tail_load = kr_alloc & (kwb_count != 4'(KWB_ENTRIES));
+  assign tail_load = kr_alloc_internal & (kwb_count != 4'(KWB_ENTRIES));
 
   for (genvar i = 0; i < KWB_ENTRIES; i++) begin : g_kwb
     always_ff @(posedge clk) begin

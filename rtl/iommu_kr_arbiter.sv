@@ -17,8 +17,8 @@ module iommu_kr_arbiter (
   output logic       replay_grant,
   output logic       drain_grant,
   output logic       alloc_grant,
-  output logic       notice_eligible,
-  output logic       fill_eligible,
+  output logic       notice_candidate,
+  output logic       fill_candidate,
 
   output logic [6:0] demand,
   output logic       served
@@ -46,9 +46,9 @@ module iommu_kr_arbiter (
   assign drain_grant = open & ~notice_ok & ~fill_ok & ~replay_ok & drain_ok;
   assign alloc_grant = notice_grant | fill_grant;
 
-  // early selects for the key-cache address, independent of the slot
-  assign notice_eligible = notice_ok;
-  assign fill_eligible = fill_ok;
+  // early selects for the key-cache address, independent of the slot and the room
+  assign notice_candidate = notice_pending;
+  assign fill_candidate = key_fill_valid & ~notice_block;
 
   assign demand = 7'(kwb_count) + 7'(notice_pending) + 7'(key_fill_valid) + 7'(replay_ready_count);
   assign served = notice_grant | fill_grant | replay_grant | drain_grant;

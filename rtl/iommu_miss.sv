@@ -151,8 +151,7 @@ module iommu_miss
   logic [WALKERS-1:0][FRAME_W-1:0] read_frame;
   logic [WALKERS-1:0][10:0] read_index;
   logic [WALKERS-1:0] read_accept;
-  logic read_response_valid;
-  logic [3:0] read_response_id;
+  logic [WALKERS-1:0] read_response_valid;
   logic [63:0] read_response_data;
   logic read_response_error;
   logic write_valid;
@@ -275,7 +274,6 @@ module iommu_miss
     .read_index               (read_index),
     .read_accept              (read_accept),
     .read_response_valid      (read_response_valid),
-    .read_response_id         (read_response_id),
     .read_response_data       (read_response_data),
     .read_response_error      (read_response_error),
     .tlb_fill_valid           (tlb_fill_valid),
@@ -328,7 +326,6 @@ module iommu_miss
     .read_index          (read_index),
     .read_accept         (read_accept),
     .read_response_valid (read_response_valid),
-    .read_response_id    (read_response_id),
     .read_response_data  (read_response_data),
     .read_response_error (read_response_error),
     .write_valid         (write_valid),

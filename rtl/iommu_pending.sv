@@ -180,7 +180,9 @@ module iommu_pending
   logic [DEPTH-1:0] loading_leader;
   logic [DEPTH-1:0] key_equal;
   logic [DEPTH-1:0] follower_start;
+  logic [DEPTH-1:0] wait_candidate;
   logic [DEPTH-1:0] wait_blocked;
+  logic [DEPTH-1:0] next_wait_pick;
   logic [DEPTH-1:0] wait_pick;
   logic [5:0] wait_index;
   logic park_attach;
@@ -354,16 +356,30 @@ module iommu_pending
                                    && (entry_leader_index[entry] == wait_index);
   end
 
-  // oldest entry waiting for a walker
+  // Oldest entry waiting for a walker, registered. It leaves out the entry that starts a
+  // walker in this cycle, and an entry written in this cycle can start from the next.
+  assign wait_candidate = waiting_leader & ~(wait_start ? wait_pick : '0);
+
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      wait_blocked[entry] = |(waiting_leader & ahead[entry]);
+      wait_blocked[entry] = |(wait_candidate & ahead[entry]);
     end
   end
 
-  assign wait_pick = waiting_leader & ~wait_blocked;
+  assign next_wait_pick = wait_candidate & ~wait_blocked;
   assign wait_valid = |waiting_leader;
-  assign wait_index = encode(wait_pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_pick <= '0;
+    end else begin
+      wait_pick <= next_wait_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_index <= encode(next_wait_pick);
+  end
 
   // lowest idle walker; one walker starts per cycle, and an entry waiting for a walker
   // goes ahead of the park
@@ -378,7 +394,7 @@ module iommu_pending
     end
   end
 
-  assign wait_start = wait_valid && any_idle;
+  assign wait_start = |wait_pick && any_idle;
 
   // place decision. A walker started by the park ahead, or a leader it became, was not
   // there at the check and is added here; a walker marked since the check is not joined.
@@ -405,7 +421,7 @@ module iommu_pending
   assign leader_match = place_leader_match | ((place_same_previous && previous_leader) ? previous_entry : '0);
   assign leader_waiting = |(leader_match & waiting);
   assign park_attach = wait_start && |(leader_match & wait_pick);
-  assign park_leader_index = encode(leader_match);
+  assign park_leader_index = encode(leader_match & waiting);
 
   // a leader that has started a walker since the check is joined through that walker
   always_comb begin
@@ -447,8 +463,10 @@ module iommu_pending
   assign start_protection = place_protection;
   assign start_entry = wait_index;
 
-  // a walker stays while an entry or a park in flight names it
-  assign walker_hold = walker_named | (check_valid ? walker_join : '0) | (place_valid ? place_walker_match : '0);
+  // The check-stage match is left out to keep the compare away from the release. A walker
+  // released under a park in the check stage is idle at the place stage, and the park
+  // then starts or waits as if it had not matched.
+  assign walker_hold = walker_named | (place_valid ? place_walker_match : '0);
 
   // allocation at the lowest free entry
   assign allocate = place_valid ? free_target : '0;
@@ -528,7 +546,7 @@ module iommu_pending
     always_ff @(posedge clk) begin
       if (free_target[entry]) begin
         entry_walker[entry] <= park_walker;
-        entry_leader[entry] <= !(|leader_match);
+        entry_leader[entry] <= !leader_waiting;
         entry_leader_index[entry] <= park_leader_index;
         entry_key_only[entry] <= place_key_only;
         entry_function[entry] <= place_function;

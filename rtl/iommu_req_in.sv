@@ -35,7 +35,6 @@ module iommu_req_in
   // later stages
   input  logic                 kr_request_valid,
   input  logic                 kr_alloc,
-  input  logic                 kr_replay,
   input  logic                 kc_park,
   input  logic                 kc_out,
   input  logic                 kc_cpl,
@@ -65,12 +64,6 @@ module iommu_req_in
   logic [3:0] cpl_free;
   logic [3:0] kwb_free;
   logic [3:0] pending_need;
-  logic [3:0] out_need_replay;
-  logic [3:0] cpl_need_replay;
-  logic [3:0] out_need;
-  logic [3:0] cpl_need;
-  logic [3:0] kwb_need_alloc;
-  logic [3:0] kwb_need;
   logic       cmp_output;
   logic       cmp_allocate;
   logic       pending_ok;
@@ -78,10 +71,24 @@ module iommu_req_in
   logic       kwb_ok;
   logic [2:0] lk_left;
   logic [2:0] lk_ahead;
-  logic [6:0] kr_left;
   logic [6:0] kr_ahead;
   logic       lk_hole;
   logic       kr_hole;
+  logic       kr_replay;
+  logic [3:0] out_base;
+  logic [3:0] cpl_base;
+  logic [3:0] out_limit;
+  logic       replay_room_idle;
+  logic       replay_room_busy;
+  logic [3:0] kwb_base;
+  logic       alloc_room_idle;
+  logic       alloc_room_busy;
+  logic       output_ok_idle;
+  logic       output_ok_busy;
+  logic       kwb_ok_two;
+  logic [6:0] kr_ahead_served;
+  logic       kr_hole_idle;
+  logic       kr_hole_served;
 
   // input capture
   assign accept = req_valid & req_ready;
@@ -145,25 +152,53 @@ module iommu_req_in
   assign cpl_free = OUT_CAPACITY - cpl_count;
   assign kwb_free = KWB_CAPACITY - kwb_count;
 
+  // replay at kr, a copy of the miss unit's replay_valid
+  // A replay is granted only when one is available, so the grant registered here
+  // equals replay_valid, and this copy keeps the room checks on a local flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kr_replay <= 1'b0;
+    end else begin
+      kr_replay <= replay_grant;
+    end
+  end
+
+  // The late bits (kr_replay, kr_alloc, the grants and kr_served) only select
+  // between sums compared in advance, which keeps them off the adders.
+  assign out_base = front + 4'(kc_out) + 4'(kr_request_valid) + 4'd1;
+  assign cpl_base = front + 4'(kc_cpl) + 4'(kr_request_valid) + 4'd1;
+  assign out_limit = (out_free < wb_free_count) ? out_free : wb_free_count;
+
   // room for a replay entering kr now
-  assign out_need_replay = front + 4'(kc_out) + 4'(kr_request_valid) + 4'(kr_replay) + 4'd1;
-  assign cpl_need_replay = front + 4'(kc_cpl) + 4'(kr_request_valid) + 4'(kr_replay) + 4'd1;
-  assign replay_room = (out_need_replay <= out_free) & (cpl_need_replay <= cpl_free) & (out_need_replay <= wb_free_count);
+  assign replay_room_idle = (out_base <= out_limit) & (cpl_base <= cpl_free);
+  assign replay_room_busy = (out_base + 4'd1 <= out_limit) & (cpl_base + 4'd1 <= cpl_free);
+  assign replay_room = kr_replay ? replay_room_busy : replay_room_idle;
 
   // room for a key fill or notice entering kr now
-  assign kwb_need_alloc = front + 4'(kr_alloc) + 4'd1;
-  assign alloc_room = (kwb_need_alloc <= kwb_free);
+  assign kwb_base = front + 4'd1;
+  assign alloc_room_idle = (kwb_base <= kwb_free);
+  assign alloc_room_busy = (kwb_base + 4'd1 <= kwb_free);
+  assign alloc_room = kr_alloc ? alloc_room_busy : alloc_room_idle;
 
   // room for one more request
   assign cmp_output = cmp_valid | replay_grant;
   assign cmp_allocate = cmp_valid | alloc_grant;
   assign pending_need = front + 4'(kc_park) + 4'(kr_request_valid) + 4'(cmp_valid) + 4'd1;
-  assign out_need = front + 4'(kc_out) + 4'(kr_request_valid) + 4'(kr_replay) + 4'(cmp_output) + 4'd1;
-  assign cpl_need = front + 4'(kc_cpl) + 4'(kr_request_valid) + 4'(kr_replay) + 4'(cmp_output) + 4'd1;
-  assign kwb_need = front + 4'(kr_alloc) + 4'(cmp_allocate) + 4'd1;
   assign pending_ok = ({2'b00, pending_need} <= pending_free_count);
-  assign output_ok = (out_need <= out_free) & (cpl_need <= cpl_free) & (out_need <= wb_free_count);
-  assign kwb_ok = (kwb_need <= kwb_free);
+
+  assign output_ok_idle = kr_replay ? replay_room_busy : replay_room_idle;
+  assign output_ok_busy = kr_replay ? ((out_base + 4'd2 <= out_limit) & (cpl_base + 4'd2 <= cpl_free))
+                                    : replay_room_busy;
+  assign output_ok = cmp_output ? output_ok_busy : output_ok_idle;
+
+  assign kwb_ok_two = (kwb_base + 4'd2 <= kwb_free);
+  always_comb begin
+    case ({kr_alloc, cmp_allocate})
+      2'b00: kwb_ok = alloc_room_idle;
+      2'b11: kwb_ok = kwb_ok_two;
+      default: kwb_ok = alloc_room_busy;
+    endcase
+  end
 
   // hole maker
   // demands are compared with the empty slots already on their way, so that one
@@ -171,9 +206,11 @@ module iommu_req_in
   assign lk_left = lk_demand - 3'(lk_served);
   assign lk_ahead = 3'(!req_ready);
   assign lk_hole = (lk_left > lk_ahead);
-  assign kr_left = kr_demand - 7'(kr_served);
   assign kr_ahead = 7'(!lk_valid) + 7'(!rq_valid) + 7'(!req_ready);
-  assign kr_hole = (kr_left > kr_ahead);
+  assign kr_ahead_served = kr_ahead + 7'd1;
+  assign kr_hole_idle = (kr_demand > kr_ahead);
+  assign kr_hole_served = (kr_demand == '0) | (kr_demand > kr_ahead_served);
+  assign kr_hole = kr_served ? kr_hole_served : kr_hole_idle;
 
   assign ready_next = core_ready & ~admission_block & ~lk_hole & ~kr_hole & pending_ok & output_ok & kwb_ok;
 

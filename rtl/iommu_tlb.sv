@@ -26,6 +26,7 @@ module iommu_tlb
   // invalidation, a read of one set and then a clear of its matching ways
   input  logic                  clear_grant,
   input  logic                  clear_write,
+  input  logic                  clear_active,
   input  logic [SET_W-1:0]      clear_set,
   input  logic [1:0]            clear_scope,
   input  logic [FUNCTION_W-1:0] clear_function,
@@ -49,7 +50,6 @@ module iommu_tlb
   logic [SET_W-1:0]     fill_set;
   logic [1:0]           fill_way;
   logic [SET_W-1:0]     address;
-  logic                 clearing;
   logic                 clear_read;
   logic                 clear_read_seen;
   logic [TLB_WAYS-1:0]  clear_hit;
@@ -128,8 +128,6 @@ module iommu_tlb
   end
 
   // macro ports
-  assign clearing = sweep_active | (clear_grant & clear_write);
-
   always_comb begin
     if (sweep_active) begin
       address = sweep_set;
@@ -142,9 +140,11 @@ module iommu_tlb
     end
   end
 
+  // the write data is zeroed for the whole clear rather than per grant, which
+  // keeps the slot arbiter off the data pins, and fills are held meanwhile
   always_comb begin
     write_word = '0;
-    if (!clearing) begin
+    if (!(sweep_active | (clear_active & clear_write))) begin
       write_word[0] = 1'b1;
       write_word[FUNCTION_LSB +: FUNCTION_W] = tlb_fill_function;
       write_word[TAG_LSB +: BOUND_W] = tlb_fill_page[PAGE_W-1:SET_W];

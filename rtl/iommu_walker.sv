@@ -214,7 +214,7 @@ module iommu_walker
   assign cache_level = 2'(level - 3'd1);
   assign cache_frame = frame;
   assign read_request = (state == READ_REQUEST) || (state == KEY_REQUEST);
-  assign read_key = (state == KEY_REQUEST);
+  assign read_key = (state == KEY_REQUEST) || (state == KEY_WAIT);
   assign read_frame = frame;
   assign read_index = table_index;
   assign tlb_fill_request = done && tlb_fill_pending && !marked;

@@ -72,8 +72,7 @@ module iommu_walkers
   output logic [WALKERS-1:0][FRAME_W-1:0] read_frame,
   output logic [WALKERS-1:0][10:0] read_index,
   input  logic [WALKERS-1:0] read_accept,
-  input  logic read_response_valid,
-  input  logic [3:0] read_response_id,
+  input  logic [WALKERS-1:0] read_response_valid,
   input  logic [63:0] read_response_data,
   input  logic read_response_error,
 
@@ -131,6 +130,9 @@ module iommu_walkers
   logic [WALKERS-1:0] cache_grant;
 
   logic tlb_fill_load;
+  logic tlb_select_valid;
+  logic tlb_select_move;
+  logic [WALKER_ID_W-1:0] tlb_select_walker;
   logic tlb_fill_grant_valid;
   logic [WALKER_ID_W-1:0] tlb_fill_grant_index;
   logic [WALKERS-1:0] tlb_fill_grant;
@@ -138,6 +140,9 @@ module iommu_walkers
   logic [WALKER_ID_W-1:0] tlb_fill_walker;
 
   logic key_fill_load;
+  logic key_select_valid;
+  logic key_select_move;
+  logic [WALKER_ID_W-1:0] key_select_walker;
   logic key_fill_grant_valid;
   logic [WALKER_ID_W-1:0] key_fill_grant_index;
   logic [WALKERS-1:0] key_fill_grant;
@@ -214,7 +219,7 @@ module iommu_walkers
       .read_frame               (read_frame[walker]),
       .read_index               (read_index[walker]),
       .read_accept              (read_accept[walker]),
-      .read_response            (read_response_valid && (read_response_id == 4'(walker))),
+      .read_response            (read_response_valid[walker]),
       .read_data                (read_response_data),
       .read_error               (read_response_error),
       .tlb_fill_request         (tlb_fill_request[walker]),
@@ -280,7 +285,9 @@ module iommu_walkers
     end
   end
 
-  // walk-cache requests, one per cycle
+  // Walk-cache requests and fills are granted in one cycle and their wide fields are
+  // taken from the walker in the next, so that the grant does not steer a wide mux
+  // across the walkers in the same cycle. A walker keeps these fields after its grant.
   iommu_round_robin cache_arbiter (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -291,16 +298,29 @@ module iommu_walkers
     .grant      (cache_grant)
   );
 
-  assign cache_valid = cache_grant_valid;
-  assign cache_fill = cache_request_fill[cache_grant_index];
-  assign cache_level = cache_request_level[cache_grant_index];
-  assign cache_function = walker_function[cache_grant_index];
-  assign cache_prefix = walker_page[cache_grant_index][PAGE_W-1:8];
-  assign cache_frame = cache_request_frame[cache_grant_index];
-  assign cache_walker = cache_grant_index;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_valid <= 1'b0;
+    end else begin
+      cache_valid <= cache_grant_valid;
+    end
+  end
 
-  // iotlb fills, loaded only into an empty register like the context reads
-  assign tlb_fill_load = !tlb_fill_valid;
+  always_ff @(posedge clk) begin
+    if (cache_grant_valid) begin
+      cache_walker <= cache_grant_index;
+      cache_fill <= cache_request_fill[cache_grant_index];
+      cache_level <= cache_request_level[cache_grant_index];
+    end
+  end
+
+  assign cache_function = walker_function[cache_walker];
+  assign cache_prefix = walker_page[cache_walker][PAGE_W-1:8];
+  assign cache_frame = cache_request_frame[cache_walker];
+
+  // iotlb fills
+  assign tlb_fill_load = !tlb_select_valid;
+  assign tlb_select_move = tlb_select_valid && !tlb_fill_valid;
 
   iommu_round_robin tlb_fill_arbiter (
     .clk        (clk),
@@ -316,26 +336,38 @@ module iommu_walkers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      tlb_select_valid <= 1'b0;
       tlb_fill_valid <= 1'b0;
-    end else if (tlb_fill_load) begin
-      tlb_fill_valid <= tlb_fill_grant_valid;
-    end else if (tlb_fill_ready || walker_marking[tlb_fill_walker]) begin
-      tlb_fill_valid <= 1'b0;
+    end else begin
+      if (tlb_fill_load) begin
+        tlb_select_valid <= tlb_fill_grant_valid;
+      end else if (tlb_select_move) begin
+        tlb_select_valid <= 1'b0;
+      end
+      if (tlb_select_move) begin
+        tlb_fill_valid <= !walker_marked[tlb_select_walker] && !walker_marking[tlb_select_walker];
+      end else if (tlb_fill_ready || walker_marking[tlb_fill_walker]) begin
+        tlb_fill_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (tlb_fill_load && tlb_fill_grant_valid) begin
-      tlb_fill_walker <= tlb_fill_grant_index;
-      tlb_fill_function <= walker_function[tlb_fill_grant_index];
-      tlb_fill_page <= walker_page[tlb_fill_grant_index];
-      tlb_fill_frame <= result_frame[tlb_fill_grant_index];
-      tlb_fill_protection <= result_protection[tlb_fill_grant_index];
+      tlb_select_walker <= tlb_fill_grant_index;
+    end
+    if (tlb_select_move) begin
+      tlb_fill_walker <= tlb_select_walker;
+      tlb_fill_function <= walker_function[tlb_select_walker];
+      tlb_fill_page <= walker_page[tlb_select_walker];
+      tlb_fill_frame <= result_frame[tlb_select_walker];
+      tlb_fill_protection <= result_protection[tlb_select_walker];
     end
   end
 
   // key-cache fills
-  assign key_fill_load = !key_fill_valid;
+  assign key_fill_load = !key_select_valid;
+  assign key_select_move = key_select_valid && !key_fill_valid;
 
   iommu_round_robin key_fill_arbiter (
     .clk        (clk),
@@ -351,28 +383,41 @@ module iommu_walkers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      key_select_valid <= 1'b0;
       key_fill_valid <= 1'b0;
-    end else if (key_fill_load) begin
-      key_fill_valid <= key_fill_grant_valid;
-    end else if (key_fill_ready || walker_marking[key_fill_walker]) begin
-      key_fill_valid <= 1'b0;
+    end else begin
+      if (key_fill_load) begin
+        key_select_valid <= key_fill_grant_valid;
+      end else if (key_select_move) begin
+        key_select_valid <= 1'b0;
+      end
+      if (key_select_move) begin
+        key_fill_valid <= !walker_marked[key_select_walker] && !walker_marking[key_select_walker];
+      end else if (key_fill_ready || walker_marking[key_fill_walker]) begin
+        key_fill_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (key_fill_load && key_fill_grant_valid) begin
-      key_fill_walker <= key_fill_grant_index;
-      key_fill_frame <= result_frame[key_fill_grant_index];
-      key_fill_key <= result_key[key_fill_grant_index];
+      key_select_walker <= key_fill_grant_index;
+    end
+    if (key_select_move) begin
+      key_fill_walker <= key_select_walker;
+      key_fill_frame <= result_frame[key_select_walker];
+      key_fill_key <= result_key[key_select_walker];
     end else if (walker_notice[key_fill_walker]) begin
       key_fill_key <= notice_apply_key;
     end
   end
 
-  // a walker stays busy while a fill of its own waits at the outputs
+  // a walker stays busy while a fill of its own waits in a select or output register
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
-      fill_held[walker] = (tlb_fill_valid && (tlb_fill_walker == WALKER_ID_W'(walker)))
+      fill_held[walker] = (tlb_select_valid && (tlb_select_walker == WALKER_ID_W'(walker)))
+                          || (tlb_fill_valid && (tlb_fill_walker == WALKER_ID_W'(walker)))
+                          || (key_select_valid && (key_select_walker == WALKER_ID_W'(walker)))
                           || (key_fill_valid && (key_fill_walker == WALKER_ID_W'(walker)));
     end
   end

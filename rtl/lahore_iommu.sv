@@ -104,6 +104,26 @@ module lahore_iommu
     .rst_n      (apb_rst_n)
   );
 
+  // handshake output resets
+  // The output gates have their own synchronizers, which keeps the ports off the
+  // high-fanout reset tree.
+  logic port_rst_n;
+  logic apb_port_rst_n;
+
+  iommu_reset_sync u_core_port_reset (
+    .clk        (core_clk),
+    .async_rst_n(core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (port_rst_n)
+  );
+
+  iommu_reset_sync u_apb_port_reset (
+    .clk        (apb_pclk),
+    .async_rst_n(apb_presetn),
+    .test_mode  (test_mode),
+    .rst_n      (apb_port_rst_n)
+  );
+
   assign scan_out = '0;
 
   // registers
@@ -160,8 +180,8 @@ module lahore_iommu
   logic                   notice_grant;
   logic                   drain_grant;
   logic                   alloc_grant;
-  logic                   notice_eligible;
-  logic                   fill_eligible;
+  logic                   notice_candidate;
+  logic                   fill_candidate;
   logic                   notice_pending;
   logic [FRAME_W-1:0]     notice_frame;
   logic [KEY_W-1:0]       notice_key;
@@ -202,7 +222,10 @@ module lahore_iommu
   logic                   replay_available;
   logic [5:0]             replay_ready_count;
   logic                   replay_grant;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the pipeline keeps its own copy of replay_valid, registered from replay_grant
   logic                   replay_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [REQUEST_W-1:0]   replay_request;
   logic [FRAME_W-1:0]     replay_frame;
   logic                   replay_protection;
@@ -240,16 +263,16 @@ module lahore_iommu
   logic                   apb_pready_reg;
 
   // handshake outputs drop as soon as reset asserts
-  assign req_ready = req_ready_reg & rst_n;
-  assign out_valid = out_valid_reg & rst_n;
-  assign cpl_valid = cpl_valid_reg & rst_n;
-  assign kcn_ready = kcn_ready_reg & rst_n;
-  assign axi_arvalid = axi_arvalid_reg & rst_n;
-  assign axi_rready = axi_rready_reg & rst_n;
-  assign axi_awvalid = axi_awvalid_reg & rst_n;
-  assign axi_wvalid = axi_wvalid_reg & rst_n;
-  assign axi_bready = axi_bready_reg & rst_n;
-  assign apb_pready = apb_pready_reg & apb_rst_n;
+  assign req_ready = req_ready_reg & port_rst_n;
+  assign out_valid = out_valid_reg & port_rst_n;
+  assign cpl_valid = cpl_valid_reg & port_rst_n;
+  assign kcn_ready = kcn_ready_reg & port_rst_n;
+  assign axi_arvalid = axi_arvalid_reg & port_rst_n;
+  assign axi_rready = axi_rready_reg & port_rst_n;
+  assign axi_awvalid = axi_awvalid_reg & port_rst_n;
+  assign axi_wvalid = axi_wvalid_reg & port_rst_n;
+  assign axi_bready = axi_bready_reg & port_rst_n;
+  assign apb_pready = apb_pready_reg & apb_port_rst_n;
 
   iommu_regs u_regs (
     .apb_pclk        (apb_pclk),
@@ -310,7 +333,6 @@ module lahore_iommu
     .admission_block   (admission_block),
     .kr_request_valid  (kr_request_valid),
     .kr_alloc          (kr_alloc),
-    .kr_replay         (replay_valid),
     .kc_park           (kc_park),
     .kc_out            (kc_out),
     .kc_cpl            (kc_cpl),
@@ -359,8 +381,8 @@ module lahore_iommu
     .replay_grant      (replay_grant),
     .drain_grant       (drain_grant),
     .alloc_grant       (alloc_grant),
-    .notice_eligible   (notice_eligible),
-    .fill_eligible     (fill_eligible),
+    .notice_candidate  (notice_candidate),
+    .fill_candidate    (fill_candidate),
     .demand            (kr_demand),
     .served            (kr_served)
   );
@@ -444,6 +466,7 @@ module lahore_iommu
     .tlb_fill_protection(tlb_fill_protection),
     .clear_grant        (clear_grant),
     .clear_write        (clear_write),
+    .clear_active       (tlb_fill_block),
     .clear_set          (clear_set),
     .clear_scope        (inval_scope),
     .clear_function     (inval_function),
@@ -466,8 +489,9 @@ module lahore_iommu
     .sweep_active     (sweep_active),
     .sweep_set        (sweep_set),
     .drain_grant      (drain_grant),
-    .notice_eligible  (notice_eligible),
-    .fill_eligible    (fill_eligible),
+    .alloc_room       (alloc_room),
+    .notice_candidate (notice_candidate),
+    .fill_candidate   (fill_candidate),
     .fill_grant       (key_fill_ready),
     .key_fill_frame   (key_fill_frame),
     .key_fill_key     (key_fill_key),
