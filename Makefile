@@ -8,7 +8,7 @@ RTL_FILES := rtl/iommu_pkg.sv $(filter-out rtl/iommu_pkg.sv,$(sort $(wildcard rt
 FUNC_SDC := constraints/lahore_iommu.func.sdc
 SIGNOFF_CONFIG := signoff/lahore_iommu.toml
 
-.PHONY: all synth floorplan pdn place ci-flow model bench-depths signoff clean FORCE
+.PHONY: all synth floorplan pdn place ci-flow picture model bench-depths signoff clean FORCE
 all: place
 
 # synthesis
@@ -79,6 +79,13 @@ place: $(FLOW_DIR)/4_place.odb
 # the part of the flow that every landing runs
 ci-flow: $(FLOW_DIR)/4_place.odb
 	$(call timed,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	$(call timed,vt_share,VT_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) scripts/vt_share.tcl)
+	@tail -2 $(FLOW_DIR)/logs/vt_share.log
+
+# layout picture of the placed block
+picture: $(FLOW_DIR)/4_place.odb
+	PICTURE_ODB=$(FLOW_DIR)/4_place.odb PICTURE_CSV=$(FLOW_DIR)/picture.csv $(OPENROAD) scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py $(FLOW_DIR)/picture.csv $(FLOW_DIR)/placed.png
 
 # models and traces
 include model/trace.mk

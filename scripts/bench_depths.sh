@@ -8,7 +8,7 @@ for depth in "$@"; do
   mkdir -p "$work"
 
   # top level copy with the depth as its default
-  sed "s/parameter int PENDING_DEPTH = 32\b/parameter int PENDING_DEPTH = $depth/" rtl/lahore_iommu.sv > "$work/lahore_iommu.sv"
+  sed "s/parameter int PENDING_DEPTH = [0-9]*\b/parameter int PENDING_DEPTH = $depth/" rtl/lahore_iommu.sv > "$work/lahore_iommu.sv"
   if ! grep -q "parameter int PENDING_DEPTH = $depth\b" "$work/lahore_iommu.sv"; then
     echo "bench_depths: cannot set PENDING_DEPTH in rtl/lahore_iommu.sv"
     exit 1
@@ -25,7 +25,7 @@ import json
 print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))
 ')
 
-  verilator --binary --timing -j 4 -Wno-fatal -Irtl --top-module lahore_iommu_tb \
+  verilator --binary --timing -j 2 -Wno-fatal -Irtl --top-module lahore_iommu_tb \
     -Mdir "$work/obj" -o bench $files tb/models/*.v > "$work/build.log" 2>&1 || {
     tail -20 "$work/build.log"
     echo "bench_depths: depth $depth does not build"

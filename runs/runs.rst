@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run is the project's own flow (``make place``) at 8 threads on this machine, timed at the slow corner (SS,
+0.63 V, 100 C) with the ``func`` constraints, 5% derates, 10% on the macros, 30 ps setup uncertainty and parasitics
+estimated from placement. No ``repair_timing`` runs before the clock tree, so setup figures are from placement and
+electrical repair only. Hold, routing overflow and DRC are not reached in any run yet. Figures that rest on the
+macros' typical-only views are estimates.
+
+===== ============== ========================= ============ ============ ======== ============== ===== ====================
+run   RTL            stage reached             WNS (ps)     TNS (ns)     hold     overflow       DRC   area
+===== ============== ========================= ============ ============ ======== ============== ===== ====================
+p1    40fa8e4 (32)   detailed placement        -713.8       -394.0       not run  no route yet   --    20,164 um2, 54%
+p2    40fa8e4+ (32)  detailed placement        -604.8       -190.9       not run  no route yet   --    55.1%
+p3    ba54bfb+ (32)  detailed placement        -538.3       -164.3       not run  no route yet   --    19,858 um2, 55%
+p4    1d3bd22 (24)   detailed placement        -306.1       -49.8        not run  no route yet   --    19,508 um2, 55%
+===== ============== ========================= ============ ============ ======== ============== ===== ====================
+
+The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
+commit, whose files were committed in the next commits. Records of the runs that decided something:
+``p1_first_placement.rst`` and ``p4_pending_depth.rst``.
