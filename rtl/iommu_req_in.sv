@@ -77,7 +77,12 @@ module iommu_req_in
   logic       kr_replay;
   logic [3:0] out_base;
   logic [3:0] cpl_base;
-  logic [3:0] out_limit;
+  logic [15:0] out_at_least;
+  logic [15:0] cpl_at_least;
+  logic [15:0] kwb_at_least;
+  logic       out_room_idle;
+  logic       out_room_busy;
+  logic       out_room_two;
   logic       replay_room_idle;
   logic       replay_room_busy;
   logic [3:0] kwb_base;
@@ -167,17 +172,31 @@ module iommu_req_in
   // between sums compared in advance, which keeps them off the adders.
   assign out_base = front + 4'(kc_out) + 4'(kr_request_valid) + 4'd1;
   assign cpl_base = front + 4'(kc_cpl) + 4'(kr_request_valid) + 4'd1;
-  assign out_limit = (out_free < wb_free_count) ? out_free : wb_free_count;
+
+  // The free counts are decoded into thresholds while the sums settle, and a sum
+  // only picks one bit. This keeps wb_free_count, which comes from the miss unit,
+  // off the adders and compares ahead of the grants.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      out_at_least[k] = (out_free >= 4'(k)) & (wb_free_count >= 4'(k));
+      cpl_at_least[k] = (cpl_free >= 4'(k));
+      kwb_at_least[k] = (kwb_free >= 4'(k));
+    end
+  end
+
+  assign out_room_idle = out_at_least[out_base];
+  assign out_room_busy = out_at_least[out_base + 4'd1];
+  assign out_room_two = out_at_least[out_base + 4'd2];
 
   // room for a replay entering kr now
-  assign replay_room_idle = (out_base <= out_limit) & (cpl_base <= cpl_free);
-  assign replay_room_busy = (out_base + 4'd1 <= out_limit) & (cpl_base + 4'd1 <= cpl_free);
+  assign replay_room_idle = out_room_idle & cpl_at_least[cpl_base];
+  assign replay_room_busy = out_room_busy & cpl_at_least[cpl_base + 4'd1];
   assign replay_room = kr_replay ? replay_room_busy : replay_room_idle;
 
   // room for a key fill or notice entering kr now
   assign kwb_base = front + 4'd1;
-  assign alloc_room_idle = (kwb_base <= kwb_free);
-  assign alloc_room_busy = (kwb_base + 4'd1 <= kwb_free);
+  assign alloc_room_idle = kwb_at_least[kwb_base];
+  assign alloc_room_busy = kwb_at_least[kwb_base + 4'd1];
   assign alloc_room = kr_alloc ? alloc_room_busy : alloc_room_idle;
 
   // room for one more request
@@ -187,11 +206,11 @@ module iommu_req_in
   assign pending_ok = ({2'b00, pending_need} <= pending_free_count);
 
   assign output_ok_idle = kr_replay ? replay_room_busy : replay_room_idle;
-  assign output_ok_busy = kr_replay ? ((out_base + 4'd2 <= out_limit) & (cpl_base + 4'd2 <= cpl_free))
+  assign output_ok_busy = kr_replay ? (out_room_two & cpl_at_least[cpl_base + 4'd2])
                                     : replay_room_busy;
   assign output_ok = cmp_output ? output_ok_busy : output_ok_idle;
 
-  assign kwb_ok_two = (kwb_base + 4'd2 <= kwb_free);
+  assign kwb_ok_two = kwb_at_least[kwb_base + 4'd2];
   always_comb begin
     case ({kr_alloc, cmp_allocate})
       2'b00: kwb_ok = alloc_room_idle;
