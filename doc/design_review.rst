@@ -3,8 +3,8 @@ LAHORE-IOMMU design review
 
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and recomputed its budgets, and each finding below is a case that
-failed. Findings R1 to R17 come from the first review. The revised plan was reviewed again, and findings S1 to S6
-come from that second review. Findings M1 to M9 are counterexamples of the protocol models that changed the design
+failed. Findings R1 to R17 come from that review. Findings S1 to S6 are cases found later by reading the plan against
+the requirements. Findings M1 to M9 are counterexamples of the protocol models that changed the design
 after both reviews. Every fix is part of the specification. Runs named ``test=NAME`` are runs of the testbench
 (``tb/lahore_iommu_tb.sv``), the message model's runs are ``translation`` and ``keys``, the key pipeline model's are
 ``notices`` and ``writes``, and checks marked as planned do not exist yet.

@@ -709,27 +709,5 @@ These decisions complete the plan where it is silent.
 Measured figures
 ----------------
 
-The figures below come from runs of the flow, the testbench and the models. None has been run yet, and no figure is
-entered here before its run exists.
-
-=================================================== ============= ==========================================
-figure                                              target        measured
-=================================================== ============= ==========================================
-cell count after synthesis                          about 50,000  not yet run
-``PENDING_DEPTH`` chosen                            24 to 40      not yet run
-core and die size after the floorplan               1.6:1, 52%    not yet run
-setup WNS, ``func``, SS                             >= 0          not yet run
-hold WNS, ``func``, FF                              >= 0          not yet run
-setup and hold WNS, ``shift``                       >= 0          not yet run
-``core_clk`` insertion delay                        <= 350 ps     not yet run
-SLVT share of cells                                 <= 25%        not yet run
-static IR drop, ``VDD`` and ``VSS``                 <= 3%         not yet run
-total power, workload                               none          not yet run
-``hit_translations_per_kcycle``                     >= 1000       not yet run
-``hit_latency_max_cycles``                          <= 7          not yet run
-scan chain lengths                                  balanced      not yet run
-Murphi states and run time, both models             < 5 min       not yet run
-ECO cells added or moved                            <= 300        not yet run
-=================================================== ============= ==========================================
-
-Timing and power figures rest on typical-only macro views and are estimates.
+Measured figures are not kept here. The README gives each target of this specification against its latest result,
+with the run and commit that produced it, and runs/runs.rst keeps every run of the flow.

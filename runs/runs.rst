@@ -14,8 +14,9 @@ p1    40fa8e4 (32)   detailed placement        -713.8       -394.0       not run
 p2    40fa8e4+ (32)  detailed placement        -604.8       -190.9       not run  no route yet   --    55.1%
 p3    ba54bfb+ (32)  detailed placement        -538.3       -164.3       not run  no route yet   --    19,858 um2, 55%
 p4    1d3bd22 (24)   detailed placement        -306.1       -49.8        not run  no route yet   --    19,508 um2, 55%
+p5    8138f45 (24)   detailed placement        -169.3       -9.9         not run  no route yet   --    19,578 um2, 55%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
 commit, whose files were committed in the next commits. Records of the runs that decided something:
-``p1_first_placement.rst`` and ``p4_pending_depth.rst``.
+``p1_first_placement.rst``, ``p4_pending_depth.rst`` and ``p5_key_cache_paths.rst``.
