@@ -700,14 +700,17 @@ class Tlb(Unit):
     def __init__(self):
         self.ways = [Macro(SETS) for _ in range(TLB_WAYS)]
         self.victim = [0] * SETS
+        self.clear_read_seen = 0
+        self.clear_mask = [0] * TLB_WAYS
         self.cmp_hit = 0
         self.cmp_frame = 0
         self.cmp_protection = 0
         self.next = {}
 
     def step(self, rst_n, rq_valid, rq_function, rq_page_low, lk_valid, lk_function, lk_region, sweep_active, sweep_set,
-             tlb_fill_grant, fill, clear_grant, clear_set):
+             tlb_fill_grant, fill, clear_grant, clear):
         fill_function, fill_page, fill_frame, fill_protection = fill
+        clear_write, clear_active, clear_set, clear_scope, clear_function, clear_page = clear
         fill_set = (fill_page & 0xFF) ^ fill_function
         fill_way = self.victim[fill_set]
         if not rst_n:
@@ -717,7 +720,21 @@ class Tlb(Unit):
             victim[fill_set] = (victim[fill_set] + 1) & 3
             self.set(victim=victim)
 
-        clearing = sweep_active or clear_grant
+        # invalidation match, straight from the macros when the clear follows its read
+        clear_read = clear_grant and not clear_write
+        clear_hit = [1 if field(macro.read_data, 0, 1) and field(macro.read_data, self.FUNCTION_LSB, 8) == clear_function
+                     and (clear_scope != SCOPE_PAGE or field(macro.read_data, self.TAG_LSB, 44) == clear_page >> 8) else 0
+                     for macro in self.ways]
+        if clear_scope == SCOPE_ALL:
+            clear_ways = [1] * TLB_WAYS
+        elif self.clear_read_seen:
+            clear_ways = clear_hit
+        else:
+            clear_ways = self.clear_mask
+        self.set(clear_read_seen=1 if rst_n and clear_read else 0)
+        if self.clear_read_seen:
+            self.set(clear_mask=clear_hit)
+
         if sweep_active:
             address = sweep_set
         elif clear_grant:
@@ -727,7 +744,7 @@ class Tlb(Unit):
         else:
             address = (rq_page_low ^ rq_function) & 0xFF
         write_word = 0
-        if not clearing:
+        if not (sweep_active or (clear_active and clear_write)):
             write_word = (1 | fill_function << self.FUNCTION_LSB | (fill_page >> 8) << self.TAG_LSB
                           | fill_frame << self.FRAME_LSB | fill_protection << self.PROTECTION_BIT)
 
@@ -735,15 +752,17 @@ class Tlb(Unit):
         frame = 0
         protection = 0
         for way, macro in enumerate(self.ways):
-            write_enable = clearing or (tlb_fill_grant and fill_way == way)
-            macro.access(write_enable or rq_valid, write_enable, address, write_word)
+            write_enable = (sweep_active or (clear_grant and clear_write and clear_ways[way])
+                            or (tlb_fill_grant and fill_way == way))
+            macro.access(write_enable or clear_read or rq_valid, write_enable, address, write_word)
             word = macro.read_data
             match = (field(word, 0, 1) and field(word, self.FUNCTION_LSB, 8) == lk_function
                      and field(word, self.TAG_LSB, 44) == lk_region)
-            if match:
+            # lowest hit way only, because a page can sit in two ways until its invalidation
+            if match and not hit:
                 hit = 1
-                frame |= field(word, self.FRAME_LSB, FRAME_W)
-                protection |= field(word, self.PROTECTION_BIT, 1)
+                frame = field(word, self.FRAME_LSB, FRAME_W)
+                protection = field(word, self.PROTECTION_BIT, 1)
         if lk_valid:
             self.set(cmp_hit=hit, cmp_frame=frame, cmp_protection=protection)
 
@@ -1082,6 +1101,7 @@ class Command(Unit):
         self.inval_valid = 0
         self.clear_left = 0
         self.clear_counter = 0
+        self.clear_phase = 0
         self.settle_count = 0
         self.out_ahead = 0
         self.cpl_ahead = 0
@@ -1110,6 +1130,11 @@ class Command(Unit):
         return 1 if self.clear_left == 1 else 2
 
     @property
+    def clear_write(self):
+        # page and function scopes read each set before clearing its matching ways
+        return 1 if self.inval_scope == SCOPE_ALL or self.clear_phase else 0
+
+    @property
     def clear_set(self):
         if self.inval_scope == SCOPE_PAGE:
             return ((self.inval_page & 0xFF) ^ self.inval_function) & 0xFF
@@ -1128,7 +1153,7 @@ class Command(Unit):
         out_left = (self.out_ahead - out_pop_seen) & 0xF
         cpl_left = (self.cpl_ahead - cpl_pop_seen) & 0xF
         if not rst_n:
-            self.set(state=self.IDLE, cmd_done=0, inval_valid=0, clear_left=0, clear_counter=0, settle_count=0,
+            self.set(state=self.IDLE, cmd_done=0, inval_valid=0, clear_left=0, clear_counter=0, clear_phase=0, settle_count=0,
                      out_ahead=0, cpl_ahead=0)
             return
         self.set(cmd_done=0, inval_valid=0)
@@ -1151,11 +1176,13 @@ class Command(Unit):
             self.set(cmd_done=1, state=self.RELEASE)
         elif state == self.DRAIN:
             if pipeline_empty:
-                self.set(inval_valid=1, clear_counter=0, clear_left=1 if self.inval_scope == SCOPE_PAGE else 256,
-                         state=self.CLEAR)
+                clear_left = {SCOPE_PAGE: 2, SCOPE_FUNCTION: 512}.get(self.inval_scope, 256)
+                self.set(inval_valid=1, clear_counter=0, clear_phase=0, clear_left=clear_left, state=self.CLEAR)
         elif state == self.CLEAR:
             if clear_grant:
-                self.set(clear_counter=(self.clear_counter + 1) & 0xFF, clear_left=self.clear_left - 1)
+                self.set(clear_phase=1 - self.clear_write, clear_left=self.clear_left - 1)
+                if self.clear_write:
+                    self.set(clear_counter=(self.clear_counter + 1) & 0xFF)
                 if self.clear_left == 1:
                     self.set(state=self.WAIT)
         elif state == self.WAIT:
@@ -1204,7 +1231,7 @@ class RoundRobin(Unit):
 
 
 class Pending(Unit):
-    WAIT_WALKER, WAIT_ON_WALKER, READY, ISSUED = range(4)
+    WAIT_WALKER, WAIT_ON_WALKER, READY = range(3)
 
     def __init__(self, depth):
         self.depth = depth
@@ -1224,6 +1251,29 @@ class Pending(Unit):
         self.replay_ready_count = 0
         self.pick = None
         self.pick_index = 0
+        self.issued_pick = None
+        self.available = 0
+        self.check_valid = 0
+        self.check_key_only = 0
+        self.check_request = 0
+        self.check_frame = 0
+        self.check_protection = 0
+        self.place_valid = 0
+        self.place_key_only = 0
+        self.place_request = 0
+        self.place_frame = 0
+        self.place_protection = 0
+        self.place_walker_match = [0] * WALKERS
+        self.place_leader_match = [0] * depth
+        self.place_same_previous = 0
+        self.previous_started = 0
+        self.previous_leader = 0
+        self.previous_walker = 0
+        self.previous_entry = 0
+        self.loading_leader = [0] * depth
+        self.hold_registered = [0] * WALKERS
+        self.wait_pick = [0] * depth
+        self.wait_index = 0
         self.banks = RegisterFile(PAYLOAD_MACRO_ENTRIES)
         self.flop_payload = [0] * max(depth - PAYLOAD_MACRO_ENTRIES, 1)
         self.replay_flop_request = 0
@@ -1245,7 +1295,15 @@ class Pending(Unit):
 
     @property
     def replay_available(self):
-        return 1 if self.pick is not None else 0
+        return self.available
+
+    @property
+    def check_function(self):
+        return field(self.check_request, 64, 8)
+
+    @property
+    def check_page(self):
+        return field(self.check_request, 12, PAGE_W)
 
     @property
     def replay_request(self):
@@ -1254,106 +1312,157 @@ class Pending(Unit):
         return self.banks.read_data & mask(REQUEST_W)
 
     @property
-    def frame_response_frame(self):
-        if self.frame_from_flops:
-            return field(self.frame_flop_word, 0, FRAME_W)
-        return field(self.banks.read_data, REQUEST_W, FRAME_W)
-
-    @property
-    def frame_response_protection(self):
-        if self.frame_from_flops:
-            return field(self.frame_flop_word, FRAME_W, 1)
-        return field(self.banks.read_data, REQUEST_W + FRAME_W, 1)
+    def frame_response(self):
+        word = self.frame_flop_word if self.frame_from_flops else self.banks.read_data
+        return (self.frame_response_valid, self.frame_response_walker, field(word, REQUEST_W, FRAME_W),
+                field(word, REQUEST_W + FRAME_W, 1), field(word, 64, 8), field(word, 12, PAGE_W))
 
     def state_of(self, entry, state):
         return self.entry_valid[entry] and self.entry_state[entry] == state
 
-    def waiting_leaders(self):
-        return [entry for entry in range(self.depth) if self.state_of(entry, self.WAIT_WALKER) and self.entry_leader[entry]]
-
-    def wait_view(self):
-        leaders = self.waiting_leaders()
-        if not leaders:
-            return 0, 0, 0, 0, 0
-        oldest = [entry for entry in leaders if not any(self.older(other, entry) for other in leaders)]
-        index = 0
-        for entry in oldest:
-            index |= entry
-        entry = oldest[0]
-        return 1, self.entry_key_only[entry], self.entry_function[entry], self.entry_page[entry], index
-
-    def walker_named(self):
-        named = [0] * WALKERS
-        for entry in range(self.depth):
-            if self.state_of(entry, self.WAIT_ON_WALKER) or self.state_of(entry, self.READY):
-                named[self.entry_walker[entry]] = 1
-        return named
-
     def barrier_busy(self):
         return 1 if any(self.entry_barrier) or self.barrier_window != 0 else 0
 
-    def step(self, rst_n, park, outcome, wait_start, start_walker, walker_returned, results, frame_read, replay_grant,
-             inval_valid):
+    def step(self, rst_n, park, walker_view, results, frame_read, replay_grant, inval_valid):
         park_valid, park_key_only, park_request, park_frame, park_protection = park
-        park_join, park_join_ready, join_walker, park_start = outcome
+        idle, done, returning, marked, join, walker_returned = walker_view
         frame_read_valid, frame_read_entry, frame_read_walker = frame_read
         depth = self.depth
-        park_function = field(park_request, 64, 8)
-        park_page = field(park_request, 12, PAGE_W)
-        park_payload = park_protection << (REQUEST_W + FRAME_W) | park_frame << REQUEST_W | park_request
+        place_function = field(self.place_request, 64, 8)
+        place_page = field(self.place_request, 12, PAGE_W)
+        place_payload = self.place_protection << (REQUEST_W + FRAME_W) | self.place_frame << REQUEST_W | self.place_request
 
         waiting = [1 if self.state_of(entry, self.WAIT_WALKER) else 0 for entry in range(depth)]
         attached = [1 if self.state_of(entry, self.WAIT_ON_WALKER) else 0 for entry in range(depth)]
         ready = [1 if self.state_of(entry, self.READY) else 0 for entry in range(depth)]
-        issued = [1 if self.state_of(entry, self.ISSUED) else 0 for entry in range(depth)]
         waiting_leader = [1 if waiting[entry] and self.entry_leader[entry] else 0 for entry in range(depth)]
         wake = [1 if attached[entry] and walker_returned[self.entry_walker[entry]] else 0 for entry in range(depth)]
-        leader_match = [1 if waiting_leader[entry] and self.entry_function[entry] == park_function
-                        and self.entry_page[entry] == park_page else 0 for entry in range(depth)]
-        wait_pick = [1 if waiting_leader[entry] and not any(waiting_leader[other] and self.older(other, entry)
-                                                          for other in range(depth)) else 0 for entry in range(depth)]
-        wait_index = 0
-        for entry in range(depth):
-            if wait_pick[entry]:
-                wait_index |= entry
+
+        # check stage compares
+        check_leader_match = [1 if (waiting_leader[entry] or self.loading_leader[entry])
+                              and self.entry_function[entry] == self.check_function
+                              and self.entry_page[entry] == self.check_page else 0 for entry in range(depth)]
+        same_as_place = 1 if self.place_valid and self.check_function == place_function \
+            and self.check_page == place_page else 0
+
+        # registered oldest waiting leader
+        any_idle = any(idle)
+        lowest_idle = lowest(idle) or 0
+        wait_valid = any(waiting_leader)
+        wait_start = 1 if any(self.wait_pick) and any_idle else 0
+        wait_index = self.wait_index
+        wait_candidate = [1 if waiting_leader[entry] and not (wait_start and self.wait_pick[entry]) else 0
+                          for entry in range(depth)]
+        next_wait_pick = [1 if wait_candidate[entry] and not any(wait_candidate[other] and self.older(other, entry)
+                                                                 for other in range(depth)) else 0
+                          for entry in range(depth)]
         follower_start = [1 if waiting[entry] and not self.entry_leader[entry]
                           and self.entry_leader_index[entry] == wait_index else 0 for entry in range(depth)]
 
-        park_attach = wait_start and any(leader_match[entry] and wait_pick[entry] for entry in range(depth))
+        # place decision
+        walker_match = list(self.place_walker_match)
+        if self.place_same_previous and self.previous_started:
+            walker_match[self.previous_walker] = 1
+        walker_match = [1 if walker_match[index] and not idle[index] and not marked[index] else 0
+                        for index in range(WALKERS)]
+        join_walker = lowest(walker_match) or 0
+        park_join = 1 if self.place_valid and any(walker_match) else 0
+        park_join_ready = 1 if done[join_walker] or returning[join_walker] else 0
+
+        leader_match = list(self.place_leader_match)
+        if self.place_same_previous and self.previous_leader:
+            leader_match[self.previous_entry] = 1
+        leader_waiting = any(leader_match[entry] and waiting[entry] for entry in range(depth))
+        park_attach = wait_start and any(leader_match[entry] and self.wait_pick[entry] for entry in range(depth))
         park_leader_index = 0
+        leader_walker = 0
         for entry in range(depth):
-            if leader_match[entry]:
+            if leader_match[entry] and waiting[entry]:
                 park_leader_index |= entry
-        park_walker = start_walker
+            if leader_match[entry] and attached[entry]:
+                leader_walker |= self.entry_walker[entry]
+        leader_attached = any(leader_match[entry] and attached[entry] for entry in range(depth)) \
+            and not marked[leader_walker]
+        settled = self.place_valid and not park_join and not leader_attached and not leader_waiting
+        park_start = 1 if settled and not wait_valid and any_idle else 0
+        new_leader = 1 if settled and not park_start else 0
+
+        park_walker = lowest_idle
         if park_join:
             park_walker = join_walker
             park_state = self.READY if park_join_ready else self.WAIT_ON_WALKER
+        elif leader_attached:
+            park_walker = leader_walker
+            park_state = self.READY if done[leader_walker] or returning[leader_walker] else self.WAIT_ON_WALKER
         elif park_start or park_attach:
             park_state = self.WAIT_ON_WALKER
         else:
             park_state = self.WAIT_WALKER
 
+        start_key_only = self.place_key_only
+        if wait_start:
+            start_key_only = 1 if any(self.wait_pick[entry] and self.entry_key_only[entry] for entry in range(depth)) else 0
+        named = [0] * WALKERS
+        for entry in range(depth):
+            if attached[entry] or ready[entry]:
+                named[self.entry_walker[entry]] = 1
+        place_hold = [1 if self.place_valid and self.place_walker_match[index] else 0 for index in range(WALKERS)]
+        hold = [1 if self.hold_registered[index] or place_hold[index] else 0 for index in range(WALKERS)]
+        self.set(hold_registered=[1 if rst_n and (named[index] or place_hold[index]) else 0 for index in range(WALKERS)])
+        outputs = {
+            "start_valid": 1 if wait_start or park_start else 0, "start_walker": lowest_idle,
+            "start_values": {"key_only": start_key_only, "frame_known": 0 if wait_start else 1,
+                             "function": place_function, "page": place_page, "frame": self.place_frame,
+                             "protection": self.place_protection, "entry": wait_index},
+            "hold": hold,
+        }
+
+        # allocation and counts
         allocate = [0] * depth
-        if park_valid:
+        if self.place_valid:
             allocate[self.free_index] = 1
+        issued = [1 if self.replay_valid and self.issued_pick == entry else 0 for entry in range(depth)]
+        ready_left = [1 if ready[entry] and not issued[entry] else 0 for entry in range(depth)]
         next_valid = [1 if allocate[entry] or (self.entry_valid[entry] and not issued[entry]) else 0 for entry in range(depth)]
         free_index_next = next((entry for entry in range(depth) if not next_valid[entry]), 0)
-
-        issue = replay_grant and self.pick is not None
-        pick_onehot = [1 if self.pick == entry else 0 for entry in range(depth)]
-        next_ready = [1 if (ready[entry] and not (issue and pick_onehot[entry])) or wake[entry]
-                      or (park_join and park_join_ready and allocate[entry]) else 0 for entry in range(depth)]
-        free_count_next = depth - sum(next_valid)
-        ready_count_next = sum(next_ready)
+        ready_and_waking = sum(1 for entry in range(depth) if ready_left[entry] or wake[entry])
+        park_ready = self.place_valid and park_state == self.READY
 
         if not rst_n:
             self.set(free_index=0, pending_free_count=depth, replay_ready_count=0)
         else:
-            self.set(free_index=free_index_next, pending_free_count=free_count_next & 0x3F,
-                     replay_ready_count=ready_count_next & 0x3F)
+            self.set(free_index=free_index_next,
+                     pending_free_count=(self.pending_free_count - park_valid + self.replay_valid) & 0x3F,
+                     replay_ready_count=(ready_and_waking + (1 if park_ready else 0)) & 0x3F)
+
+        # park stages
+        if not rst_n:
+            self.set(check_valid=0, place_valid=0, previous_started=0, previous_leader=0)
+        else:
+            self.set(check_valid=park_valid, place_valid=self.check_valid, previous_started=park_start,
+                     previous_leader=new_leader)
+        if park_valid:
+            self.set(check_key_only=park_key_only, check_request=park_request, check_frame=park_frame,
+                     check_protection=park_protection)
+        if self.check_valid:
+            self.set(place_key_only=self.check_key_only, place_request=self.check_request, place_frame=self.check_frame,
+                     place_protection=self.check_protection, place_walker_match=list(join),
+                     place_leader_match=check_leader_match, place_same_previous=same_as_place)
+        self.set(previous_walker=lowest_idle, previous_entry=self.free_index)
+
+        # wait pick
+        if not rst_n:
+            self.set(wait_pick=[0] * depth)
+        else:
+            self.set(wait_pick=next_wait_pick)
+        index = 0
+        for entry in range(depth):
+            if next_wait_pick[entry]:
+                index |= entry
+        self.set(wait_index=index)
 
         # age: a new entry is younger than every other
-        if park_valid:
+        if self.place_valid:
             ages = list(self.entry_age)
             ages[self.free_index] = self.age_counter
             self.set(entry_age=ages, age_counter=self.age_counter + 1)
@@ -1367,8 +1476,15 @@ class Pending(Unit):
         entry_key_only = list(self.entry_key_only)
         entry_function = list(self.entry_function)
         entry_page = list(self.entry_page)
+        loading_leader = list(self.loading_leader)
         barrier_open = inval_valid or self.barrier_window != 0
         for entry in range(depth):
+            if not rst_n:
+                loading_leader[entry] = 0
+            elif wait_start and self.wait_pick[entry]:
+                loading_leader[entry] = 1
+            elif self.frame_response_valid and self.frame_response_walker == self.entry_walker[entry]:
+                loading_leader[entry] = 0
             if not rst_n:
                 entry_valid[entry] = 0
                 entry_state[entry] = self.WAIT_WALKER
@@ -1382,32 +1498,34 @@ class Pending(Unit):
                     entry_barrier[entry] = 1
                 state = self.entry_state[entry]
                 if state == self.WAIT_WALKER:
-                    if wait_start and (wait_pick[entry] or follower_start[entry]):
+                    if wait_start and (self.wait_pick[entry] or follower_start[entry]):
                         entry_state[entry] = self.WAIT_ON_WALKER
                 elif state == self.WAIT_ON_WALKER:
                     if wake[entry]:
                         entry_state[entry] = self.READY
                 elif state == self.READY:
-                    if issue and pick_onehot[entry]:
-                        entry_state[entry] = self.ISSUED
+                    if issued[entry]:
+                        entry_valid[entry] = 0
+                        entry_barrier[entry] = 0
                 else:
                     entry_valid[entry] = 0
                     entry_barrier[entry] = 0
             if allocate[entry]:
                 entry_walker[entry] = park_walker
-                entry_leader[entry] = 0 if any(leader_match) else 1
+                entry_leader[entry] = 0 if leader_waiting else 1
                 entry_leader_index[entry] = park_leader_index
-                entry_key_only[entry] = park_key_only
-                entry_function[entry] = park_function
-                entry_page[entry] = park_page
-            elif wait_start and waiting[entry] and (wait_pick[entry] or follower_start[entry]):
-                entry_walker[entry] = start_walker
+                entry_key_only[entry] = self.place_key_only
+                entry_function[entry] = place_function
+                entry_page[entry] = place_page
+            elif wait_start and waiting[entry] and (self.wait_pick[entry] or follower_start[entry]):
+                entry_walker[entry] = lowest_idle
         self.set(entry_valid=entry_valid, entry_state=entry_state, entry_barrier=entry_barrier, entry_walker=entry_walker,
                  entry_leader=entry_leader, entry_leader_index=entry_leader_index, entry_key_only=entry_key_only,
-                 entry_function=entry_function, entry_page=entry_page)
+                 entry_function=entry_function, entry_page=entry_page, loading_leader=loading_leader)
 
-        # wake and oldest-ready pick
-        candidate = [1 if (ready[entry] and not pick_onehot[entry]) or wake[entry] else 0 for entry in range(depth)]
+        # wake and oldest-ready pick; the grant only sets replay_valid
+        pick_onehot = [1 if self.pick == entry else 0 for entry in range(depth)]
+        candidate = [1 if (ready_left[entry] and not pick_onehot[entry]) or wake[entry] else 0 for entry in range(depth)]
         fresh = [entry for entry in range(depth) if candidate[entry]
                  and not any(candidate[other] and self.older(other, entry) for other in range(depth))]
         if self.pick is not None:
@@ -1415,13 +1533,13 @@ class Pending(Unit):
                                for other in range(depth))
         else:
             pick_blocked = False
-        pick_hold = self.pick is not None and not pick_blocked and not replay_grant
+        pick_hold = self.pick is not None and not pick_blocked and not issued[self.pick]
+        next_pick = self.pick if pick_hold else (fresh[0] if fresh else None)
+        granted = 1 if replay_grant and self.available else 0
         if not rst_n:
-            self.set(pick=None)
-        elif pick_hold:
-            self.set(pick=self.pick)
+            self.set(pick=None, available=0, replay_valid=0)
         else:
-            self.set(pick=fresh[0] if fresh else None)
+            self.set(pick=next_pick, available=1 if next_pick is not None and not granted else 0, replay_valid=granted)
         if pick_hold:
             self.set(pick_index=self.pick_index)
         else:
@@ -1429,20 +1547,22 @@ class Pending(Unit):
             for entry in fresh:
                 index |= entry
             self.set(pick_index=index)
+        self.set(issued_pick=self.pick)
 
         pick_walker = self.entry_walker[self.pick] if self.pick is not None else 0
 
         # payload
-        macro_write = park_valid and self.free_index < PAYLOAD_MACRO_ENTRIES
-        read_enable = issue or frame_read_valid
-        read_address = (self.pick_index if issue else frame_read_entry) & 0x1F
-        frame_read_accept = 1 if frame_read_valid and not issue else 0
-        self.banks.access(read_enable, read_address, macro_write, self.free_index & 0x1F, park_payload)
+        macro_write = self.place_valid and self.free_index < PAYLOAD_MACRO_ENTRIES
+        load_port = not self.available
+        read_enable = self.available or frame_read_valid
+        read_address = (frame_read_entry if load_port else self.pick_index) & 0x1F
+        frame_read_accept = 1 if frame_read_valid and load_port else 0
+        self.banks.access(read_enable, read_address, macro_write, self.free_index & 0x1F, place_payload)
         if depth > PAYLOAD_MACRO_ENTRIES:
             payload = list(self.flop_payload)
             for entry in range(depth - PAYLOAD_MACRO_ENTRIES):
-                if allocate[PAYLOAD_MACRO_ENTRIES + entry]:
-                    payload[entry] = park_payload
+                if self.free_index == PAYLOAD_MACRO_ENTRIES + entry and rst_n:
+                    payload[entry] = place_payload
             self.set(flop_payload=payload)
             flop_request = 0
             flop_frame_word = 0
@@ -1450,17 +1570,13 @@ class Pending(Unit):
                 if self.pick == PAYLOAD_MACRO_ENTRIES + entry:
                     flop_request |= field(self.flop_payload[entry], 0, REQUEST_W)
                 if frame_read_entry == PAYLOAD_MACRO_ENTRIES + entry:
-                    flop_frame_word |= field(self.flop_payload[entry], REQUEST_W, FRAME_W + 1)
-            if issue:
+                    flop_frame_word |= self.flop_payload[entry]
+            if self.available:
                 self.set(replay_flop_request=flop_request)
             if frame_read_accept:
                 self.set(frame_flop_word=flop_frame_word)
 
-        if not rst_n:
-            self.set(replay_valid=0)
-        else:
-            self.set(replay_valid=1 if issue else 0)
-        if issue:
+        if self.available:
             frame, protection, key, fault = results[pick_walker]
             self.set(replay_from_flops=1 if self.pick_index >= PAYLOAD_MACRO_ENTRIES else 0, replay_frame=frame,
                      replay_protection=protection, replay_key=key, replay_fault=fault)
@@ -1476,10 +1592,11 @@ class Pending(Unit):
         if not rst_n:
             self.set(barrier_window=0)
         elif inval_valid:
-            self.set(barrier_window=7)
+            self.set(barrier_window=9)
         elif self.barrier_window != 0:
             self.set(barrier_window=self.barrier_window - 1)
-        return frame_read_accept
+        outputs["frame_read_accept"] = frame_read_accept
+        return outputs
 
     def commit(self):
         Unit.commit(self)
@@ -1520,12 +1637,16 @@ class WalkerUnit(Unit):
     def done(self):
         return 1 if self.state == self.DONE else 0
 
+    @property
+    def loading(self):
+        return 1 if self.state in (self.FRAME_REQUEST, self.FRAME_WAIT) else 0
+
     def join_match(self, park_function, park_page):
-        return 1 if not self.idle and not self.marked and self.function_number == park_function and self.page == park_page else 0
+        return 1 if not self.idle and not self.loading and not self.marked and self.function_number == park_function and self.page == park_page else 0
 
     def marking(self, inval):
         inval_valid, scope, function, page = inval
-        if not inval_valid or self.idle:
+        if not inval_valid or self.idle or self.loading:
             return 0
         if scope == SCOPE_PAGE:
             return 1 if self.function_number == function and self.page == page else 0
@@ -1536,6 +1657,18 @@ class WalkerUnit(Unit):
     def notice_hit(self, notice):
         valid, frame, _ = notice
         return 1 if valid and self.frame_valid and self.frame == frame else 0
+
+    def returning(self, context_response, context_data, read_response, read_data, read_error):
+        if self.state == self.CONTEXT_WAIT and context_response:
+            reach = {0: 19, 1: 30, 2: 41}.get(field(context_data, 1, 2))
+            range_fault = reach is not None and (self.page >> reach) != 0
+            return 1 if not field(context_data, 0, 1) or range_fault else 0
+        if self.state == self.READ_WAIT and read_response:
+            large = self.level == 1 and field(read_data, 1, 1)
+            return 1 if read_error or not field(read_data, 0, 1) or large else 0
+        if self.state == self.KEY_WAIT and read_response:
+            return 1
+        return 0
 
     def result_key(self, notice):
         return notice[2] if self.notice_hit(notice) else self.key
@@ -1558,8 +1691,8 @@ class WalkerUnit(Unit):
             "cache_level": (self.level - 1) & 3,
             "cache_frame": self.origin,
             "read": 1 if state in (self.READ_REQUEST, self.KEY_REQUEST) else 0,
-            "read_key": 1 if state == self.KEY_REQUEST else 0,
-            "read_frame": self.frame if state == self.KEY_REQUEST else self.origin,
+            "read_key": 1 if state in (self.KEY_REQUEST, self.KEY_WAIT) else 0,
+            "read_frame": self.frame if state in (self.KEY_REQUEST, self.KEY_WAIT) else self.origin,
             "read_index": self.table_index(),
             "tlb_fill": 1 if self.done and self.tlb_fill_pending and not self.marked else 0,
             "key_fill": 1 if self.done and self.key_fill_pending and not self.marked else 0,
@@ -1599,18 +1732,18 @@ class WalkerUnit(Unit):
                 if start:
                     key_only, frame_known = start_values["key_only"], start_values["frame_known"]
                     self.set(marked=0, notice_seen=0, frame_valid=1 if key_only and frame_known else 0)
-                    if not key_only:
-                        self.set(state=self.CONTEXT_REQUEST)
-                    elif frame_known:
+                    if not frame_known:
+                        self.set(state=self.FRAME_REQUEST)
+                    elif key_only:
                         self.set(state=self.KEY_REQUEST)
                     else:
-                        self.set(state=self.FRAME_REQUEST)
+                        self.set(state=self.CONTEXT_REQUEST)
             elif state == self.FRAME_REQUEST:
                 if events["frame_accept"]:
                     self.set(state=self.FRAME_WAIT)
             elif state == self.FRAME_WAIT:
                 if events["frame_response"]:
-                    self.set(frame_valid=1, state=self.KEY_REQUEST)
+                    self.set(frame_valid=self.key_only, state=self.KEY_REQUEST if self.key_only else self.CONTEXT_REQUEST)
             elif state == self.CONTEXT_REQUEST:
                 if events["context_accept"]:
                     self.set(state=self.CONTEXT_WAIT)
@@ -1668,7 +1801,8 @@ class WalkerUnit(Unit):
                          entry=start_values["entry"], fault=FAULT_NONE, level=1)
         elif state == self.FRAME_WAIT:
             if events["frame_response"]:
-                self.set(frame=events["frame_response_frame"], protection=events["frame_response_protection"])
+                self.set(function_number=events["frame_response_function"], page=events["frame_response_page"],
+                         frame=events["frame_response_frame"], protection=events["frame_response_protection"])
         elif state == self.CONTEXT_WAIT:
             if events["context_response"]:
                 self.set(table_type=context_type, context_origin=field(context_data, 3, FRAME_W))
@@ -1719,9 +1853,19 @@ class Walkers(Unit):
         self.cache_arbiter = RoundRobin()
         self.tlb_fill_arbiter = RoundRobin()
         self.key_fill_arbiter = RoundRobin()
+        self.context_response = [0] * WALKERS
+        self.context_data = 0
         self.ctx_read_valid = 0
         self.ctx_read_walker = 0
         self.ctx_read_function = 0
+        self.cache_valid = 0
+        self.cache_walker = 0
+        self.cache_fill = 0
+        self.cache_level = 0
+        self.tlb_select_valid = 0
+        self.tlb_select_walker = 0
+        self.key_select_valid = 0
+        self.key_select_walker = 0
         self.tlb_fill_valid = 0
         self.tlb_fill_walker = 0
         self.tlb_fill_function = 0
@@ -1738,20 +1882,11 @@ class Walkers(Unit):
     def results(self, notice):
         return [(walker.frame, walker.protection, walker.result_key(notice), walker.fault) for walker in self.walkers]
 
-    def park_outcome(self, park_valid, park_request, wait_valid):
-        park_function = field(park_request, 64, 8)
-        park_page = field(park_request, 12, PAGE_W)
-        idle = [walker.idle for walker in self.walkers]
-        joins = [walker.join_match(park_function, park_page) for walker in self.walkers]
-        any_idle = any(idle)
-        any_join = any(joins)
-        lowest_idle = lowest(idle) or 0
-        join_walker = lowest(joins) or 0
-        park_join = 1 if park_valid and any_join else 0
-        park_join_ready = self.walkers[join_walker].done
-        wait_start = 1 if wait_valid and any_idle else 0
-        park_start = 1 if park_valid and not any_join and not wait_valid and any_idle else 0
-        return park_join, park_join_ready, join_walker, park_start, wait_start, lowest_idle
+    def view(self, check_function, check_page, returning):
+        walkers = self.walkers
+        return ([walker.idle for walker in walkers], [walker.done for walker in walkers], returning,
+                [walker.marked for walker in walkers], [walker.join_match(check_function, check_page) for walker in walkers],
+                [walker.returned for walker in walkers])
 
     def frame_request(self):
         requests = [walker.requests()["frame"] for walker in self.walkers]
@@ -1761,44 +1896,37 @@ class Walkers(Unit):
         return 1, self.walkers[index].entry, index
 
     def cache_request(self):
-        requests = [walker.requests() for walker in self.walkers]
-        valid, index = self.cache_arbiter.grant([request["cache"] for request in requests])
+        index = self.cache_walker
         walker = self.walkers[index]
-        request = requests[index]
-        return {"valid": valid, "fill": request["cache_fill"], "level": request["cache_level"],
-                "function": walker.function_number, "prefix": walker.page >> 8, "frame": request["cache_frame"],
-                "walker": index}
+        return {"valid": self.cache_valid, "fill": self.cache_fill, "level": self.cache_level,
+                "function": walker.function_number, "prefix": walker.page >> 8,
+                "frame": walker.requests()["cache_frame"], "walker": index}
 
     def read_requests(self):
         return [walker.requests() for walker in self.walkers]
 
-    def step(self, rst_n, park, wait, outcome, pending_named, frame_events, ctx_ready, ctx_response, cache_response,
+    def step(self, rst_n, start, frame_events, ctx_ready, ctx_response, cache_response,
              read_accept, read_response, tlb_fill_ready, key_fill_ready, notice, inval, pending_barrier, cache_clearing):
-        park_valid, park_key_only, park_request, park_frame, park_protection = park
-        wait_valid, wait_key_only, wait_function, wait_page, wait_entry = wait
-        park_join, park_join_ready, join_walker, park_start, wait_start, lowest_idle = outcome
-        frame_accept, frame_response_valid, frame_response_walker, frame_response_frame, frame_response_protection, frame_walker = frame_events
-        park_function = field(park_request, 64, 8)
-        park_page = field(park_request, 12, PAGE_W)
+        (frame_accept, frame_response_valid, frame_response_walker, frame_response_frame, frame_response_protection,
+         frame_response_function, frame_response_page, frame_walker) = frame_events
         requests = [walker.requests() for walker in self.walkers]
-        start_now = wait_start or park_start
-        start_values = {
-            "key_only": wait_key_only if wait_start else park_key_only,
-            "frame_known": 0 if wait_start else 1,
-            "function": wait_function if wait_start else park_function,
-            "page": wait_page if wait_start else park_page,
-            "frame": park_frame, "protection": park_protection, "entry": wait_entry,
-        }
+        start_now = start["start_valid"]
+        start_walker = start["start_walker"]
+        start_values = start["start_values"]
 
-        tlb_fill_load = (not self.tlb_fill_valid) or tlb_fill_ready
-        key_fill_load = (not self.key_fill_valid) or key_fill_ready
+        tlb_fill_load = not self.tlb_select_valid
+        key_fill_load = not self.key_select_valid
+        tlb_select_move = self.tlb_select_valid and not self.tlb_fill_valid
+        key_select_move = self.key_select_valid and not self.key_fill_valid
         tlb_grant_valid, tlb_grant_index = self.tlb_fill_arbiter.grant([request["tlb_fill"] for request in requests])
         key_grant_valid, key_grant_index = self.key_fill_arbiter.grant([request["key_fill"] for request in requests])
-        context_load = (not self.ctx_read_valid) or ctx_ready
+        context_load = not self.ctx_read_valid
         context_valid, context_index = self.context_arbiter.grant([request["context"] for request in requests])
         cache_valid, cache_index = self.cache_arbiter.grant([request["cache"] for request in requests])
 
-        fill_held = [1 if (self.tlb_fill_valid and self.tlb_fill_walker == index)
+        fill_held = [1 if (self.tlb_select_valid and self.tlb_select_walker == index)
+                     or (self.tlb_fill_valid and self.tlb_fill_walker == index)
+                     or (self.key_select_valid and self.key_select_walker == index)
                      or (self.key_fill_valid and self.key_fill_walker == index) else 0 for index in range(WALKERS)]
         marking = [walker.marking(inval) for walker in self.walkers]
         notice_hits = [walker.notice_hit(notice) for walker in self.walkers]
@@ -1809,17 +1937,18 @@ class Walkers(Unit):
         read_response_valid, read_response_walker, read_response_data, read_response_error = read_response
 
         for index, walker in enumerate(self.walkers):
-            release = (walker.done and not pending_named[index] and not (park_join and join_walker == index)
-                       and not requests[index]["tlb_fill"] and not requests[index]["key_fill"] and not fill_held[index])
+            release = (walker.done and not start["hold"][index] and not requests[index]["tlb_fill"] and not requests[index]["key_fill"] and not fill_held[index])
             # a walker leaves CONTEXT_REQUEST only when its read is loaded into the request register
             events = {
                 "frame_accept": frame_accept and frame_walker == index,
                 "frame_response": frame_response_valid and frame_response_walker == index,
                 "frame_response_frame": frame_response_frame,
                 "frame_response_protection": frame_response_protection,
+                "frame_response_function": frame_response_function,
+                "frame_response_page": frame_response_page,
                 "context_accept": 1 if context_load and context_valid and context_index == index else 0,
-                "context_response": ctx_resp_valid and ctx_resp_walker == index,
-                "context_data": ctx_resp_data,
+                "context_response": self.context_response[index],
+                "context_data": self.context_data,
                 "cache_accept": 1 if cache_valid and cache_index == index else 0,
                 "cache_response": cache_response_valid and cache_response_walker == index,
                 "cache_hit": cache_response_hit,
@@ -1832,7 +1961,13 @@ class Walkers(Unit):
                 "key_fill_accept": 1 if key_fill_load and key_grant_valid and key_grant_index == index else 0,
             }
             walker.begin()
-            walker.step(rst_n, 1 if start_now and lowest_idle == index else 0, start_values, release, inval, notice, events)
+            walker.step(rst_n, 1 if start_now and start_walker == index else 0, start_values, release, inval, notice, events)
+
+        # context responses are registered and decoded by walker before use
+        self.set(context_response=[1 if rst_n and ctx_resp_valid and ctx_resp_walker == index else 0
+                                   for index in range(WALKERS)])
+        if ctx_resp_valid:
+            self.set(context_data=ctx_resp_data)
 
         self.context_arbiter.begin()
         self.context_arbiter.step(rst_n, [request["context"] for request in requests], context_load)
@@ -1840,36 +1975,59 @@ class Walkers(Unit):
             self.set(ctx_read_valid=0)
         elif context_load:
             self.set(ctx_read_valid=context_valid)
+        elif ctx_ready:
+            self.set(ctx_read_valid=0)
         if context_load and context_valid:
             self.set(ctx_read_walker=context_index, ctx_read_function=self.walkers[context_index].function_number)
 
         self.cache_arbiter.begin()
         self.cache_arbiter.step(rst_n, [request["cache"] for request in requests], 1)
+        self.set(cache_valid=cache_valid if rst_n else 0)
+        if cache_valid:
+            self.set(cache_walker=cache_index, cache_fill=requests[cache_index]["cache_fill"],
+                     cache_level=requests[cache_index]["cache_level"])
 
         self.tlb_fill_arbiter.begin()
         self.tlb_fill_arbiter.step(rst_n, [request["tlb_fill"] for request in requests], tlb_fill_load)
         if not rst_n:
-            self.set(tlb_fill_valid=0)
-        elif tlb_fill_load:
-            self.set(tlb_fill_valid=tlb_grant_valid)
-        elif marking[self.tlb_fill_walker]:
-            self.set(tlb_fill_valid=0)
+            self.set(tlb_select_valid=0, tlb_fill_valid=0)
+        else:
+            if tlb_fill_load:
+                self.set(tlb_select_valid=tlb_grant_valid)
+            elif tlb_select_move:
+                self.set(tlb_select_valid=0)
+            if tlb_select_move:
+                selected = self.tlb_select_walker
+                self.set(tlb_fill_valid=0 if self.walkers[selected].marked or marking[selected] else 1)
+            elif tlb_fill_ready or marking[self.tlb_fill_walker]:
+                self.set(tlb_fill_valid=0)
         if tlb_fill_load and tlb_grant_valid:
-            walker = self.walkers[tlb_grant_index]
-            self.set(tlb_fill_walker=tlb_grant_index, tlb_fill_function=walker.function_number, tlb_fill_page=walker.page,
-                     tlb_fill_frame=results[tlb_grant_index][0], tlb_fill_protection=results[tlb_grant_index][1])
+            self.set(tlb_select_walker=tlb_grant_index)
+        if tlb_select_move:
+            selected = self.tlb_select_walker
+            walker = self.walkers[selected]
+            self.set(tlb_fill_walker=selected, tlb_fill_function=walker.function_number, tlb_fill_page=walker.page,
+                     tlb_fill_frame=results[selected][0], tlb_fill_protection=results[selected][1])
 
         self.key_fill_arbiter.begin()
         self.key_fill_arbiter.step(rst_n, [request["key_fill"] for request in requests], key_fill_load)
         if not rst_n:
-            self.set(key_fill_valid=0)
-        elif key_fill_load:
-            self.set(key_fill_valid=key_grant_valid)
-        elif marking[self.key_fill_walker]:
-            self.set(key_fill_valid=0)
+            self.set(key_select_valid=0, key_fill_valid=0)
+        else:
+            if key_fill_load:
+                self.set(key_select_valid=key_grant_valid)
+            elif key_select_move:
+                self.set(key_select_valid=0)
+            if key_select_move:
+                selected = self.key_select_walker
+                self.set(key_fill_valid=0 if self.walkers[selected].marked or marking[selected] else 1)
+            elif key_fill_ready or marking[self.key_fill_walker]:
+                self.set(key_fill_valid=0)
         if key_fill_load and key_grant_valid:
-            self.set(key_fill_walker=key_grant_index, key_fill_frame=results[key_grant_index][0],
-                     key_fill_key=results[key_grant_index][2])
+            self.set(key_select_walker=key_grant_index)
+        if key_select_move:
+            selected = self.key_select_walker
+            self.set(key_fill_walker=selected, key_fill_frame=results[selected][0], key_fill_key=results[selected][2])
         elif notice_hits[self.key_fill_walker]:
             self.set(key_fill_key=notice[2])
 
@@ -1999,11 +2157,11 @@ class AxiMaster(Unit):
 
     def __init__(self):
         self.read_arbiter = RoundRobin()
+        self.select_valid = 0
+        self.select_walker = 0
         self.stage_valid = 0
-        self.stage_key = 0
         self.stage_walker = 0
-        self.stage_frame = 0
-        self.stage_index = 0
+        self.stage_word = 0
         self.arvalid = 0
         self.araddr = 0
         self.arid = 0
@@ -2011,6 +2169,10 @@ class AxiMaster(Unit):
         self.ar_skid_address = 0
         self.ar_skid_walker = 0
         self.rready = 0
+        self.capture_valid = 0
+        self.capture_id = 0
+        self.capture_data = 0
+        self.capture_error = 0
         self.read_response_valid = 0
         self.read_response_walker = 0
         self.read_response_data = 0
@@ -2033,9 +2195,10 @@ class AxiMaster(Unit):
     def read_accept(self, requests):
         stage_move = self.stage_valid and not self.ar_skid_valid
         stage_load = (not self.stage_valid) or stage_move
+        select_load = (not self.select_valid) or stage_load
         valid, index = self.read_arbiter.grant([request["read"] for request in requests])
         accept = [0] * WALKERS
-        if stage_load and valid:
+        if select_load and valid:
             accept[index] = 1
         return accept
 
@@ -2046,22 +2209,30 @@ class AxiMaster(Unit):
         write_valid, write_address, write_data, write_strobe = write
         stage_move = self.stage_valid and not self.ar_skid_valid
         stage_load = (not self.stage_valid) or stage_move
+        select_move = self.select_valid and stage_load
+        select_load = (not self.select_valid) or select_move
         grant_valid, grant_index = self.read_arbiter.grant([request["read"] for request in requests])
         self.read_arbiter.begin()
-        self.read_arbiter.step(rst_n, [request["read"] for request in requests], stage_load)
+        self.read_arbiter.step(rst_n, [request["read"] for request in requests], select_load)
         if not rst_n:
-            self.set(stage_valid=0)
-        elif stage_load:
-            self.set(stage_valid=grant_valid)
-        if stage_load and grant_valid:
-            request = requests[grant_index]
-            self.set(stage_walker=grant_index, stage_key=request["read_key"], stage_frame=request["read_frame"],
-                     stage_index=request["read_index"])
-        if self.stage_key:
-            word = (key_base >> 3) + (self.stage_frame >> 1)
+            self.set(select_valid=0, stage_valid=0)
         else:
-            word = (self.stage_frame << 9) + self.stage_index
-        stage_address = (word & mask(43)) << 3
+            if select_load:
+                self.set(select_valid=grant_valid)
+            if stage_load:
+                self.set(stage_valid=1 if select_move else 0)
+        if select_load and grant_valid:
+            self.set(select_walker=grant_index)
+
+        # the walker holds its read fields until the data returns
+        request = requests[self.select_walker]
+        if request["read_key"]:
+            word = (key_base >> 3) + (request["read_frame"] >> 1)
+        else:
+            word = (request["read_frame"] << 9) + request["read_index"]
+        if select_move:
+            self.set(stage_walker=self.select_walker, stage_word=word & mask(43))
+        stage_address = self.stage_word << 3
 
         ar_free = (not self.arvalid) or inputs["axi_arready"]
         if not rst_n:
@@ -2079,12 +2250,16 @@ class AxiMaster(Unit):
             self.set(ar_skid_address=stage_address, ar_skid_walker=self.stage_walker)
 
         if not rst_n:
-            self.set(rready=0, read_response_valid=0)
+            self.set(rready=0, capture_valid=0, read_response_valid=0)
         else:
-            self.set(rready=1, read_response_valid=1 if inputs["axi_rvalid"] and self.rready else 0)
+            self.set(rready=1, capture_valid=1 if inputs["axi_rvalid"] and self.rready else 0,
+                     read_response_valid=1 if self.capture_valid and self.capture_id < WALKERS else 0)
         if inputs["axi_rvalid"]:
-            self.set(read_response_walker=inputs["axi_rid"] & 7, read_response_data=inputs["axi_rdata"],
-                     read_response_error=inputs["axi_rresp"] >> 1 & 1)
+            self.set(capture_id=inputs["axi_rid"] & 0xF, capture_data=inputs["axi_rdata"],
+                     capture_error=inputs["axi_rresp"] >> 1 & 1)
+        if self.capture_valid:
+            self.set(read_response_walker=self.capture_id & 7, read_response_data=self.capture_data,
+                     read_response_error=self.capture_error)
 
         write_take = self.write_take(write_valid)
         aw_free = (not self.awvalid) or inputs["axi_awready"]
@@ -2329,7 +2504,9 @@ class Core:
         fill = (walkers.tlb_fill_function, walkers.tlb_fill_page, walkers.tlb_fill_frame, walkers.tlb_fill_protection)
         self.tlb.step(rst_n, req_in.rq_valid, rq_fields["function"], rq_fields["page"] & 0xFF, req_in.lk_valid,
                       lk_fields["function"], lk_fields["address"] >> 20, req_in.sweep_active, req_in.sweep_set,
-                      lk_grants["tlb_fill_grant"], fill, lk_grants["clear_grant"], command.clear_set)
+                      lk_grants["tlb_fill_grant"], fill, lk_grants["clear_grant"],
+                      (command.clear_write, command.tlb_fill_block, command.clear_set, command.inval_scope,
+                       command.inval_function, command.inval_page))
         cmp = (req_in.cmp_valid, req_in.cmp_request, self.tlb.cmp_hit, self.tlb.cmp_frame, self.tlb.cmp_protection,
                self.ctx.cmp_ctx_fault)
         replay = (pending.replay_valid, pending.replay_request, pending.replay_frame, pending.replay_protection,
@@ -2349,32 +2526,31 @@ class Core:
         # miss unit
         park = (key_cache.kc_park, key_cache.kc_park_key_only, key_cache.kc_request, key_cache.kc_frame,
                 key_cache.kc_protection)
-        wait = pending.wait_view()
-        outcome = walkers.park_outcome(key_cache.kc_park, key_cache.kc_request, wait[0])
-        park_join, park_join_ready, join_walker, park_start, wait_start, lowest_idle = outcome
         notice = (key_cache.kc_notice, key_cache.kc_frame, key_cache.kc_key)
         results = walkers.results(notice)
         frame_read = walkers.frame_request()
         inval = (command.inval_valid, command.inval_scope, command.inval_function, command.inval_page)
-        named = pending.walker_named()
-        returned = [walker.returned for walker in walkers.walkers]
-        frame_response = (pending.frame_response_valid, pending.frame_response_walker, pending.frame_response_frame,
-                          pending.frame_response_protection)
-        frame_read_accept = pending.step(rst_n, park, (park_join, park_join_ready, join_walker, park_start), wait_start,
-                                         lowest_idle, returned, results, frame_read, replay_grant, command.inval_valid)
+        ctx_response = (self.ctx.ctx_resp_valid, self.ctx.ctx_resp_walker, self.ctx.ctx_resp_data)
+        read_response = (self.axi.read_response_valid, self.axi.read_response_walker, self.axi.read_response_data,
+                         self.axi.read_response_error)
+        returning = [walker.returning(walkers.context_response[index], walkers.context_data,
+                                      read_response[0] and read_response[1] == index, read_response[2], read_response[3])
+                     for index, walker in enumerate(walkers.walkers)]
+        frame_response = pending.frame_response
+        start = pending.step(rst_n, park, walkers.view(pending.check_function, pending.check_page, returning), results,
+                             frame_read, replay_grant, command.inval_valid)
+        frame_read_accept = start["frame_read_accept"]
         cache_request = walkers.cache_request()
         requests = walkers.read_requests()
         read_accept = self.axi.read_accept(requests)
         write = self.key_wb.write_request()
         write_take = self.axi.write_take(write[0])
-        walkers.step(rst_n, park, wait, outcome, named,
+        walkers.step(rst_n, start,
                      (frame_read_accept,) + frame_response + (frame_read[2],), lk_grants["ctx_read_grant"],
-                     (self.ctx.ctx_resp_valid, self.ctx.ctx_resp_walker, self.ctx.ctx_resp_data),
+                     ctx_response,
                      (self.walk_cache.response_valid, self.walk_cache.response_walker, self.walk_cache.response_hit,
                       self.walk_cache.response_frame),
-                     read_accept,
-                     (self.axi.read_response_valid, self.axi.read_response_walker, self.axi.read_response_data,
-                      self.axi.read_response_error),
+                     read_accept, read_response,
                      lk_grants["tlb_fill_grant"], kr_grants["fill_grant"], notice, inval, pending.barrier_busy(),
                      self.walk_cache.clearing)
         self.walk_cache.step(rst_n, cache_request, command.inval_valid)
@@ -2704,7 +2880,7 @@ def main():
                "  apb_write APB_CYCLE ADDRESS DATA STROBE | apb_read APB_CYCLE ADDRESS")
     parser.add_argument("stimulus")
     parser.add_argument("-o", "--output", required=True, help="port trace to write")
-    parser.add_argument("--pending-depth", type=int, default=32)
+    parser.add_argument("--pending-depth", type=int, default=24)
     arguments = parser.parse_args()
     if not 24 <= arguments.pending_depth <= 40:
         print("model: the pending depth must be 24 to 40", file=sys.stderr)

@@ -1,6 +1,6 @@
 TRACE_DIR := build/trace
 TRACE_CASES := $(sort $(wildcard tests/cases/*.stim))
-TRACE_DEPTH ?= 32
+TRACE_DEPTH ?= 24
 TRACE_DESIGN ?= rtl
 TRACE_SOURCES ?= rtl/iommu_pkg.sv $(filter-out rtl/iommu_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.v))
 TRACE_BENCH = $(TRACE_DIR)/$(TRACE_DESIGN)_depth$(TRACE_DEPTH)/trace_tb
