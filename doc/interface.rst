@@ -502,7 +502,8 @@ register, or states that their order is free.
    * - A hit and an older parked request, of the same function or page or not
      - The hit passes the parked request. There is no per-function order.
    * - Parked requests that are ready to leave
-     - They leave oldest first, each cycle the oldest one that was ready at the previous edge.
+     - They leave oldest first, each time the oldest one that was ready at the previous edge, and at most one every
+       second cycle.
    * - Two parked requests of one function and page
      - They leave in acceptance order, unless an invalidation of that page is applied between their parks. The
        older one may then wait on a marked walk while the younger one's own walk ends first.

@@ -126,7 +126,7 @@ slot          users, highest priority first
 
 The reset sweep owns both slots while it runs. A notice or a key fill is granted only with a key write buffer entry
 reserved, and a replay only with room in the output buffer, the completion buffer and the write-back queue. Key fills
-and replays are held while a notice is at ``kr`` or ``kc``. A walker's context arrives two edges after its ``lk``
+and replays are held while a notice is at ``kr`` or ``kc``. A walker's context arrives three edges after its ``lk``
 grant. A replay granted in cycle g is at ``kr`` in cycle g+1 and can transfer on ``out_`` or ``cpl_`` at edge g+4 at
 the earliest.
 
@@ -232,9 +232,11 @@ lost.
 Miss handling
 -------------
 
-A request parks from the ``kc`` registers at edge 4, the one park point, in the entry reserved for it, and the miss
-unit takes it at edge 5. It parks on a TLB miss, or on a TLB hit whose frame neither the key cache nor the key write
-buffer holds. Faults found at ``cmp`` (codes 1 to 4) and fault 7 never park.
+A request parks from the ``kc`` registers, the one park point, in the entry reserved for it. The miss unit registers
+the park at edge 5 and makes the join compare in its check stage, and allocates the entry at edge 6 in its place
+stage. The place stage adds a walker or leader made by the park just ahead, and drops walkers that were marked or
+went idle since the check. A request parks on a TLB miss, or on a TLB hit whose frame neither the key cache nor the
+key write buffer holds. Faults found at ``cmp`` (codes 1 to 4) and fault 7 never park.
 
 An entry's state is held in flops: valid, state (waiting for a walker, waiting on a walker, ready), walker number (3
 bits), a row of the age matrix, and the function (8 bits) and page (address bits 63:12, 52 bits) for the join and
@@ -246,30 +248,33 @@ invalidation is left out of the join compare, so a new miss never receives an in
 walker to join starts a free walker, or waits for one.
 
 Walker start. One walker starts per cycle, the lowest-numbered idle one. Entries that wait for a walker go ahead of
-new parks, oldest first. Every other waiting entry with the same function and page attaches to the walker in the same
-cycle, so no younger request can take a walker ahead of it. A walker is freed only when no entry names it and its
-fills have been accepted.
+new parks, oldest first. A waiting entry starts its walker from a registered pick and always reads its payload first,
+and the walker takes function, page, frame and protection from that read. Every other waiting entry with the same
+function and page attaches to the walker in the same cycle, so no younger request can take a walker ahead of it. A
+walker is freed only when no entry names it and its fills have been accepted.
 
 Wake and pick. When a walker returns, every entry attached to it becomes ready in that cycle. The oldest entry that
-was ready at the previous edge is registered as the next replay every cycle. On a replay grant from the pipeline it
-issues its payload read and enters ``kr`` in the next cycle with the walker's result (frame, protection, key and
-fault). A replay therefore never misses again, even when its key was evicted while it waited. The entry is freed two
-cycles after issue, when the replay has passed ``kc``.
+was ready at the previous edge is registered as the next replay, and ``replay_available`` is a register. On a replay
+grant from the pipeline the entry issues its payload read and enters ``kr`` in the next cycle with the walker's
+result (frame, protection, key and fault). A replay therefore never misses again, even when its key was evicted while
+it waited. ``replay_available`` drops for one cycle after a grant, and the entry is freed one edge after the grant.
+``pending_free_count`` drops at the park and rises at ``replay_valid``.
 
 Walker. A walker reads its function's context through a ``lk`` slot when it starts. It probes the walk cache from the
 deepest level upwards (segment, region-third, region-second) and reads the remaining entries over AXI4 with its own
 number as ID. It always fetches the frame's key over AXI4 and does not probe the key cache. Unless it is marked, it
 fills the IOTLB, the walk cache, and the key cache through the pipeline's fill path. A walker for a TLB hit with a key
-miss is given frame and protection when it starts and only fetches the key. The IOTLB victim comes from the set's
+miss takes frame and protection from the payload read and only fetches the key. The IOTLB victim comes from the set's
 round-robin pointer, which advances on every fill.
 
-Walk cache. A probe answers three cycles after its request. Fills alternate between the two ways. Every invalidation
-clears the whole cache in 256 cycles, during which walkers do not use it and every probe misses.
+Walk cache. Walker requests are registered one cycle after their grant, and a probe answers three cycles after the
+registered request. Fills alternate between the two ways. Every invalidation clears the whole cache in 256 cycles,
+during which walkers do not use it and every probe misses.
 
-AXI4 master. Reads are arbitrated round robin over the walkers, through a staging register and a skid register, so
-that ``axi_arready`` only steers register enables. Read responses are routed by ID. ``iommu_key_wb`` holds eight
-write-backs, enqueued at edge 5, and issues one AXI4 write per cycle with ``axi_awvalid`` and ``axi_wvalid`` raised
-together and ``axi_awid`` 0.
+AXI4 master. A read takes three stages: round-robin arbitration over the walkers, operand select and the address add.
+A skid register behind them lets ``axi_arready`` steer only register enables. A read response is captured and is
+decoded by ID for its walker one cycle later. ``iommu_key_wb`` holds eight write-backs, enqueued at edge 5, and
+issues one AXI4 write per cycle with ``axi_awvalid`` and ``axi_wvalid`` raised together and ``axi_awid`` 0.
 
 Keys and notices
 ----------------
@@ -294,13 +299,15 @@ Invalidations
 1. ``req_ready`` is held low until ``rq`` to ``kr`` hold no request and ``kc`` parks nothing, so that the miss unit
    knows every parked request that is older than the invalidation.
 2. ``inval_valid`` pulses for one cycle. The miss unit marks every walker in scope that is in flight, a returned
-   walker whose IOTLB fill is still pending included, and records every valid entry. A marked walker serves the
-   entries that wait on it, fills nothing (it drops a pending fill), and is never joined. The walk-cache clear starts.
+   walker whose IOTLB fill is still pending included. It records every valid entry and every entry allocated in
+   the nine cycles after the pulse, because a park reaches its entry two edges after ``kc``. A marked walker serves
+   the entries that wait on it, fills nothing (it drops a pending fill), and is never joined. The walk-cache clear
+   starts.
    In the same cycle the pipeline turns a key-only park of a request between ``cmp`` and ``ob`` into an IOTLB miss,
    and the miss unit does the same for waiting key-only entries, because their IOTLB lookup came before the clear.
-3. The IOTLB is cleared through ``lk`` slots with fills held. ``INV_PAGE`` and ``INV_FUNCTION`` take two slots per
-   set, a read and then a write that clears only the matching ways. ``INV_ALL`` writes each set once. ``req_ready``
-   stays low, for about 512 cycles for ``INV_FUNCTION`` and about 256 for ``INV_ALL``.
+3. The IOTLB is cleared through ``lk`` slots with fills held. ``INV_PAGE`` clears its one set in two slots, a read
+   and then a write that clears only the matching ways. ``INV_FUNCTION`` does the same for every set in 512 slots,
+   and ``INV_ALL`` writes each set once in 256. ``req_ready`` stays low meanwhile.
 4. The pipeline waits until the miss unit reports no marked walker, the walk-cache clear done and every recorded
    entry freed, and then two cycles more, so that a replay that freed the last entry reaches the buffers.
 5. The occupancy of the output and completion buffers is taken, and the command is done once those requests have
@@ -512,7 +519,8 @@ Verification
 The specification and a Python reference model come before the RTL. The model is cycle-exact at the ports, and a
 trace script compares its port traces with those of the RTL and of the netlists on the stimuli in ``tests/cases/``.
 In a trace, core edge k is at k + 0.5 ns and APB edge m at 10m + 1 ns, and inputs are driven 0.2 ns after the edge.
-Restructuring keeps every port cycle-exact, shown by identical traces.
+Restructuring keeps every port cycle-exact, shown by identical traces. The model matches the RTL's port traces on
+all 18 stimuli at ``PENDING_DEPTH`` 24, 32 and 40.
 
 The self-checking testbench (``tb/lahore_iommu_tb.sv``) is written from this specification and the interface
 document by other hands than the RTL's. It has nine runs, chosen with ``+test=NAME``:
@@ -535,7 +543,8 @@ run              cases
 
 The workload run measures the hit throughput and the worst hit latency and gives the activity for power, and every
 run asserts the 7-cycle limit. ``make bench-depths`` builds the testbench at ``PENDING_DEPTH`` 24 and 40 and runs
-every run at both.
+every run at both, and the testbench passes at both depths. Its mutant score, run on commit b6bec8b, is 27 of 30
+over all modules and 19 of 20 in the control logic.
 
 Protocol models
 ---------------
