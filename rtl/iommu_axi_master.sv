@@ -69,6 +69,9 @@ module iommu_axi_master
   // read arbitration, operand selection and address addition, one stage each
   logic select_valid;
   logic [WALKER_ID_W-1:0] select_walker;
+  logic [WALKERS-1:0] select_onehot;
+  logic select_key;
+  logic [10:0] select_index;
   logic select_load;
   logic select_move;
   logic stage_valid;
@@ -126,21 +129,33 @@ module iommu_axi_master
   always_ff @(posedge clk) begin
     if (select_load && grant_valid) begin
       select_walker <= grant_index;
+      select_onehot <= grant;
     end
   end
 
   // table entry at origin * 4096 + index * 8, key word at key_base + 4 * frame. The
   // walker holds its request fields until the data returns, so they are taken a cycle
   // after the grant.
-  assign grant_frame = read_frame[select_walker];
+  always_comb begin
+    grant_frame = '0;
+    select_key = 1'b0;
+    select_index = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      if (select_onehot[walker]) begin
+        grant_frame = grant_frame | read_frame[walker];
+        select_key = select_key | read_key[walker];
+        select_index = select_index | read_index[walker];
+      end
+    end
+  end
 
   always_comb begin
-    if (read_key[select_walker]) begin
+    if (select_key) begin
       word_base = key_base_word;
       word_offset = grant_frame[FRAME_W-1:1];
     end else begin
       word_base = {grant_frame, 9'b0};
-      word_offset = (FRAME_W-1)'(read_index[select_walker]);
+      word_offset = (FRAME_W-1)'(select_index);
     end
   end
 

@@ -36,7 +36,10 @@ module iommu_miss
   input  logic ctx_read_ready,
   input  logic ctx_resp_valid,
   input  logic [WALKER_ID_W-1:0] ctx_resp_walker,
+  // base and limit are checked at cmp, a walk uses valid, table type and origin
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] ctx_resp_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // fills
   output logic tlb_fill_valid,
@@ -255,7 +258,7 @@ module iommu_miss
     .ctx_read_ready           (ctx_read_ready),
     .ctx_resp_valid           (ctx_resp_valid),
     .ctx_resp_walker          (ctx_resp_walker),
-    .ctx_resp_data            (ctx_resp_data),
+    .ctx_resp_data            (ctx_resp_data[CTX_ORIGIN_LSB + FRAME_W - 1:0]),
     .cache_valid              (cache_valid),
     .cache_fill               (cache_fill),
     .cache_level              (cache_level),

@@ -157,6 +157,7 @@ module iommu_pending
   logic [DEPTH-1:0] previous_entry;
 
   logic [WALKERS-1:0] walker_named;
+  logic [WALKERS-1:0] hold_registered;
   logic any_idle;
   logic [WALKER_ID_W-1:0] lowest_idle;
   logic wait_valid;
@@ -169,6 +170,7 @@ module iommu_pending
   logic leader_waiting;
   logic leader_attached;
   logic [WALKER_ID_W-1:0] leader_walker;
+  logic [DEPTH-1:0] leader_walker_marked;
   logic park_start;
   logic new_leader;
 
@@ -194,8 +196,6 @@ module iommu_pending
   logic [DEPTH-1:0] next_valid;
   logic [5:0] free_index_next;
   logic [5:0] ready_and_waking;
-  logic [5:0] ready_count_more;
-  logic park_ready;
 
   entry_state_t park_state;
   logic [WALKER_ID_W-1:0] park_walker;
@@ -352,6 +352,7 @@ module iommu_pending
 
     assign key_equal[entry] = (entry_function[entry] == check_function) && (entry_page[entry] == check_page);
     assign check_leader_match[entry] = (waiting_leader[entry] || loading_leader[entry]) && key_equal[entry];
+    assign leader_walker_marked[entry] = walker_marked[entry_walker[entry]];
     assign follower_start[entry] = waiting[entry] && !entry_leader[entry]
                                    && (entry_leader_index[entry] == wait_index);
   end
@@ -433,7 +434,7 @@ module iommu_pending
     end
   end
 
-  assign leader_attached = |(leader_match & attached) && !walker_marked[leader_walker];
+  assign leader_attached = |(leader_match & attached & ~leader_walker_marked);
   assign park_start = place_valid && !park_join && !leader_attached && !leader_waiting && !wait_valid && any_idle;
   assign new_leader = place_valid && !park_join && !leader_attached && !leader_waiting && !park_start;
 
@@ -463,10 +464,20 @@ module iommu_pending
   assign start_protection = place_protection;
   assign start_entry = wait_index;
 
-  // The check-stage match is left out to keep the compare away from the release. A walker
-  // released under a park in the check stage is idle at the place stage, and the park
-  // then starts or waits as if it had not matched.
-  assign walker_hold = walker_named | (place_valid ? place_walker_match : '0);
+  // The hold is registered, with the place match of the cycle added, so that the release
+  // of a walker waits for neither the entry decode nor the compare. An entry that names a
+  // finished walker for the first time has joined it through a place match that the
+  // register holds. The check-stage match is left out: a walker released under a park in
+  // the check stage is idle at the place stage, and the park starts or waits instead.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_registered <= '0;
+    end else begin
+      hold_registered <= walker_named | (place_valid ? place_walker_match : '0);
+    end
+  end
+
+  assign walker_hold = hold_registered | (place_valid ? place_walker_match : '0);
 
   // allocation at the lowest free entry
   assign allocate = place_valid ? free_target : '0;
@@ -481,11 +492,9 @@ module iommu_pending
     end
   end
 
-  // counts; at most one entry is freed per cycle
-  // the join compare and the grant arrive late, so they only choose among precomputed counts
+  // counts from registers only; at most one entry is freed per cycle, and a park written
+  // ready is counted from the cycle after it is written
   assign ready_and_waking = count_ones(ready_left | wake);
-  assign ready_count_more = ready_and_waking + 6'd1;
-  assign park_ready = place_valid && (park_state == READY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -499,7 +508,7 @@ module iommu_pending
         free_target[entry] <= !next_valid[entry] && (free_index_next == 6'(entry));
       end
       pending_free_count <= pending_free_count - 6'(park_valid) + 6'(replay_valid);
-      replay_ready_count <= park_ready ? ready_count_more : ready_and_waking;
+      replay_ready_count <= ready_and_waking;
     end
   end
 

@@ -48,7 +48,7 @@ module iommu_walker
   output logic context_request,
   input  logic context_accept,
   input  logic context_response,
-  input  logic [127:0] context_data,
+  input  logic [CTX_ORIGIN_LSB + FRAME_W - 1:0] context_data,
 
   // walk cache
   output logic cache_request,

@@ -50,7 +50,7 @@ module iommu_walkers
   input  logic ctx_read_ready,
   input  logic ctx_resp_valid,
   input  logic [WALKER_ID_W-1:0] ctx_resp_walker,
-  input  logic [127:0] ctx_resp_data,
+  input  logic [CTX_ORIGIN_LSB + FRAME_W - 1:0] ctx_resp_data,
 
   // walk cache
   output logic cache_valid,
@@ -121,6 +121,8 @@ module iommu_walkers
   logic [WALKER_ID_W-1:0] load_grant_index;
 
   logic context_load;
+  logic [WALKERS-1:0] context_response;
+  logic [CTX_ORIGIN_LSB + FRAME_W - 1:0] context_data;
   logic context_grant_valid;
   logic [WALKER_ID_W-1:0] context_grant_index;
   logic [WALKERS-1:0] context_grant;
@@ -204,8 +206,8 @@ module iommu_walkers
       .load_protection          (load_response_protection),
       .context_request          (context_request[walker]),
       .context_accept           (context_load && context_grant[walker]),
-      .context_response         (ctx_resp_valid && (ctx_resp_walker == WALKER_ID_W'(walker))),
-      .context_data             (ctx_resp_data),
+      .context_response         (context_response[walker]),
+      .context_data             (context_data),
       .cache_request            (cache_request[walker]),
       .cache_fill               (cache_request_fill[walker]),
       .cache_level              (cache_request_level[walker]),
@@ -253,6 +255,23 @@ module iommu_walkers
   assign load_read_valid = load_grant_valid;
   assign load_read_walker = load_grant_index;
   assign load_read_entry = load_entry[load_grant_index];
+
+  // context responses are registered here, decoded by walker, before a walker uses them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_response <= '0;
+    end else begin
+      for (int walker = 0; walker < WALKERS; walker++) begin
+        context_response[walker] <= ctx_resp_valid && (ctx_resp_walker == WALKER_ID_W'(walker));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctx_resp_valid) begin
+      context_data <= ctx_resp_data;
+    end
+  end
 
   // context reads; the register is loaded only when empty, so that the late ready only
   // clears it
