@@ -49,5 +49,4 @@ worst (ps)  endpoints  start -> end
 Against p1, WNS improved by 408 ps and TNS by a factor of eight. The remaining paths are the key cache's fill
 match, the walkers' fill and walk-cache requests, the read response into the wake logic, and the synchronized core
 reset, whose fanout also gates the handshake outputs. The SLVT share of the placed cells is 20.5% (10,740 of 52,316,
-``scripts/vt_share.tcl``). The layout picture of this run is ``p4_placed.png``: macros dark, standard cells
-coloured by unit.
+``scripts/vt_share.tcl``). The layout picture ``p4_placed.png`` is of this run: macros dark, standard cells coloured by unit.

@@ -15,8 +15,9 @@ p2    40fa8e4+ (32)  detailed placement        -604.8       -190.9       not run
 p3    ba54bfb+ (32)  detailed placement        -538.3       -164.3       not run  no route yet   --    19,858 um2, 55%
 p4    1d3bd22 (24)   detailed placement        -306.1       -49.8        not run  no route yet   --    19,508 um2, 55%
 p5    8138f45 (24)   detailed placement        -169.3       -9.9         not run  no route yet   --    19,578 um2, 55%
+p6    5e3cea1 (24)   detailed placement        -211.2       -5.4         not run  no route yet   --    19,546 um2, 55%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
 commit, whose files were committed in the next commits. Records of the runs that decided something:
-``p1_first_placement.rst``, ``p4_pending_depth.rst`` and ``p5_key_cache_paths.rst``.
+``p1_first_placement.rst``, ``p4_pending_depth.rst``, ``p5_key_cache_paths.rst`` and ``p6_miss_unit_paths.rst``.
