@@ -38,8 +38,9 @@ What is open:
 - the clock tree, routing, GDS and every check that needs them (each listed in `signoff/pending`), the scan shift
   simulation, the four-state simulation, the insertion delay and IR drop figures, coverage, and RTL freeze;
 - the ECO revision (`key_wb_skip`), the hand-off views and the release;
-- three mutants survive (`iommu_walker.sv` lines 425 and 429, `iommu_round_robin.sv` line 25), and the bench does
-  not check the order among parked requests; the protocol models' rules 1, 2, 3, 7 and 8 have no directed test.
+- four mutants survive (`iommu_command.sv` line 146, `iommu_round_robin.sv` line 25, `iommu_walker.sv` lines 425
+  and 429); each is argued to be unseen at the ports, which is not proved. The bench does not check the order among
+  parked requests; the protocol models' rules 1, 2, 3, 7 and 8 have no directed test.
 
 ## Targets and results
 
