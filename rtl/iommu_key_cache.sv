@@ -66,7 +66,7 @@ module iommu_key_cache
   logic [KWB_ENTRIES-1:0]   kwb_valid;
   logic [FRAME_W-1:0]       kwb_frame [KWB_ENTRIES];
   logic [KEY_W-1:0]         kwb_key [KWB_ENTRIES];
-  logic [1:0]               kwb_way [KWB_ENTRIES];
+  logic [KEY_WAYS-1:0]      kwb_way [KWB_ENTRIES];
   logic [KWB_POINTER_W-1:0] kwb_head;
   logic [KWB_POINTER_W-1:0] kwb_tail;
 
@@ -91,6 +91,9 @@ module iommu_key_cache
   logic [33:0]              read_word [KEY_WAYS];
   logic [KEY_WAYS-1:0]      chip_enable;
   logic [KEY_WAYS-1:0]      write_enable;
+  logic                     slot_wanted;
+  logic                     slot_read;
+  logic [KEY_WAYS-1:0]      head_way;
 
   logic                     op_write;
   logic [ACCESS_KEY_W-1:0]  op_access_key;
@@ -101,7 +104,6 @@ module iommu_key_cache
   logic                     kr_alloc_internal;
   logic [SET_W-1:0]         alloc_address;
   logic [SET_W-1:0]         head_address;
-  logic                     notice_next;
   logic [KWB_ENTRIES-1:0]   kr_kwb_match;
   logic [KWB_ENTRIES-1:0]   match_cmp;
   logic [KWB_ENTRIES-1:0]   match_notice;
@@ -116,7 +118,6 @@ module iommu_key_cache
   logic [KWB_ENTRIES-1:0]   kwb_match;
   logic                     kwb_hit;
   logic [KEY_W-1:0]         kwb_hit_key;
-  logic [KWB_POINTER_W-1:0] kwb_hit_index;
   logic [KEY_WAYS-1:0]      tag_match;
   logic                     cache_hit;
   logic [KEY_W-1:0]         cache_key;
@@ -139,12 +140,21 @@ module iommu_key_cache
   logic [KEY_W-1:0]         new_key;
   logic                     key_changes;
   logic                     request_update;
+  logic                     buffered_allowed;
+  logic                     buffered_changes;
+  logic                     buffered_update;
+  logic [KEY_W-1:0]         buffered_key;
   logic                     update_existing;
   logic [KEY_W-1:0]         update_key;
   logic                     allocate;
   logic [KEY_W-1:0]         allocate_key;
-  logic [1:0]               allocate_way;
-  logic                     release_head;
+  logic [KEY_WAYS-1:0]      allocate_way;
+  logic                     head_kept;
+  logic [KWB_ENTRIES-1:0]   valid_idle;
+  logic [KWB_ENTRIES-1:0]   valid_drain;
+  logic [3:0]               count_idle;
+  logic [3:0]               count_drain;
+  logic [KWB_POINTER_W-1:0] head_drain;
   logic                     tail_load;
 
   // kr stage registers
@@ -177,21 +187,23 @@ module iommu_key_cache
     end
   end
 
+  // frame and key are loaded from the candidates, so the late grants stay off
+  // their enables, and kr ignores them unless a fill or notice was granted
   always_ff @(posedge clk) begin
     if (cmp_valid) begin
       kr_frame <= cmp_frame;
-    end else if (fill_grant) begin
-      kr_frame <= key_fill_frame;
-    end else if (notice_grant) begin
+    end else if (notice_candidate) begin
       kr_frame <= notice_frame;
+    end else if (fill_candidate) begin
+      kr_frame <= key_fill_frame;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_grant) begin
-      kr_key <= key_fill_key;
-    end else if (notice_grant) begin
+    if (notice_candidate) begin
       kr_key <= notice_key;
+    end else if (fill_candidate) begin
+      kr_key <= key_fill_key;
     end
   end
 
@@ -233,9 +245,16 @@ module iommu_key_cache
     end
   end
 
+  // A free slot reads the set whenever a notice, fill or drain waits, granted or
+  // not, so the enables come from registers and the late drain grant only gates
+  // the write. kr uses the read data only after a grant.
+  assign slot_wanted = notice_candidate | fill_candidate | (kwb_count != '0);
+  assign slot_read = ~cmp_valid & slot_wanted;
+  assign head_way = kwb_way[kwb_head];
+
   for (genvar w = 0; w < KEY_WAYS; w++) begin : g_way
-    assign write_enable[w] = sweep_active | (drain_grant & (kwb_way[kwb_head] == 2'(w)));
-    assign chip_enable[w] = write_enable[w] | fill_grant | notice_grant | read_request;
+    assign write_enable[w] = sweep_active | (drain_grant & head_way[w]);
+    assign chip_enable[w] = sweep_active | read_request | slot_read;
 
     iommu_sram_256x34 u_way (
       .clk         (clk),
@@ -289,7 +308,9 @@ module iommu_key_cache
   // the match for the operation entering kr is compared a cycle early against
   // the buffer as it will be after this edge, and a replay, whose frame arrives
   // with it, compares in its own cycle
-  // every candidate frame is compared, and the late room and release only select
+  // The select uses the candidates, not the grants, and the head release is
+  // left out. A drain grant leaves kr without a user of the match, and a notice
+  // candidate without room blocks the fill too.
   always_comb begin
     for (int i = 0; i < KWB_ENTRIES; i++) begin
       match_cmp[i] = (kwb_frame[i] == cmp_frame);
@@ -302,13 +323,11 @@ module iommu_key_cache
   assign new_notice = (kr_frame == notice_frame);
   assign new_fill = (kr_frame == key_fill_frame);
 
-  assign notice_next = alloc_room & notice_candidate;
-
   always_comb begin
     if (cmp_valid) begin
       match_selected = match_cmp;
       new_selected = new_cmp;
-    end else if (notice_next) begin
+    end else if (notice_candidate) begin
       match_selected = match_notice;
       new_selected = new_notice;
     end else begin
@@ -319,8 +338,7 @@ module iommu_key_cache
 
   always_comb begin
     for (int i = 0; i < KWB_ENTRIES; i++) begin
-      next_match[i] = (kwb_valid[i] & ~(release_head & (kwb_head == KWB_POINTER_W'(i))) & match_selected[i])
-                    | (allocate & (kwb_tail == KWB_POINTER_W'(i)) & new_selected);
+      next_match[i] = (kwb_valid[i] & match_selected[i]) | (allocate & (kwb_tail == KWB_POINTER_W'(i)) & new_selected);
     end
   end
 
@@ -330,12 +348,10 @@ module iommu_key_cache
 
   always_comb begin
     kwb_hit_key = '0;
-    kwb_hit_index = '0;
     for (int i = 0; i < KWB_ENTRIES; i++) begin
       kwb_match_replay[i] = kwb_valid[i] & (kwb_frame[i] == replay_frame);
       kwb_match[i] = kr_replay ? kwb_match_replay[i] : kr_kwb_match[i];
       kwb_hit_key = kwb_hit_key | (kwb_key[i] & {KEY_W{kwb_match[i]}});
-      kwb_hit_index = kwb_hit_index | (KWB_POINTER_W'(i) & {KWB_POINTER_W{kwb_match[i]}});
     end
   end
 
@@ -359,7 +375,7 @@ module iommu_key_cache
       way_pending[w] = 1'b0;
       for (int i = 0; i < KWB_ENTRIES; i++) begin
         way_pending[w] = way_pending[w]
-                       | (kwb_valid[i] & (kwb_frame[i][SET_W-1:0] == kr_frame[SET_W-1:0]) & (kwb_way[i] == 2'(w)));
+                       | (kwb_valid[i] & (kwb_frame[i][SET_W-1:0] == kr_frame[SET_W-1:0]) & kwb_way[i][w]);
       end
       way_taken[w] = (kr_read & read_word[w][0]) | way_pending[w];
     end
@@ -428,19 +444,61 @@ module iommu_key_cache
   assign key_changes = ~key[KEY_REFERENCE_BIT] | (op_write & ~key[KEY_CHANGE_BIT]);
   assign request_update = translate & key_changes;
 
+  // buffered key update
+  // It repeats the check on the buffered key alone, which is the key in use
+  // whenever the buffer hits, so the head release does not wait for the macro.
+  assign buffered_allowed = ~key_check_enable
+                          | (op_access_key == '0)
+                          | (op_access_key == kwb_hit_key[KEY_ACCESS_LSB +: ACCESS_KEY_W])
+                          | (~op_write & ~kwb_hit_key[KEY_FETCH_BIT]);
+  assign buffered_changes = ~kwb_hit_key[KEY_REFERENCE_BIT] | (op_write & ~kwb_hit_key[KEY_CHANGE_BIT]);
+  assign buffered_update = op_request_or_replay
+                         & (prior_fault == FAULT_NONE)
+                         & ~(kr_request_valid & ~kr_hit)
+                         & ~protection_fault
+                         & buffered_allowed
+                         & buffered_changes;
+  assign buffered_key = kwb_hit_key | (7'd1 << KEY_REFERENCE_BIT) | (7'(op_write) << KEY_CHANGE_BIT);
+
   // a replay that finds no buffered entry leaves the cache alone, because it did
   // not read the cache and cannot know the way
-  assign update_existing = kwb_hit & (request_update | kr_notice);
-  assign update_key = kr_notice ? kr_key : new_key;
+  assign update_existing = kwb_hit & (buffered_update | kr_notice);
+  assign update_key = kr_notice ? kr_key : buffered_key;
   assign allocate = (request_update & kr_request_valid & ~kwb_hit)
                   | (kr_fill & ~kwb_hit & ~cache_hit)
                   | (kr_notice & ~kwb_hit & cache_hit);
   assign allocate_key = (kr_fill | kr_notice) ? kr_key : new_key;
-  assign allocate_way = kr_fill ? fill_way : cache_way;
+  // buffered ways are kept one-hot, so the drain write needs no decode
+  assign allocate_way = KEY_WAYS'(1) << (kr_fill ? fill_way : cache_way);
 
   // an entry updated in its drain cycle stays for another drain, because the
   // macro was written with the older key
-  assign release_head = drain_grant & ~(update_existing & (kwb_hit_index == kwb_head));
+  assign head_kept = update_existing & kwb_match[kwb_head];
+
+  // The buffer state is prepared with and without a drain in this slot, and the
+  // late drain grant selects last.
+  always_comb begin
+    valid_idle = kwb_valid;
+    if (allocate) begin
+      valid_idle[kwb_tail] = 1'b1;
+    end
+    valid_drain = valid_idle;
+    if (!head_kept) begin
+      valid_drain[kwb_head] = 1'b0;
+    end
+  end
+
+  assign count_idle = allocate ? kwb_count + 1'b1 : kwb_count;
+
+  always_comb begin
+    case ({allocate, head_kept})
+      2'b00: count_drain = kwb_count - 1'b1;
+      2'b11: count_drain = kwb_count + 1'b1;
+      default: count_drain = kwb_count;
+    endcase
+  end
+
+  assign head_drain = head_kept ? kwb_head : kwb_head + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -450,17 +508,15 @@ module iommu_key_cache
       kwb_count <= '0;
     end else begin
       if (allocate) begin
-        kwb_valid[kwb_tail] <= 1'b1;
         kwb_tail <= kwb_tail + 1'b1;
       end
-      if (release_head) begin
-        kwb_valid[kwb_head] <= 1'b0;
-        kwb_head <= kwb_head + 1'b1;
-      end
-      if (allocate & ~release_head) begin
-        kwb_count <= kwb_count + 1'b1;
-      end else if (release_head & ~allocate) begin
-        kwb_count <= kwb_count - 1'b1;
+      if (drain_grant) begin
+        kwb_valid <= valid_drain;
+        kwb_head <= head_drain;
+        kwb_count <= count_drain;
+      end else begin
+        kwb_valid <= valid_idle;
+        kwb_count <= count_idle;
       end
     end
   end

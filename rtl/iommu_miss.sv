@@ -111,7 +111,7 @@ module iommu_miss
   logic [WALKERS-1:0] walker_hold;
   logic start_valid;
   logic start_from_park;
-  logic [WALKER_ID_W-1:0] start_walker;
+  logic [WALKERS-1:0] start_select;
   logic start_key_only;
   logic [FUNCTION_W-1:0] start_function;
   logic [PAGE_W-1:0] start_page;
@@ -183,7 +183,7 @@ module iommu_miss
     .walker_hold              (walker_hold),
     .start_valid              (start_valid),
     .start_from_park          (start_from_park),
-    .start_walker             (start_walker),
+    .start_select             (start_select),
     .start_key_only           (start_key_only),
     .start_function           (start_function),
     .start_page               (start_page),
@@ -226,7 +226,7 @@ module iommu_miss
     .walker_join              (walker_join),
     .start_valid              (start_valid),
     .start_from_park          (start_from_park),
-    .start_walker             (start_walker),
+    .start_select             (start_select),
     .start_key_only           (start_key_only),
     .start_function           (start_function),
     .start_page               (start_page),

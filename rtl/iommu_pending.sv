@@ -26,7 +26,7 @@ module iommu_pending
   // walker start
   output logic start_valid,
   output logic start_from_park,
-  output logic [WALKER_ID_W-1:0] start_walker,
+  output logic [WALKERS-1:0] start_select,
   output logic start_key_only,
   output logic [FUNCTION_W-1:0] start_function,
   output logic [PAGE_W-1:0] start_page,
@@ -170,7 +170,7 @@ module iommu_pending
   logic leader_waiting;
   logic leader_attached;
   logic [WALKER_ID_W-1:0] leader_walker;
-  logic [DEPTH-1:0] leader_walker_marked;
+  logic [WALKERS-1:0] leader_via;
   logic park_start;
   logic new_leader;
 
@@ -352,7 +352,6 @@ module iommu_pending
 
     assign key_equal[entry] = (entry_function[entry] == check_function) && (entry_page[entry] == check_page);
     assign check_leader_match[entry] = (waiting_leader[entry] || loading_leader[entry]) && key_equal[entry];
-    assign leader_walker_marked[entry] = walker_marked[entry_walker[entry]];
     assign follower_start[entry] = waiting[entry] && !entry_leader[entry]
                                    && (entry_leader_index[entry] == wait_index);
   end
@@ -387,10 +386,13 @@ module iommu_pending
   always_comb begin
     any_idle = 1'b0;
     lowest_idle = '0;
+    start_select = '0;
     for (int walker = WALKERS - 1; walker >= 0; walker--) begin
       if (walker_idle[walker]) begin
         any_idle = 1'b1;
         lowest_idle = WALKER_ID_W'(walker);
+        start_select = '0;
+        start_select[walker] = 1'b1;
       end
     end
   end
@@ -434,7 +436,18 @@ module iommu_pending
     end
   end
 
-  assign leader_attached = |(leader_match & attached & ~leader_walker_marked);
+  // the attached leaders are gathered per walker first, so that walker_marked,
+  // which comes from the walkers, reaches the start decision through one gate
+  always_comb begin
+    leader_via = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (leader_match[entry] && attached[entry]) begin
+        leader_via[entry_walker[entry]] = 1'b1;
+      end
+    end
+  end
+
+  assign leader_attached = |(leader_via & ~walker_marked);
   assign park_start = place_valid && !park_join && !leader_attached && !leader_waiting && !wait_valid && any_idle;
   assign new_leader = place_valid && !park_join && !leader_attached && !leader_waiting && !park_start;
 
@@ -456,7 +469,6 @@ module iommu_pending
   // walker start
   assign start_valid = wait_start || park_start;
   assign start_from_park = !wait_start;
-  assign start_walker = lowest_idle;
   assign start_key_only = wait_start ? |(wait_pick & entry_key_only) : place_key_only;
   assign start_function = place_function;
   assign start_page = place_page;
@@ -561,7 +573,7 @@ module iommu_pending
         entry_function[entry] <= place_function;
         entry_page[entry] <= place_page;
       end else if (wait_start && waiting[entry] && (wait_pick[entry] || follower_start[entry])) begin
-        entry_walker[entry] <= start_walker;
+        entry_walker[entry] <= lowest_idle;
       end
     end
   end

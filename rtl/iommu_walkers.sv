@@ -12,7 +12,7 @@ module iommu_walkers
   // start and release
   input  logic start_valid,
   input  logic start_from_park,
-  input  logic [WALKER_ID_W-1:0] start_walker,
+  input  logic [WALKERS-1:0] start_select,
   input  logic start_key_only,
   input  logic [FUNCTION_W-1:0] start_function,
   input  logic [PAGE_W-1:0] start_page,
@@ -153,10 +153,9 @@ module iommu_walkers
 
   logic [WALKERS-1:0] fill_held;
 
-  always_comb begin
-    walker_start = '0;
-    walker_start[start_walker] = start_valid;
-  end
+  // the lowest idle walker comes one-hot, so the late start_valid meets each
+  // walker through one gate
+  assign walker_start = start_select & {WALKERS{start_valid}};
 
   // a walker is released when nothing names it or waits on its fills
   always_comb begin

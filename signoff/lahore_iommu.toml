@@ -152,3 +152,29 @@ sources.VSS = [
   ["M9", 198.18, 42.0], ["M9", 198.18, 50.0], ["M9", 198.18, 58.0], ["M9", 198.18, 92.0], ["M9", 198.18, 100.0],
   ["M9", 198.18, 108.0], ["M9", 198.18, 142.0], ["M9", 198.18, 150.0],
 ]
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "iommu_command"
+text = ["end else if (is_invalidation) begin"]
+reason = "the register block answers an opcode outside 1 to 5 with pslverr and never sends it to the core, so a command that starts is always a context command or an invalidation"
+
+[[coverage.exclude]]
+module = "iommu_handshake_rx"
+text = ["default: begin"]
+reason = "the state register has three legal codes, and no transition leads to the fourth"
+
+[[coverage.exclude]]
+module = "iommu_pending"
+text = ["default: begin"]
+reason = "an entry's state register has three legal codes, and no transition leads to the fourth"
+
+[[coverage.exclude]]
+module = "iommu_walker"
+text = ["default: begin"]
+reason = "the walker's state register uses 13 of its 16 codes, and no transition leads to the other three"
+
+[[coverage.exclude]]
+module = "iommu_walker"
+text = ["if (load_response) begin"]
+reason = "the pending queue answers a payload read in the cycle after it accepts it, so a walker never spends a second cycle in LOAD_WAIT"
