@@ -8,7 +8,7 @@ RTL_FILES := rtl/iommu_pkg.sv $(filter-out rtl/iommu_pkg.sv,$(sort $(wildcard rt
 FUNC_SDC := constraints/lahore_iommu.func.sdc
 SIGNOFF_CONFIG := signoff/lahore_iommu.toml
 
-.PHONY: all synth floorplan pdn place ci-flow picture model bench-depths signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts global_route detail_route final gds ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff clean FORCE
 all: place
 
 # synthesis
@@ -76,6 +76,55 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
 
+# clock tree, routing and the final database
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_place.odb flow/corners.tcl flow/cts.tcl $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call timed,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/5_cts.odb flow/corners.tcl flow/global_route.tcl $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route.stamp
+	$(call timed,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/5_1_grt.odb flow/corners.tcl flow/detail_route.tcl $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/detail_route.stamp
+	$(call timed,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_2_route.odb flow/corners.tcl flow/final.tcl $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
+	$(call timed,final,$(OPENROAD) flow/final.tcl)
+
+cts: $(FLOW_DIR)/5_cts.odb
+global_route: $(FLOW_DIR)/5_1_grt.odb
+detail_route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
+
+# GDS
+# KLayout finds the LEF files relative to the DEF's folder, so its technology file is written there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACRO_LEFS := $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(name).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_DIR)/klayout_tech.lef \
+	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS) \
+	  --reference-dir $(CURDIR)/$(FLOW_DIR)
+	$(call timed,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lahore_iommu \
+	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files='$(CELL_GDS)' -rd seal_file= \
+	  -rd out_file=$(FLOW_DIR)/6_final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+gds: $(FLOW_DIR)/6_final.gds
+
 # the part of the flow that every landing runs
 ci-flow: $(FLOW_DIR)/4_place.odb
 	$(call timed,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
@@ -89,6 +138,7 @@ picture: $(FLOW_DIR)/4_place.odb
 
 # models and traces
 include model/trace.mk
+include scripts/gates.mk
 
 model:
 	sh model/murphi/run.sh
@@ -96,9 +146,40 @@ model:
 bench-depths:
 	sh scripts/bench_depths.sh 24 40
 
-# The clock tree, routing and final stages write these two files.
+# sign-off
+# The project's own checks run first, each to its own log, and a line each goes to own_checks.txt. The command
+# then judges the final database. The target fails if any of them fails.
+OWN_CHECKS := insertion-delay final-vt-share final-floorplan scan-shift four-state netlist-trace
+
+insertion-delay: $(FLOW_DIR)/6_final.odb
+	INSERTION_ODB=$(FLOW_DIR)/6_final.odb INSERTION_SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD) scripts/insertion_delay.tcl
+
+final-vt-share: $(FLOW_DIR)/6_final.odb
+	VT_ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/vt_share.tcl
+
+final-floorplan: $(FLOW_DIR)/6_final.odb
+	CHECK_ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+netlist-trace: $(FLOW_DIR)/6_final.v
+	$(MAKE) --no-print-directory trace TRACE_DESIGN=netlist TRACE_DIR=$(FLOW_DIR)/trace NETLIST=$(FLOW_DIR)/6_final.v
+
+$(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+
+own-checks: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	@rm -f $(FLOW_DIR)/own_checks.txt
+	@status=0; for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > $(FLOW_DIR)/logs/$$check.log 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "$$check $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/own_checks.txt; \
+	done; exit $$status
+
 signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	  start=$$(date +%s); \
+	  signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(THREADS) --record 2>&1 | tee $(FLOW_DIR)/logs/signoff.log || status=1; \
+	  echo "signoff $$(( $$(date +%s) - start ))" >> $(FLOW_DIR)/stage_times.txt; \
+	  exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)

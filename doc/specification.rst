@@ -468,6 +468,22 @@ neighbours. The macro clock pins get no tree of their own. They join the registe
 the registers they feed are balanced. ``apb_pclk`` drives the APB block under its pins and the APB side of
 the crossings. SLVT cells are at most 25% of the cells, and LVT is unrestricted.
 
+The tree is built in the clock tree stage as follows.
+
+* Synthesis gives each register enable one clock gate (``ICGx1``), so that about three quarters of the core
+  registers sit behind 114 gates, some of which clock 200 registers spread over the block. Every gate with more
+  than 24 registers is cloned, by bisecting its registers' locations, and each copy is placed at the centre of its
+  registers. The gates' subtrees then stay shallow, and the tree builder needs fewer delay buffers to balance them
+  against the ungated registers.
+* The tree uses SLVT ``BUFx24`` at the root and ``BUFx16f`` and ``BUFx12f`` below it, with clusters of at most 30
+  registers within 50 um. Branches may run over the macros, because routing round them added about 45 ps.
+* The macro clock pins are disconnected before the tree is built. Each macro then gets a leaf buffer of its own,
+  beside its clock pin, driven from the net above the ungated register leaf with a register nearest that pin.
+* The SDC is read again after the tree, so that the port delays count from the registers' mean clock arrival, and
+  setup and hold are repaired at the slow and fast corners together.
+* ``scan_en`` reaches every scan flop and clock gate. A buffer at its port lets the placement stage's electrical
+  repair build a tree for it, because the port itself is under case analysis and is not buffered.
+
 Timing budgets
 --------------
 

@@ -189,6 +189,14 @@ foreach inst [$block getInsts] {
   release_tie $tie
 }
 
+# scan enable tree
+# The enable reaches every scan flop and clock gate. A buffer at the port gives the electrical repair below a cell
+# whose net it can split into a tree. The port's case analysis is lifted for that repair, because a constant net
+# has no slew or load to repair.
+set scan_enable_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+insert_buffer -net scan_en -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name scan_enable_root -net_name scan_enable_tree \
+  -location [list [ord::dbu_to_microns [$scan_enable_pin xMin]] [expr {[ord::dbu_to_microns [$scan_enable_pin yMin]] - 2.0}]]
+
 # spare cells
 # They sit beside the key-cache logic and the register block for the key write-back ECO. Gate inputs are tied low
 # and the gates kept from optimization. The flops hang on their clock, so the tree takes them as sinks.
@@ -270,7 +278,9 @@ foreach inst [$block getInsts] {
 
 # electrical repair and legal placement
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

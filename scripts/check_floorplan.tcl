@@ -257,22 +257,10 @@ foreach supply {VDD VSS} {
 
 # scan chains
 # Each scan_in[i] reaches scan_out[i] through SI and QN, every scan flop is on one chain, and no chain ends on a
-# synchronizer's first stage. Every scan enable and clock gate test enable hangs on scan_en.
-set scan_enable [[$block findBTerm scan_en] getNet]
-set scan_flops {}
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[string match SDFH* $master_name] && ![string match spare_* [$inst getName]]} {
-    dict set scan_flops [$inst getName] 0
-  }
-  if {[string match SDFH* $master_name] || [string match ICG* $master_name]} {
-    if {![string match spare_* [$inst getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
-      fail "[$inst getName] has its SE pin off scan_en"
-    }
-  }
-}
+# synchronizer's first stage. Every scan enable and clock gate test enable hangs on scan_en or
+# its buffer tree.
 
-# The nets a scan output reaches, through the buffers that repair added.
+# The nets that a port or scan output reaches, through the buffers that repair added.
 proc buffered {net} {
   set nets [list $net]
   for {set i 0} {$i < [llength $nets]} {incr i} {
@@ -287,6 +275,23 @@ proc buffered {net} {
     }
   }
   return $nets
+}
+
+set scan_enable_nets {}
+foreach net [buffered [[$block findBTerm scan_en] getNet]] {
+  dict set scan_enable_nets [$net getName] 1
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFH* $master_name] && ![string match spare_* [$inst getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+  if {[string match SDFH* $master_name] || [string match ICG* $master_name]} {
+    if {![string match spare_* [$inst getName]] && ![dict exists $scan_enable_nets [[[$inst findITerm SE] getNet] getName]]} {
+      fail "[$inst getName] has its SE pin off scan_en"
+    }
+  }
 }
 
 for {set chain 0} {$chain < 16} {incr chain} {

@@ -1,10 +1,14 @@
 include = "signoff/lahore_iommu.limits.toml"
 design = "design.json"
 
+# A second flow folder is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # modes
 [[mode]]

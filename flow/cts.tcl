@@ -1,0 +1,229 @@
+source flow/corners.tcl
+read_db $::env(FLOW_DIR)/4_place.odb
+
+# cells that repair may not use
+# The 0.5 and 0.67 drive cells have no scan or power views here, SDF and ICG cells are placed on purpose only, and
+# DFFHQx4 has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+
+read_sdc constraints/lahore_iommu.func.sdc
+source $platform/setRC.tcl
+
+# The platform's clock wire estimate (51 ohm/um) is far above M5, where the tree's trunks run.
+set_wire_rc -clock -layer M5
+
+# memory clock pins off the tree
+# The tree builder would give the memories a tree of their own, balanced apart from the registers'. Their clock
+# pins are taken off before the tree is built and hung on a register leaf beside each memory afterwards, so that
+# a memory is clocked with the registers around it.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "memory pin [$inst getName]/[[$iterm getMTerm] getName] has no clock"
+    }
+    lappend memory_clocks [$inst getName] [[$iterm getMTerm] getName] [$net getName]
+    $iterm disconnect
+  }
+}
+puts "memory clock pins taken off: [expr {[llength $memory_clocks] / 3}]"
+
+# clock gate cloning
+# Synthesis gives each enable one gate, and some gates clock 200 registers spread over the block, so that their
+# subtrees set the insertion delay of the whole tree. A gate with more than 24 registers is split by bisecting its
+# registers' locations, and each part gets a copy of the gate at the centre of its registers.
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc bisect {sinks max_sinks} {
+  if {[llength $sinks] <= $max_sinks} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] [bisect [lrange $sorted $half end] $max_sinks]]
+}
+
+proc clone_clock_gates {max_sinks} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend sinks [list $iterm {*}[sink_location $iterm]]
+    }
+    set groups [bisect $sinks $max_sinks]
+    if {[llength $groups] == 1} continue
+    set part 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {$part == 0} {
+        $gate setLocation $x $y
+      } else {
+        set name "[$gate getName]_clone_$part"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_clone_$part"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr clones
+      }
+      incr part
+    }
+  }
+  puts "clock gates: [llength $gates], clones added: $clones"
+}
+
+clone_clock_gates 24
+global_connect
+detailed_placement
+
+# clock tree
+# core_clk enters at the middle of the north edge. Large SLVT buffers, clusters of up to 30 registers and a tree
+# that runs over the memories, not round them, keep the insertion delay within 350 ps.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -balance_levels \
+  -no_obstruction_aware -repair_clock_nets
+
+# memory clock pins onto the register tree
+# Each memory gets a leaf buffer of its own beside its clock pin, driven from the net above the ungated register
+# leaf with a register nearest that pin. The memory is then clocked one leaf buffer below the same branch as the
+# registers beside it, and no leaf net is stretched to reach it.
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc leaf_nets {net} {
+  set leaves {}
+  set below 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend leaves {*}[leaf_nets [$output getNet]]
+      set below 1
+    }
+  }
+  if {!$below && [llength [register_sinks $net]] > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set memory_pins {}
+foreach {name pin_name root} $memory_clocks {
+  dict lappend memory_pins [list $name $root] $pin_name
+}
+dict for {key pin_names} $memory_pins {
+  lassign $key name root
+  set inst [$block findInst $name]
+  set pin [$inst findITerm [lindex $pin_names 0]]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf [leaf_nets [$block findNet $root]] {
+    foreach sink [register_sinks $leaf] {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf found for memory $name under $root"
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_memory_[$inst getId]"]
+  set net [odb::dbNet_create $block "clknet_memory_[$inst getId]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "memory %s: leaf buffer on %s, beside %s (register %.1f um away)" $name [$parent getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+global_connect
+detailed_placement
+
+# port budgets against the built tree
+# The SDC is read again so that the port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
+
+# timing repair at both corners
+# Repair runs at the slow and the fast corner together, with small margins for the routed parasitics.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+
+# slack after the tree
+estimate_parasitics -placement
+file mkdir $::env(FLOW_DIR)/reports
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+  > $::env(FLOW_DIR)/reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+  > $::env(FLOW_DIR)/reports/cts_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $::env(FLOW_DIR)/5_cts.odb

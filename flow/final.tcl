@@ -1,0 +1,42 @@
+source flow/corners.tcl
+read_db $::env(FLOW_DIR)/5_2_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
+source $platform/setRC.tcl
+
+# filler
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# extraction at both corners
+# ASAP7 has one extraction rule set, so both corners get the same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/6_final.spef
+read_spef -corner slow $::env(FLOW_DIR)/6_final.spef
+read_spef -corner fast $::env(FLOW_DIR)/6_final.spef
+
+# routed timing
+file mkdir $::env(FLOW_DIR)/reports
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+    > $::env(FLOW_DIR)/reports/final_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+    > $::env(FLOW_DIR)/reports/final_hold_$corner.rpt
+  puts "setup at $corner"
+  report_checks -scenes $corner -path_delay max -format slack_only -digits 1
+  puts "hold at $corner"
+  report_checks -scenes $corner -path_delay min -format slack_only -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_design_area
+
+# hand-off files
+write_db $::env(FLOW_DIR)/6_final.odb
+write_def $::env(FLOW_DIR)/6_final.def
+write_verilog $::env(FLOW_DIR)/6_final.v
+write_sdc -no_timestamp $::env(FLOW_DIR)/6_final.sdc

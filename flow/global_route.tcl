@@ -1,0 +1,50 @@
+source flow/corners.tcl
+read_db $::env(FLOW_DIR)/5_cts.odb
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
+source $platform/setRC.tcl
+
+# layers and capacity
+# Signals and clocks stay on M2 to M7, and M8 and M9 carry the power mesh only. M2 loses more capacity because the
+# followpin rails and the cell pins crowd it.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-M7 0.25
+file mkdir $::env(FLOW_DIR)/reports
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_DIR)/reports/congestion.rpt -verbose
+
+# repair on the global routes
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repair_timing.rpt
+
+# antennas
+# Diodes are added on the global routes, where the router can still move the wires they join.
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $::env(FLOW_DIR)/reports/grt_antennas.rpt
+
+# slack on the global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+  > $::env(FLOW_DIR)/reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+  > $::env(FLOW_DIR)/reports/grt_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $::env(FLOW_DIR)/5_1_grt.odb
