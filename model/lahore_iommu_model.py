@@ -1399,9 +1399,12 @@ class Pending(Unit):
         else:
             park_state = self.WAIT_WALKER
 
+        # a key-only walk starting as an invalidation applies becomes a full walk
         start_key_only = self.place_key_only
         if wait_start:
             start_key_only = 1 if any(self.wait_pick[entry] and self.entry_key_only[entry] for entry in range(depth)) else 0
+        if inval_valid:
+            start_key_only = 0
         named = [0] * WALKERS
         for entry in range(depth):
             if attached[entry] or ready[entry]:
@@ -1425,15 +1428,15 @@ class Pending(Unit):
         ready_left = [1 if ready[entry] and not issued[entry] else 0 for entry in range(depth)]
         next_valid = [1 if allocate[entry] or (self.entry_valid[entry] and not issued[entry]) else 0 for entry in range(depth)]
         free_index_next = next((entry for entry in range(depth) if not next_valid[entry]), 0)
+        # a park written ready is counted from the cycle after it is written
         ready_and_waking = sum(1 for entry in range(depth) if ready_left[entry] or wake[entry])
-        park_ready = self.place_valid and park_state == self.READY
 
         if not rst_n:
             self.set(free_index=0, pending_free_count=depth, replay_ready_count=0)
         else:
             self.set(free_index=free_index_next,
                      pending_free_count=(self.pending_free_count - park_valid + self.replay_valid) & 0x3F,
-                     replay_ready_count=(ready_and_waking + (1 if park_ready else 0)) & 0x3F)
+                     replay_ready_count=ready_and_waking & 0x3F)
 
         # park stages
         if not rst_n:
@@ -1514,11 +1517,15 @@ class Pending(Unit):
                 entry_walker[entry] = park_walker
                 entry_leader[entry] = 0 if leader_waiting else 1
                 entry_leader_index[entry] = park_leader_index
-                entry_key_only[entry] = self.place_key_only
                 entry_function[entry] = place_function
                 entry_page[entry] = place_page
             elif wait_start and waiting[entry] and (self.wait_pick[entry] or follower_start[entry]):
                 entry_walker[entry] = lowest_idle
+            # every invalidation turns key-only entries into IOTLB misses
+            if allocate[entry]:
+                entry_key_only[entry] = 0 if inval_valid else self.place_key_only
+            elif inval_valid:
+                entry_key_only[entry] = 0
         self.set(entry_valid=entry_valid, entry_state=entry_state, entry_barrier=entry_barrier, entry_walker=entry_walker,
                  entry_leader=entry_leader, entry_leader_index=entry_leader_index, entry_key_only=entry_key_only,
                  entry_function=entry_function, entry_page=entry_page, loading_leader=loading_leader)
@@ -1743,7 +1750,8 @@ class WalkerUnit(Unit):
                     self.set(state=self.FRAME_WAIT)
             elif state == self.FRAME_WAIT:
                 if events["frame_response"]:
-                    self.set(frame_valid=self.key_only, state=self.KEY_REQUEST if self.key_only else self.CONTEXT_REQUEST)
+                    load_key_only = 1 if self.key_only and not inval[0] else 0
+                    self.set(frame_valid=load_key_only, state=self.KEY_REQUEST if load_key_only else self.CONTEXT_REQUEST)
             elif state == self.CONTEXT_REQUEST:
                 if events["context_accept"]:
                     self.set(state=self.CONTEXT_WAIT)
@@ -1843,6 +1851,9 @@ class WalkerUnit(Unit):
                     self.set(key=fetched_key)
         if notice_hit:
             self.set(key=notice[2])
+        # a loading walker is never marked, so an invalidation turns its key-only walk into a full walk
+        if self.loading and inval[0]:
+            self.set(key_only=0)
 
 
 class Walkers(Unit):

@@ -485,6 +485,43 @@ def inval_during_walk():
     case.write(case.apb_cycle * 10 + 400)
 
 
+def inval_key_only_wait():
+    case = Case("inval_key_only_wait", "key-only misses wait for a walker across an invalidation, so they walk in full")
+    start = case.setup()
+    case.add("read_latency 50")
+    frames = [0x15010 + 0x100 * number for number in range(6)]
+    for number, frame in enumerate(frames):
+        case.map_page(0x150000 + 0x1000 * number, frame)
+        case.key(frame, access=number)
+    for number in range(8):
+        case.map_page(0x160000 + 0x1000 * number, 0x16000 + number)
+    cycle = start
+
+    # two pages cached in the IOTLB, then their keys evicted by four fills into their key-cache set
+    for number in range(6):
+        case.add(f"req {cycle} {request(0x150000 + 0x1000 * number, tag=number):032x}")
+        cycle += 200
+
+    # every walker busy, then key-only misses of both pages wait for one; the walkers come free as
+    # the invalidation applies, so that one key-only walk is loading and another starts in that cycle
+    for number in range(8):
+        case.add(f"req {cycle - 73 + number} {request(0x160000 + 0x1000 * number, tag=0x10 + number):032x}")
+    for number in range(4):
+        case.add(f"req {cycle + 20 + number} {request(0x150000 + 8 * number, tag=0x20 + number, write=number & 1):032x}")
+    case.add(f"req {cycle + 24} {request(0x151000, tag=0x24):032x}")
+
+    # invalidation of the first page while they wait, then the page again
+    case.apb_cycle = cycle // 10 + 1
+    case.apb_write(0x024, 0x150000)
+    case.apb_write(0x028, 0)
+    case.apb_write(0x020, 3 | 1 << 8, gap=40)
+    case.apb_read(0x004)
+    cycle = case.apb_cycle * 10
+    for number in range(4):
+        case.add(f"req {cycle + number} {request(0x150000 + 0x100 + 8 * number, tag=0x30 + number):032x}")
+    case.write(cycle + 400)
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     hits()
@@ -505,6 +542,7 @@ def main():
     out_stall()
     join_window()
     inval_during_walk()
+    inval_key_only_wait()
 
 
 if __name__ == "__main__":

@@ -466,10 +466,11 @@ module iommu_pending
     end
   end
 
-  // walker start
+  // walker start. A key-only walk that would start as an invalidation applies becomes a
+  // full walk, because its frame came from an IOTLB lookup made before the clear.
   assign start_valid = wait_start || park_start;
   assign start_from_park = !wait_start;
-  assign start_key_only = wait_start ? |(wait_pick & entry_key_only) : place_key_only;
+  assign start_key_only = !inval_valid && (wait_start ? |(wait_pick & entry_key_only) : place_key_only);
   assign start_function = place_function;
   assign start_page = place_page;
   assign start_frame = place_frame;
@@ -569,11 +570,22 @@ module iommu_pending
         entry_walker[entry] <= park_walker;
         entry_leader[entry] <= !leader_waiting;
         entry_leader_index[entry] <= park_leader_index;
-        entry_key_only[entry] <= place_key_only;
         entry_function[entry] <= place_function;
         entry_page[entry] <= place_page;
       end else if (wait_start && waiting[entry] && (wait_pick[entry] || follower_start[entry])) begin
         entry_walker[entry] <= lowest_idle;
+      end
+    end
+  end
+
+  // Every invalidation turns the key-only entries into IOTLB misses, whatever its scope,
+  // because their frames predate the clear. Only a waiting leader still uses the flag.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_key_only
+    always_ff @(posedge clk) begin
+      if (free_target[entry]) begin
+        entry_key_only[entry] <= place_key_only && !inval_valid;
+      end else if (inval_valid) begin
+        entry_key_only[entry] <= 1'b0;
       end
     end
   end

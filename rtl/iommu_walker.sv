@@ -108,6 +108,7 @@ module iommu_walker
   logic frame_valid;
   logic loading;
   logic key_only;
+  logic load_key_only;
   logic [KEY_W-1:0] key;
   logic notice_seen;
   logic tlb_fill_pending;
@@ -133,6 +134,10 @@ module iommu_walker
   assign done = (state == DONE);
   assign loading = (state == LOAD_REQUEST) || (state == LOAD_WAIT);
   assign marked_now = marked | marking;
+
+  // A loading walker is never marked, so an invalidation turns its key-only walk into a
+  // full walk instead, because the frame it loads came from an IOTLB lookup before the clear.
+  assign load_key_only = key_only && !inval_valid;
 
   // join compare; a loading walker is joined through its leading entry instead
   assign join_match = !idle && !loading && !marked && (function_number == check_function) && (page == check_page);
@@ -270,8 +275,8 @@ module iommu_walker
 
         LOAD_WAIT: begin
           if (load_response) begin
-            frame_valid <= key_only;
-            state <= key_only ? KEY_REQUEST : CONTEXT_REQUEST;
+            frame_valid <= load_key_only;
+            state <= load_key_only ? KEY_REQUEST : CONTEXT_REQUEST;
           end
         end
 
@@ -460,6 +465,10 @@ module iommu_walker
     // a notice overrides any key held or still being fetched
     if (notice_hit) begin
       key <= notice_key;
+    end
+
+    if (loading && inval_valid) begin
+      key_only <= 1'b0;
     end
   end
 
