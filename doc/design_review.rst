@@ -97,8 +97,8 @@ after both reviews. Every fix is part of the specification. Runs named ``test=NA
        outputs go unknown. After a core reset alone, a revoked key survives in the key cache.
      - After each core reset the core clears all 256 sets of the context, IOTLB, walk-cache and key-cache macros
        with ``req_ready`` and ``kcn_ready`` low.
-     - ``test=core_reset`` (mid-traffic reset, access in the first cycle after the sweep), four-state reset
-       simulation (planned)
+     - ``test=core_reset`` (mid-traffic reset, access in the first cycle after the sweep, all four ways of a key
+       set revoked during a reset), four-state reset simulation of the gate netlist (``make four-state``)
    * - R12
      - high
      - An APB reset alone drops a request toggle and the core runs a command nobody issued. ``key_base`` moves
@@ -121,7 +121,7 @@ after both reviews. Every fix is part of the specification. Runs named ``test=NA
        reset is asserted, and a neighbour completes a transfer that the block then drops.
      - Handshake outputs are ANDed with the synchronized reset, whose assertion is asynchronous.
      - ``test=core_reset`` and ``test=apb_reset`` check that no transfer completes once a reset is asserted,
-       four-state reset simulation (planned)
+       four-state reset simulation of the gate netlist (``make four-state``)
    * - R15
      - medium
      - ``kc`` takes about 870 ps, and the ECO's gates would take it to about 990 ps.
@@ -187,21 +187,24 @@ after both reviews. Every fix is part of the specification. Runs named ``test=NA
      - high
      - A key-only miss looked up the IOTLB before an invalidation of its page, parks after it, and is given the old
        frame with the fetched key.
-     - It parks as an IOTLB miss. At ``inval_valid`` the pipeline converts key-only parks between ``cmp`` and ``ob``,
-       and the miss unit converts waiting key-only entries.
-     - message model ``translation``, no directed test yet
+     - It parks as an IOTLB miss. At ``inval_valid``, whatever the scope, the miss unit converts every key-only miss
+       that has not read its key (waiting entries, the park in its place stage, a walker starting in that cycle or
+       still loading its payload). The pipeline holds no park then.
+     - message model ``translation``, ``test=invalidate`` (key-only misses across ``INV_PAGE``, four rounds), trace
+       stimulus ``inval_key_only_wait``
    * - M2
      - high
      - A walker probes the walk cache while an invalidation clears it and finds an old upper-level entry.
      - Walkers do not use the walk cache while its clear runs.
-     - message model ``translation``, no directed test yet
+     - message model ``translation``, ``test=invalidate`` (walks during the walk-cache clear after a segment entry
+       moved), not shown to fail on a defective RTL
    * - M3
      - high
      - A walker has returned but its IOTLB fill is still pending when an invalidation is applied. It is not marked,
        and fills the old translation after the clear.
      - A walker in flight includes a returned walker with a pending IOTLB fill, and a marked walker drops that fill.
        A walker is freed only once its fills are accepted.
-     - message model ``translation``, no directed test yet
+     - message model ``translation``, ``test=invalidate`` (walk return swept across the ``INV_PAGE`` pulse)
    * - M4
      - high
      - Between a table change and its invalidation one page sits in two IOTLB ways with different frames, and an OR
@@ -225,12 +228,13 @@ after both reviews. Every fix is part of the specification. Runs named ``test=NA
      - A notice is applied at ``kc`` in the cycle in which a walker hands its key over for a fill or a replay, and
        the old key is carried on.
      - In that cycle ``key_fill_key`` and ``replay_key`` carry the notice's key.
-     - key pipeline model ``notices``, no directed test yet
+     - key pipeline model ``notices``, ``test=keys`` (notice 0 to 30 cycles after a walk's key read)
    * - M8
      - high
      - A key fill is accepted in the cycle in which a notice for its frame is at ``kc``, and fills the old key.
      - The notice also updates a key fill accepted in the same cycle.
-     - key pipeline model ``notices``, no directed test yet
+     - key pipeline model ``notices``, ``test=keys`` (notice 0 to 30 cycles after a walk's key read), the exact
+       same-cycle case not confirmed reached
    * - M9
      - high
      - ``kc`` updates the key write buffer entry that drains in the same cycle. The entry is freed and the update is

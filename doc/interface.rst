@@ -230,7 +230,8 @@ others          ignored
 A walk reads its entries top to bottom, one at a time. The block caches upper-level entries, so a walk may begin
 below the top level and read only the remaining entries of the same sequence, down to the page table entry. After a
 valid page table entry the walk reads the frame's storage key. A walk that only needs a key (the translation was
-cached but the key was not) reads the key alone. The number of table reads of a walk therefore depends on the
+cached but the key was not) reads the key alone. When an invalidation of any scope is applied while such a request
+waits, its walk may read the tables as well. The number of table reads of a walk therefore depends on the
 cache contents, and the environment may check only that each read is an entry or key of a walk that a waiting
 request needs.
 

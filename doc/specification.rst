@@ -229,6 +229,10 @@ An entry keeps its way once it has one. Every operation that can add an entry (r
 one reserved before it enters the pipeline or is granted its slot, so the buffer cannot overflow and no notice is
 lost.
 
+The key-cache macros are enabled from registers alone. Whenever the ``kr`` slot is free and a notice, key fill or drain
+waits, the macros read a set whether or not the slot is granted, and ``kr`` uses the read data only after a grant. The
+drain grant gates only the write enable of the drained entry's way.
+
 Miss handling
 -------------
 
@@ -247,18 +251,21 @@ fetches a key. When that walker has already returned, the entry is written as re
 invalidation is left out of the join compare, so a new miss never receives an invalidated frame. A miss with no
 walker to join starts a free walker, or waits for one.
 
-Walker start. One walker starts per cycle, the lowest-numbered idle one. Entries that wait for a walker go ahead of
-new parks, oldest first. A waiting entry starts its walker from a registered pick and always reads its payload first,
-and the walker takes function, page, frame and protection from that read. Every other waiting entry with the same
-function and page attaches to the walker in the same cycle, so no younger request can take a walker ahead of it. A
-walker is freed only when no entry names it and its fills have been accepted.
+Walker start. One walker starts per cycle, the lowest-numbered idle one, which the pending queue names to the
+walkers by a one-hot select (``start_select``). Entries that wait for a walker go ahead of new parks, oldest first. A
+waiting entry starts its walker from a registered pick and always reads its payload first, and the walker takes
+function, page, frame and protection from that read. Every other waiting entry with the same function and page
+attaches to the walker in the same cycle, so no younger request can take a walker ahead of it. A walker is freed only
+when no entry names it and its fills have been accepted.
 
 Wake and pick. When a walker returns, every entry attached to it becomes ready in that cycle. The oldest entry that
 was ready at the previous edge is registered as the next replay, and ``replay_available`` is a register. On a replay
 grant from the pipeline the entry issues its payload read and enters ``kr`` in the next cycle with the walker's
 result (frame, protection, key and fault). A replay therefore never misses again, even when its key was evicted while
 it waited. ``replay_available`` drops for one cycle after a grant, and the entry is freed one edge after the grant.
-``pending_free_count`` drops at the park and rises at ``replay_valid``.
+``pending_free_count`` drops at the park and rises at ``replay_valid``. ``replay_ready_count``, the replays in the
+``kr`` demand of the hole maker, is a register of the entries that are ready or waking. A park written ready is
+counted in it from the cycle after it is written.
 
 Walker. A walker reads its function's context through a ``lk`` slot when it starts. It probes the walk cache from the
 deepest level upwards (segment, region-third, region-second) and reads the remaining entries over AXI4 with its own
@@ -303,8 +310,10 @@ Invalidations
    the nine cycles after the pulse, because a park reaches its entry two edges after ``kc``. A marked walker serves
    the entries that wait on it, fills nothing (it drops a pending fill), and is never joined. The walk-cache clear
    starts.
-   In the same cycle the pipeline turns a key-only park of a request between ``cmp`` and ``ob`` into an IOTLB miss,
-   and the miss unit does the same for waiting key-only entries, because their IOTLB lookup came before the clear.
+   At ``inval_valid``, whatever the scope, the miss unit turns every key-only miss that has not read its key into an
+   IOTLB miss: entries waiting for a walker, the park in its place stage, a walker starting in that cycle, and a
+   walker still loading its payload (such a walker is never marked). A key-only walker that has loaded its payload
+   is marked when in scope. The pipeline holds no park then, because of step 1.
 3. The IOTLB is cleared through ``lk`` slots with fills held. ``INV_PAGE`` clears its one set in two slots, a read
    and then a write that clears only the matching ways. ``INV_FUNCTION`` does the same for every set in 512 slots,
    and ``INV_ALL`` writes each set once in 256. ``req_ready`` stays low meanwhile.
@@ -315,6 +324,10 @@ Invalidations
 
 The command therefore completes only when every request accepted before the clear ended has left on ``out_`` or
 ``cpl_``, parked ones included.
+
+Because the conversion in step 2 ignores the scope, an out-of-scope key-only miss that waits at an invalidation walks
+in full and fills the IOTLB. Its page can then sit in two ways with the same frame, which the lowest-hit-way rule of
+the compare allows.
 
 Registers and clock domains
 ---------------------------
@@ -536,7 +549,9 @@ The specification and a Python reference model come before the RTL. The model is
 trace script compares its port traces with those of the RTL and of the netlists on the stimuli in ``tests/cases/``.
 In a trace, core edge k is at k + 0.5 ns and APB edge m at 10m + 1 ns, and inputs are driven 0.2 ns after the edge.
 Restructuring keeps every port cycle-exact, shown by identical traces. The model matches the RTL's port traces on
-all 18 stimuli at ``PENDING_DEPTH`` 24, 32 and 40.
+all 19 stimuli at ``PENDING_DEPTH`` 24, 32 and 40. The match of 18 stimuli at 32 and 40 stated before was wrong.
+``join_window`` differed at cycle 540, because the model counted a park written ready one cycle early, and the model
+was corrected to count it from the cycle after it is written, as the RTL does.
 
 The self-checking testbench (``tb/lahore_iommu_tb.sv``) is written from this specification and the interface
 document by other hands than the RTL's. It has nine runs, chosen with ``+test=NAME``:
@@ -545,22 +560,65 @@ document by other hands than the RTL's. It has nine runs, chosen with ``+test=NA
 run              cases
 ================ ==============================================================================================
 ``workload``     4,096 hits back to back, then mixed traffic with notices and ``INV_PAGE``, for the figures
-``core_reset``   core reset in mid-traffic, a key revoked during the reset, accesses right after the sweep
+``core_reset``   core reset in mid-traffic, a key revoked during the reset, accesses right after the sweep,
+                 ``test_mode`` raised during a reset with every output kept low, a short reset that cuts a
+                 ``KEY_BASE_HI`` crossing, four frames that fill every way of one key set with all four keys
+                 revoked during a reset and walked again
 ``apb_reset``    APB reset with an access open and while idle, contexts kept in the core
-``faults``       every fault code, error responses at every walk level and on the key, the fault log
+``faults``       every fault code, error responses at every walk level and on the key, the fault log, a context
+                 made invalid or given another table type while its request waits for a walker, ``CTX_WRITE``
+                 and ``CTX_READ`` among back-to-back hits
 ``backpressure`` ``out_ready``, ``cpl_ready`` and every AXI4 channel held low, write errors
-``walkers``      more pages than walkers, joins around a walk's return, a pending queue full of walks
+``walkers``      more pages than walkers, joins around a walk's return, a pending queue full of walks, parked
+                 requests of one page leaving in acceptance order on ``out_`` and ``cpl_`` (three pages whose
+                 walks end in another order, and 12 requests waiting on one key fetch)
 ``keys``         key evictions during a walk, notices against streams and adjacent requests, two ways of one
-                 frame, a full key write buffer
+                 frame, a full key write buffer, a notice 0 to 30 cycles after a walk's key read
 ``invalidate``   all three scopes against walks in flight, parked and buffered requests, walk-cache entries,
-                 a command while busy
+                 a command while busy, a walk's return swept across the ``INV_PAGE`` pulse, walks of a page
+                 during its walk-cache clear after its segment entry moved, key-only misses across ``INV_PAGE``
+                 in four rounds
 ``random``       mixed traffic with notices, ``INV_PAGE`` and ``CONTROL`` writes
 ================ ==============================================================================================
 
 The workload run measures the hit throughput and the worst hit latency and gives the activity for power, and every
 run asserts the 7-cycle limit. ``make bench-depths`` builds the testbench at ``PENDING_DEPTH`` 24 and 40 and runs
-every run at both, and the testbench passes at both depths. Its mutant score, run on commit b6bec8b, is 27 of 30
-over all modules and 19 of 20 in the control logic.
+every run at both, and the testbench passes at both depths. Coverage and the mutant score, run on commit b00d6d8,
+are:
+
+====================================== ===================
+check                                  result
+====================================== ===================
+line coverage                          99.93%
+branch coverage                        99.86%
+mutants caught, all modules            26 of 30
+mutants caught, control logic          19 of 20
+====================================== ===================
+
+Coverage leaves out five pieces of code that no input can reach, each listed with its reason in the sign-off
+configuration (``signoff/lahore_iommu.toml``). The surviving mutants are argued to be unseen at the ports:
+
+================================ ===================================================================================
+mutant                           reason it is not seen at the ports
+================================ ===================================================================================
+``iommu_command.sv`` line 146    The drain never clears ``clear_phase``, which is already 0 whenever a drain starts.
+``iommu_round_robin.sv`` line 25 It changes only the order of walker reads on the AXI4 read channel, which the
+                                 interface leaves free.
+``iommu_walker.sv`` line 434     It forces bit 1 of the held fault to 0 while the walker waits for a table read, and
+                                 the held fault is 0 then.
+``iommu_walker.sv`` line 430     It loads the frame of a walk whose read failed, and a failed walk never sends its
+                                 frame.
+``iommu_key_cache.sv`` line 455  It lets a refused request set reference bits in a buffered key. Only the ECO
+                                 revision's ``key_wb_skip`` could show it.
+================================ ===================================================================================
+
+The testbench has these known weaknesses:
+
+* A command's completion is seen by polling ``STATUS``, not at its true edge.
+* The order of parked requests is checked only for requests that are certain to park.
+* The order of AXI4 reads among walkers is not checked.
+
+The limits of the directed tests of the protocol rules are given under `Protocol models`_.
 
 Protocol models
 ---------------
@@ -629,7 +687,7 @@ Nine rules were added to the first plan because the models found counterexamples
      - check that fails without it
    * - 1
      - A key-only miss whose IOTLB lookup came before an in-scope invalidation parks as an IOTLB miss, converted at
-       ``inval_valid`` in the pipeline (``cmp`` to ``ob``) and in the miss unit.
+       ``inval_valid`` in the miss unit, for every scope.
      - translation
      - translation differs from the page table
    * - 2
@@ -671,8 +729,30 @@ Nine rules were added to the first plan because the models found counterexamples
 
 The models check the rules, not the RTL. The RTL's conformance to rules 1 to 9 is checked only where the testbench
 reaches it. The RTL is known to follow rule 4 (lowest hit way), rule 9, and rules 5 and 6 through the reservations of
-``req_ready`` and the ``kr`` arbiter given under `Pipeline`_. Rules 1, 2, 3, 7 and 8 are not yet checked by a directed
-test.
+``req_ready`` and the ``kr`` arbiter given under `Pipeline`_. Rules 1, 2, 3, 7 and 8 have directed tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - rule
+     - directed test
+     - limit
+   * - 1
+     - In ``test=invalidate``, key-only misses of one page stream across its ``INV_PAGE`` in four rounds. In the
+       last round every walker is busy, so they wait for one across the invalidation. The trace stimulus
+       ``inval_key_only_wait`` covers the same case.
+     - none
+   * - 2
+     - In ``test=invalidate``, walks of a page start during its walk-cache clear, after its segment entry moved.
+     - not shown to fail on a defective RTL
+   * - 3
+     - In ``test=invalidate``, a walk's return is swept across the ``INV_PAGE`` pulse of its page.
+     - none
+   * - 7 and 8
+     - In ``test=keys``, a notice sent 0 to 30 cycles after a walk's key read reaches the walker while it fetches
+       the key, after the walk has returned, and while its key fill is held in the output register.
+     - rule 8's exact case, a fill accepted in the cycle in which the notice is at ``kc``, is not confirmed reached
 
 Decisions
 ---------
