@@ -36,8 +36,11 @@ foreach inst [$block getInsts] {
 puts "scan flops: [llength $scan_flops]"
 
 # global placement
+# Routability-driven placement spreads the cells where the routing estimate overflows, because at a flat target
+# density the global router could not remove the overflow in the band between the macro rows. Timing-driven
+# placement weights the nets of the worst paths.
 global_connect
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.55 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # scan domains
 # Chain 15 takes the register bus flops and chains 0 to 14 the core flops, so no chain crosses between clocks.
