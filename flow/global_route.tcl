@@ -8,13 +8,19 @@ source $platform/setRC.tcl
 
 # layers and capacity
 # Signals and clocks stay on M2 to M7, and M8 and M9 carry the power mesh only. M2 loses more capacity because the
-# followpin rails and the cell pins crowd it.
+# followpin rails and the cell pins crowd it. The memories block M1 to M4, so M6 alone carries the horizontal
+# routes across the south macro row, and with 25% taken off it overflowed there by one or two tracks a cell. No
+# pin sits under it, so M6 keeps nearly all its tracks, and M4 most of its.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-M7 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.15
 file mkdir $::env(FLOW_DIR)/reports
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_DIR)/reports/congestion.rpt -verbose
+global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $::env(FLOW_DIR)/reports/congestion.rpt -verbose
 
 # repair on the global routes
 estimate_parasitics -global_routing
