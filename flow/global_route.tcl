@@ -12,6 +12,15 @@ source $platform/setRC.tcl
 # routes across the south macro row, and with 25% taken off it overflowed there by one or two tracks a cell. No
 # pin sits under it, so M6 keeps nearly all its tracks, and M4 most of its.
 set_routing_layers -signal M2-M7 -clock M2-M7
+
+# The tree builder gives its upper nets double spacing. With those rules the global router was still removing
+# overflow after 14 extra iterations of several minutes each, and without them it finished clean in 3.5 minutes,
+# so the clock nets are routed at the default width and spacing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
