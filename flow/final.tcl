@@ -7,7 +7,8 @@ read_sdc constraints/lahore_iommu.func.sdc
 source $platform/setRC.tcl
 
 # filler
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour has its own implant, so the gaps take fillers of every flavour.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
