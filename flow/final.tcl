@@ -12,6 +12,13 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement -verbose
 
+# final database and hand-off files
+# They are written before extraction, which drops the router's patches from the database.
+write_db $::env(FLOW_DIR)/6_final.odb
+write_def $::env(FLOW_DIR)/6_final.def
+write_verilog $::env(FLOW_DIR)/6_final.v
+write_sdc -no_timestamp $::env(FLOW_DIR)/6_final.sdc
+
 # extraction at both corners
 # ASAP7 has one extraction rule set, so both corners get the same parasitics.
 define_process_corner -ext_model_index 0 X
@@ -35,9 +42,3 @@ foreach corner {slow fast} {
 report_tns -max -digits 1
 report_tns -min -digits 1
 report_design_area
-
-# hand-off files
-write_db $::env(FLOW_DIR)/6_final.odb
-write_def $::env(FLOW_DIR)/6_final.def
-write_verilog $::env(FLOW_DIR)/6_final.v
-write_sdc -no_timestamp $::env(FLOW_DIR)/6_final.sdc
