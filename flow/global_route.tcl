@@ -38,9 +38,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repair_design.rpt
 
+# Hold is repaired at the clock tree stage only. On the global routes the clock reaches the far registers later
+# than the M5 estimate says, and 1,694 endpoints missed hold by up to 46 ps, but hold repair there ran for 18
+# minutes without finishing its first pass. Those misses are left for the repair on the routed database.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repair_timing.rpt
