@@ -8,7 +8,7 @@ source $platform/setRC.tcl
 # detailed routing
 set_routing_layers -signal M2-M7 -clock M2-M7
 file mkdir $::env(FLOW_DIR)/reports
-set route_arguments [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+set route_arguments [list -verbose 1 \
   -output_drc $::env(FLOW_DIR)/reports/route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_arguments
 
