@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run is the project's own flow (``make place``) at 8 threads on this machine, timed at the slow corner (SS,
-0.63 V, 100 C) with the ``func`` constraints, 5% derates, 10% on the macros, 30 ps setup uncertainty and parasitics
-estimated from placement. No ``repair_timing`` runs before the clock tree, so setup figures are from placement and
-electrical repair only. Hold, routing overflow and DRC are not reached in any run yet. Figures that rest on the
+Every run is the project's own flow on this machine, timed at the slow corner (SS, 0.63 V, 100 C) with the ``func``
+constraints, 5% derates, 10% on the macros and 30 ps setup uncertainty. Runs p1 to p6 stop at detailed placement,
+with no ``repair_timing`` before the clock tree, and parasitics estimated from placement. From r1 on, the clock tree
+stage repairs setup and hold at the slow and fast corners, hold is checked with 10 ps uncertainty, and the figures of
+each stage use its own parasitics (placement estimate, global routes, then extraction). Figures that rest on the
 macros' typical-only views are estimates.
 
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
@@ -16,8 +17,12 @@ p3    ba54bfb+ (32)  detailed placement        -538.3       -164.3       not run
 p4    1d3bd22 (24)   detailed placement        -306.1       -49.8        not run  no route yet   --    19,508 um2, 55%
 p5    8138f45 (24)   detailed placement        -169.3       -9.9         not run  no route yet   --    19,578 um2, 55%
 p6    5e3cea1 (24)   detailed placement        -211.2       -5.4         not run  no route yet   --    19,546 um2, 55%
+r1    5e3cea1 (24)   global route, stopped     +9.2 (tree)  0.0 (tree)   +4.0     7,679 (probe)  --    20,864 um2, 58%
+r2    b00d6d8 (24)   @@R2STAGE@@ @@R2WNS@@ @@R2TNS@@ @@R2HOLD@@ 0 @@R2DRC@@ @@R2AREA@@
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
 commit, whose files were committed in the next commits. Records of the runs that decided something:
-``p1_first_placement.rst``, ``p4_pending_depth.rst``, ``p5_key_cache_paths.rst`` and ``p6_miss_unit_paths.rst``.
+``p1_first_placement.rst``, ``p4_pending_depth.rst``, ``p5_key_cache_paths.rst``, ``p6_miss_unit_paths.rst``,
+``c1_clock_tree.rst`` (the clock tree variants, on the database of p6), ``r1_first_global_route.rst`` and
+``r2_first_routed.rst``.

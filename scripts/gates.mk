@@ -1,5 +1,5 @@
-NETLIST ?= build/flow/6_final.v
-GATES_DIR ?= build/gates
+NETLIST ?= $(FLOW_DIR)/6_final.v
+GATES_DIR ?= $(FLOW_DIR)/gates
 GATES_WORK = $(GATES_DIR)/$(basename $(notdir $(NETLIST)))
 CELL_MODELS = $(GATES_DIR)/asap7_cells.v
 TRACE_CELL_MODELS = $(GATES_DIR)/asap7_cells_verilator.v

@@ -3,91 +3,113 @@
 LAHORE-IOMMU is the key-protected DMA address translation unit of one PCIe Gen5 x16 port of a mainframe host bridge.
 It translates each inbound DMA request from a 64-bit I/O address to a 46-bit absolute address through the requesting
 function's region, segment and page tables, checks the frame's storage key against the request's access key, and
-records reference and change. It is one flat block, `lahore_iommu`, in ASAP7 at 1.0 GHz, with about 50,600 cells
+records reference and change. It is one flat block, `lahore_iommu`, in ASAP7 at 1.0 GHz, with about 51,300 cells
 and 17 SRAM macros. The specification is in [doc/specification.rst](doc/specification.rst), and everything seen at
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![placed block](runs/p6_placed.png)
+![block after global routing](runs/r2_global_route.png)
 
-Placed layout of run p6: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key cache
-green, IOTLB light blue, registers grey).
+Run r2 after global routing: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key
+cache green, IOTLB light blue, registers grey).
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the reference model and the protocol models are complete at
-full size, and the flow runs through synthesis, floorplan, power grid, scan and placement. Timing is not met after
-placement, and the clock tree, routing, GDS, the ECO revision and the hand-off views are not built yet.
+The design is not signed off. The RTL, the testbench, the reference model and the protocol models are complete and
+frozen, and every stage of the flow exists as a script, to GDS. The first pass of the frozen RTL (run r2) is placed,
+has its clock tree and is globally routed with no overflow and with setup met. Its detailed routing had not finished
+when this landing was made, so the final database, the GDS and the whole sign-off run of the routed design are still
+to come, and `signoff/pending` lists each check that waits for them.
 
-Every figure below comes from commit 5e3cea1 (runs p6 and the sign-off runs on that commit), except where a row names
-another run. What is closed:
+RTL freeze: the RTL of commit b00d6d8 is frozen, with its outline (core 238.896 x 149.310 um, die 241.056 x
+151.470 um, die area 36,513 um2). From here on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. Coverage runs in CI.
 
-- the specification, interface, integration notes and design review table (`doc/`), with the second set of plan
-  cases and the protocol models' counterexamples entered;
+Every figure below comes from run r2 (RTL of commit b00d6d8, flow of commit f29d2aa) or from the sign-off
+runs on that commit, except where a row names another run. What is closed:
+
+- the specification, interface, integration notes and design review table (`doc/`);
 - both Murphi models (`make model`), with every counterexample kept as a case in `tests/cases/`;
-- the cycle-exact reference model and the trace compare (`make trace`): all 18 stimuli match the RTL at
-  `PENDING_DEPTH` 24, 32 and 40, and the compare is seen to fail on a changed trace (`model/test_trace_compare.sh`);
-- the full RTL, with `PENDING_DEPTH` set to 24 for the size nearest 50,000 cells;
-- the testbench: twelve runs pass (`signoff ... --only bench`), also at depths 24 and 40 (`make bench-depths`), and
-  the mutant check passes (27 of 30 over all modules, 19 of 20 in control logic);
-- constraints for `func` and `shift`, and the flow through detailed placement with scan stitching and spare cells.
+- the cycle-exact reference model and the trace compare (`make trace`): all 19 stimuli match the RTL at
+  `PENDING_DEPTH` 24, 32 and 40, and the compare is seen to fail on a changed trace (`make trace-check`);
+- the full RTL at `PENDING_DEPTH` 24, frozen;
+- the testbench: twelve runs pass, the mutant check passes (26 of 30 over all modules, 19 of 20 in control logic),
+  and coverage reaches 99.93% of lines and 99.86% of branches with five exclusions, each with its reason;
+- constraints for `func` and `shift`, and the flow through synthesis, floorplan, power grid, scan, placement, clock
+  tree, global route, detailed route, filler and GDS, each a Tcl stage of the project's that saves its database;
+- placed setup timing at the slow corner: +51.6 ps before any timing repair (run r2);
+- the scan shift simulation (16 chains), the four-state simulation and the trace match of the gate netlist after
+  the clock tree stage (19 of 19 stimuli); each is seen to fail on a broken input.
 
 What is open:
 
-- setup timing after placement: WNS -211.2 ps, TNS -5.4 ns at the slow corner (run p6), against about -50 ps;
-  the remaining paths are in the key write buffer's match and the key-cache macro enables (`runs/p6_miss_unit_paths.rst`);
-- the clock tree, routing, GDS and every check that needs them (each listed in `signoff/pending`), the scan shift
-  simulation, the four-state simulation, the insertion delay and IR drop figures, coverage, and RTL freeze;
-- the ECO revision (`key_wb_skip`), the hand-off views and the release;
-- four mutants survive (`iommu_command.sv` line 146, `iommu_round_robin.sv` line 25, `iommu_walker.sv` lines 425
-  and 429); each is argued to be unseen at the ports, which is not proved. The bench does not check the order among
-  parked requests; the protocol models' rules 1, 2, 3, 7 and 8 have no directed test.
+- detailed routing, the final database, GDS and every sign-off check that needs them (`signoff/pending`);
+- hold on the global routes: 1,694 endpoints miss by up to 45.6 ps (run r2). The clock tree stage repairs hold
+  with placement parasitics, where the clock's wires are estimated on M5; hold repair on the global routes ran
+  18 minutes without finishing a pass, and a hold repair on the routed database is not written yet;
+- insertion delay: 369.4 ps at SS against 350 ps after the tree (run r2, placement parasitics), at a context
+  memory's clock pin; the registers' own latest arrival is about 345 ps. The memories' leaf buffers need a driver
+  nearer the north-west corner;
+- the scan chains are stitched at placement, before the tree, so that most of the 3,340 hold buffers sit on scan
+  paths between registers of different clock leaves; reordering the chains by clock leaf is not done;
+- the whole `make signoff` from a clean checkout has not been run; the stage times of run r2 are in
+  `runs/r2_first_routed.rst`;
+- the ECO revision (`key_wb_skip`), the hand-off views (LEF, Liberty, SPEF) and the release;
+- five mutants survive (`iommu_command.sv` 146, `iommu_round_robin.sv` 25, `iommu_walker.sv` 430 and 434,
+  `iommu_key_cache.sv` 455), each argued to be unseen at the ports in the specification's Verification section,
+  which is not proved.
 
 ## Targets and results
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| cells after synthesis | about 50,000 (100,000 ceiling) | 50,634 | p6 |
+| cells after synthesis | about 50,000 (100,000 ceiling) | 51,349 with the 17 macros | r2 |
 | `PENDING_DEPTH` | 24 to 40 | 24 | p4 |
-| outline | 1.6:1 at 52% | core 238.896 x 149.310 um, die 241.056 x 151.470 um, 52.0% at floorplan, 55.0% placed | p6 |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | -211.2 ps after placement, no repair yet | p6 |
-| hold at SS and FF, 10 ps | slack >= 0 | not run (no clock tree) | |
-| `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | constrained; not timed after placement | |
-| full scan | every flop on a chain | 16 chains of 600 to 737 flops, stitched by location | p6 |
-| clock gating | from register enables | 114 ICGx1 gates | p6 |
-| insertion delay | <= 350 ps | not run (no clock tree) | |
-| port budgets | as locked | in `constraints/`; `signoff --early` passes in CI | CI |
-| SLVT share | <= 25% of cells | 19.5% | p6 |
-| routing layers | signals M1 to M7, M8 and M9 power | set in the flow; not routed yet | |
+| outline (frozen) | 1.6:1 at 52% | core 238.896 x 149.310 um, die 241.056 x 151.470 um (36,513 um2); 52.0% at floorplan, 54% placed, 57.9% after global route | r2 |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +51.6 ps placed before repair; +27.4 ps after the tree; +10.9 ps on the global routes | r2 |
+| hold at SS and FF, 10 ps | slack >= 0 | +3.1 ps after the tree (placement parasitics); -45.6 ps on the global routes, not repaired | r2 |
+| `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | timed in the flow's `func` runs; `shift` not yet timed on a layout | |
+| full scan | every flop on a chain | 16 chains of 601 to 737 flops; the shift simulation passes on the gate netlist after the tree | r2 |
+| clock gating | from register enables | 114 ICGx1 gates from synthesis, 403 after cloning at the tree | r2 |
+| insertion delay | <= 350 ps | 369.4 ps at SS, 262.4 ps at FF (placement parasitics) | r2 |
+| port budgets | as locked | in `constraints/`; `signoff --early` passes on the placed database | r2 |
+| SLVT share | <= 25% of cells | 15.8% placed, 16.3% after global route | r2 |
+| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7; global route with no overflow | r2 |
 | static IR drop | <= 3% per rail | not run | |
-| hit throughput | >= 1000 per 1000 cycles | 1000 | testbench, 5e3cea1 |
-| hit latency | <= 7 cycles | 6 | testbench, 5e3cea1 |
-| mutants | 85% all, 70% control | 90% (27 of 30), 95% (19 of 20) | signoff, 5e3cea1 |
-| trace match | identical port traces | 18 of 18 stimuli | `make trace`, 5e3cea1 |
-| sign-off | SIGNOFF PASS | not signed off | |
+| hit throughput | >= 1000 per 1000 cycles | 1000 | testbench, b00d6d8 |
+| hit latency | <= 7 cycles | 6 | testbench, b00d6d8 |
+| mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | signoff, b00d6d8 |
+| coverage | 90% of lines and branches | 99.93% and 99.86% | signoff, b00d6d8 |
+| trace match | identical port traces | 19 of 19 stimuli on the RTL at depths 24, 32, 40, and on the gate netlist after the tree | `make trace`, r2 |
+| four-state simulation | no control output unknown after reset | passes on the gate netlist after the tree | r2 |
+| sign-off | SIGNOFF PASS | not signed off; no whole run yet | |
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off checks), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME` and its ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3. `make model` also
-needs Debian's `rumur`.
+`$FLOW_HOME` and its ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout with `$PYTHON_EXE` that has its module,
+and Python 3. `make model` also needs Debian's `rumur`.
 
 The test command, which CI runs from a clean checkout, is
 
     .ci/run
 
-It runs `signoff run signoff/lahore_iommu.toml --only lock,design,bench,mutants`, then `make ci-flow` (synthesis,
-floorplan, power grid, scan swap, global placement, scan stitching, spare cells, detailed placement, the floorplan
-and scan check and the SLVT share), then `signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`.
+It runs `signoff run signoff/lahore_iommu.toml --only lock,design,bench,mutants,coverage`, then `make ci-flow`
+(synthesis, floorplan, power grid, scan swap, global placement, scan stitching and the scan enable tree, spare cells,
+detailed placement, the floorplan and scan check and the SLVT share), then
+`signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`.
 
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement; each stage saves a database under `build/flow/` and reruns only when its inputs' content changes |
-| `make ci-flow` | the same, then `scripts/check_floorplan.tcl` and `scripts/vt_share.tcl` |
+| `make cts`, `global_route`, `detail_route`, `final`, `gds` | the clock tree, routing, filler and extraction, and the GDS |
+| `make ci-flow` | placement, then `scripts/check_floorplan.tcl` and `scripts/vt_share.tcl` |
+| `make own-checks` | insertion delay, SLVT share and floorplan check of the final database, scan shift, four-state and netlist trace simulations |
+| `make signoff` | every stage to GDS, the own checks and the whole sign-off run (`FLOW_DIR` selects another build folder) |
+| `make scan-shift-check`, `four-state-check`, `trace-check` | the own checks on a broken input, which must fail |
 | `make picture` | the layout picture of the placed block |
 | `make bench-depths` | the testbench at `PENDING_DEPTH` 24 and 40 |
-| `make trace` | the reference model and the RTL on every stimulus in `tests/cases/`, traces compared cycle by cycle |
+| `make trace` | the reference model and the RTL on every stimulus in `tests/cases/`, traces compared cycle by cycle; `TRACE_DESIGN=netlist NETLIST=...` runs a gate netlist |
 | `make model` | both Murphi models (outside CI, about five minutes) |
-| `make signoff` | every stage to GDS and the whole sign-off run; stops today, because the stages after placement do not exist yet |
 
 ## Repository
 
@@ -96,10 +118,10 @@ and scan check and the SLVT share), then `signoff run signoff/lahore_iommu.toml 
 | `rtl/` | SystemVerilog, one module per file; SRAMs and synchronizers behind wrappers |
 | `tb/` | the self-checking testbench and the project's own macro models (`tb/models/`) |
 | `model/` | the Python reference model, the trace compare, and the Murphi models (`model/murphi/`) |
-| `tests/cases/` | trace stimuli and the protocol models' counterexamples |
+| `tests/` | trace stimuli and counterexamples (`tests/cases/`), and the scan shift and four-state benches |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | synthesis settings and the project's floorplan, power grid and placement stages, and the pin order |
-| `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `flow/` | synthesis settings and the project's floorplan, power grid, placement, clock tree, routing and final stages, and the pin order |
+| `scripts/` | the project's own checks, cell models for gate simulation, and the layout picture |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and the records of runs that decided something |
