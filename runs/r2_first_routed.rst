@@ -2,7 +2,7 @@ r2: first routed database
 =========================
 
 Run r2 is the first pass of the frozen RTL (commit b00d6d8) through every stage, with the flow of commit
-@@FLOWCOMMIT@@, in ``build/flow2`` on this machine. Stage times, in seconds:
+b3662e3, in ``build/flow2`` on this machine. Stage times, in seconds:
 
 =============== ======= ========= ===============================================================
 stage           threads time (s)  result
@@ -13,9 +13,9 @@ power grid      4       76        every supply pin connected
 placement       6       674       WNS +51.6 ps, TNS 0 at SS before timing repair, 54% of the core
 clock tree      6       258       289 gate clones, 3,340 hold buffers; WNS +27.4 ps, hold +3.1 ps
 global route    12      625       no overflow; WNS +10.9 ps, hold -45.6 ps on the global routes
-detailed route  12      @@DRT@@
-final           @@FINALROW@@
-GDS             1       @@GDS@@
+detailed route  12      running   15,802 violations after the first pass, 1,789 after the second
+final           --      --        not reached
+GDS             --      --        not reached
 =============== ======= ========= ===============================================================
 
 The placement stage now runs global placement with its timing and routability modes. On the same RTL a placement
@@ -28,4 +28,6 @@ estimate used at the tree stage, and 1,694 endpoints missed hold by up to 45.6 p
 repair on the global routes ran 18 minutes without finishing its first pass and was taken out of the stage. A
 repair on the routed database, with incremental routing, is still to be written.
 
-@@ROUTED@@
+Detailed routing had not finished when this record was written, so the routed database, the extracted timing,
+the GDS and the whole sign-off run are not part of this run yet. The GDS merge was tried on an unrouted copy of
+the tree stage's database (42.7 MB in 10 s).

@@ -18,7 +18,8 @@ p4    1d3bd22 (24)   detailed placement        -306.1       -49.8        not run
 p5    8138f45 (24)   detailed placement        -169.3       -9.9         not run  no route yet   --    19,578 um2, 55%
 p6    5e3cea1 (24)   detailed placement        -211.2       -5.4         not run  no route yet   --    19,546 um2, 55%
 r1    5e3cea1 (24)   global route, stopped     +9.2 (tree)  0.0 (tree)   +4.0     7,679 (probe)  --    20,864 um2, 58%
-r2    b00d6d8 (24)   @@R2STAGE@@ @@R2WNS@@ @@R2TNS@@ @@R2HOLD@@ 0 @@R2DRC@@ @@R2AREA@@
+r2    b00d6d8 (24)   global route (detailed    +10.9 (grt)  0.0 (grt)    -45.6    0              --    20,658 um2, 58%
+                     route running)
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
