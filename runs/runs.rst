@@ -18,12 +18,11 @@ p4    1d3bd22 (24)   detailed placement        -306.1       -49.8        not run
 p5    8138f45 (24)   detailed placement        -169.3       -9.9         not run  no route yet   --    19,578 um2, 55%
 p6    5e3cea1 (24)   detailed placement        -211.2       -5.4         not run  no route yet   --    19,546 um2, 55%
 r1    5e3cea1 (24)   global route, stopped     +9.2 (tree)  0.0 (tree)   +4.0     7,679 (probe)  --    20,864 um2, 58%
-r2    b00d6d8 (24)   global route (detailed    +10.9 (grt)  0.0 (grt)    -45.6    0              --    20,658 um2, 58%
-                     route running)
+r2    b00d6d8 (24)   GDS                       +10.8        0.0          -39.2    0              2     20,658 um2, 58%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
 commit, whose files were committed in the next commits. Records of the runs that decided something:
 ``p1_first_placement.rst``, ``p4_pending_depth.rst``, ``p5_key_cache_paths.rst``, ``p6_miss_unit_paths.rst``,
 ``c1_clock_tree.rst`` (the clock tree variants, on the database of p6), ``r1_first_global_route.rst`` and
-``r2_first_routed.rst``.
+``r2_first_routed.rst`` (with ``r2_paths.rst``).

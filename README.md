@@ -7,24 +7,26 @@ records reference and change. It is one flat block, `lahore_iommu`, in ASAP7 at 
 and 17 SRAM macros. The specification is in [doc/specification.rst](doc/specification.rst), and everything seen at
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![block after global routing](runs/r2_global_route.png)
+![routed block](runs/r2_routed.png)
 
-Run r2 after global routing: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key
+Routed database of run r2: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key
 cache green, IOTLB light blue, registers grey).
 
 ## Status
 
 The design is not signed off. The RTL, the testbench, the reference model and the protocol models are complete and
-frozen, and every stage of the flow exists as a script, to GDS. The first pass of the frozen RTL (run r2) is placed,
-has its clock tree and is globally routed with no overflow and with setup met. Its detailed routing had not finished
-when this landing was made, so the final database, the GDS and the whole sign-off run of the routed design are still
-to come, and `signoff/pending` lists each check that waits for them.
+frozen, and every stage of the flow exists as a script, to GDS. The first pass of the frozen RTL (run r2) is routed
+with 2 router markers left, filled, extracted and streamed to GDS. Sign-off was run on it in parts (timing, layout,
+logic, power, decks and gate simulation, each with `--only`), not as one whole run: setup is met in both modes at
+every corner, and placement, grid, antenna, structure, equivalence, crossings, LVS, corners, parasitics and power
+pass. Hold, removal in `shift`, slew on the scan enable tree and port buffers fail, and the checks still running at
+this landing stand in `signoff/pending` unjudged.
 
 RTL freeze: the RTL of commit b00d6d8 is frozen, with its outline (core 238.896 x 149.310 um, die 241.056 x
 151.470 um, die area 36,513 um2). From here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit. Coverage runs in CI.
 
-Every figure below comes from run r2 (RTL of commit b00d6d8, flow of commit f29d2aa) or from the sign-off
+Every figure below comes from run r2 (RTL of commit b00d6d8, flow of commit b3662e3) or from the sign-off
 runs on that commit, except where a row names another run. What is closed:
 
 - the specification, interface, integration notes and design review table (`doc/`);
@@ -37,18 +39,22 @@ runs on that commit, except where a row names another run. What is closed:
 - constraints for `func` and `shift`, and the flow through synthesis, floorplan, power grid, scan, placement, clock
   tree, global route, detailed route, filler and GDS, each a Tcl stage of the project's that saves its database;
 - placed setup timing at the slow corner: +51.6 ps before any timing repair (run r2);
-- the scan shift simulation (16 chains), the four-state simulation and the trace match of the gate netlist after
-  the clock tree stage (19 of 19 stimuli); each is seen to fail on a broken input.
+- the scan shift simulation (16 chains) and the four-state simulation on the final netlist of run r2, and the trace
+  match of the gate netlist after the clock tree stage (19 of 19 stimuli); each is seen to fail on a broken input;
+- setup timing after routing in both modes at every corner (run r2).
 
 What is open:
 
-- detailed routing, the final database, GDS and every sign-off check that needs them (`signoff/pending`);
-- hold on the global routes: 1,694 endpoints miss by up to 45.6 ps (run r2). The clock tree stage repairs hold
-  with placement parasitics, where the clock's wires are estimated on M5; hold repair on the global routes ran
-  18 minutes without finishing a pass, and a hold repair on the routed database is not written yet;
-- insertion delay: 369.4 ps at SS against 350 ps after the tree (run r2, placement parasitics), at a context
-  memory's clock pin; the registers' own latest arrival is about 345 ps. The memories' leaf buffers need a driver
-  nearer the north-west corner;
+- hold after routing (run r2, sign-off timing): worst -4.8 ps at SS, -21.1 ps at TT and -30.3 ps at FF (596
+  endpoints), at port inputs and scan paths, and removal in `shift` (-70.3 ps on `core_rst_n`). The flow repairs
+  hold only at the clock tree stage, with placement parasitics; hold repair on the global routes ran 18 minutes
+  without finishing a pass, and the repair on the routed database, as a scripted ECO stage, is not written yet;
+- slew on the scan enable tree (2,585 pins, worst 0.85 ns at clock gate clones' SE pins) and 74 ports without a
+  buffer (`electrical`);
+- insertion delay: 388.8 ps at SS and 283.7 ps at FF on the routed database (run r2), against 350 ps;
+- 2 M4 spacing markers from the router where two key-cache macros abut;
+- the sign-off checks `gatesim`, `rtl`, `routing`, `macros`, `ir`, `drc`, `clocks`, `sdc`, `constrained` and
+  `exceptions` were still running on run r2 at this landing and are not judged;
 - the scan chains are stitched at placement, before the tree, so that most of the 3,340 hold buffers sit on scan
   paths between registers of different clock leaves; reordering the chains by clock leaf is not done;
 - the whole `make signoff` from a clean checkout has not been run; the stage times of run r2 are in
@@ -65,23 +71,24 @@ What is open:
 | cells after synthesis | about 50,000 (100,000 ceiling) | 51,349 with the 17 macros | r2 |
 | `PENDING_DEPTH` | 24 to 40 | 24 | p4 |
 | outline (frozen) | 1.6:1 at 52% | core 238.896 x 149.310 um, die 241.056 x 151.470 um (36,513 um2); 52.0% at floorplan, 54% placed, 57.9% after global route | r2 |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +51.6 ps placed before repair; +27.4 ps after the tree; +10.9 ps on the global routes | r2 |
-| hold at SS and FF, 10 ps | slack >= 0 | +3.1 ps after the tree (placement parasitics); -45.6 ps on the global routes, not repaired | r2 |
-| `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | timed in the flow's `func` runs; `shift` not yet timed on a layout | |
-| full scan | every flop on a chain | 16 chains of 601 to 737 flops; the shift simulation passes on the gate netlist after the tree | r2 |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | met in sign-off timing at SS, TT and FF; the flow's own extracted figure is +10.8 ps at SS (+51.6 ps placed before repair) | r2 |
+| hold at SS and FF, 10 ps | slack >= 0 | -4.8 ps at SS (5 endpoints), -30.3 ps at FF (596 endpoints) | r2, sign-off timing |
+| `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | setup met; hold as in `func`; removal in `shift` -70.3 ps | r2, sign-off timing |
+| full scan | every flop on a chain | 16 chains of 601 to 737 flops; the shift simulation passes on the final netlist | r2 |
 | clock gating | from register enables | 114 ICGx1 gates from synthesis, 403 after cloning at the tree | r2 |
-| insertion delay | <= 350 ps | 369.4 ps at SS, 262.4 ps at FF (placement parasitics) | r2 |
+| insertion delay | <= 350 ps | 388.8 ps at SS, 283.7 ps at FF, routed and extracted | r2 |
 | port budgets | as locked | in `constraints/`; `signoff --early` passes on the placed database | r2 |
-| SLVT share | <= 25% of cells | 15.8% placed, 16.3% after global route | r2 |
-| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7; global route with no overflow | r2 |
-| static IR drop | <= 3% per rail | not run | |
+| SLVT share | <= 25% of cells | 16.3% of 59,221 cells in the final database | r2 |
+| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7, no overflow; 566,713 um of wire, 2 router markers | r2 |
+| static IR drop | <= 3% per rail | not judged yet (run still going at this landing) | |
+| LVS, antenna, equivalence | clean | pass (ASAP7 has no antenna rules; LVS traces metal to pins) | r2, sign-off |
 | hit throughput | >= 1000 per 1000 cycles | 1000 | testbench, b00d6d8 |
 | hit latency | <= 7 cycles | 6 | testbench, b00d6d8 |
 | mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | signoff, b00d6d8 |
 | coverage | 90% of lines and branches | 99.93% and 99.86% | signoff, b00d6d8 |
 | trace match | identical port traces | 19 of 19 stimuli on the RTL at depths 24, 32, 40, and on the gate netlist after the tree | `make trace`, r2 |
-| four-state simulation | no control output unknown after reset | passes on the gate netlist after the tree | r2 |
-| sign-off | SIGNOFF PASS | not signed off; no whole run yet | |
+| four-state simulation | no control output unknown after reset | passes on the final netlist | r2 |
+| sign-off | SIGNOFF PASS | not signed off; run in parts, no whole run yet | |
 
 ## Building and testing
 
