@@ -39,11 +39,12 @@ checks                                      result
 =========================================== ======================================================================
 size, placement, grid, antenna              pass
 structure, equiv, crossings                 pass
-corners, parasitics, power                  pass (macro power from the specification's figures, an estimate)
+corners, parasitics, power                  pass, 117.95 mW (macro power from the specification's figures, an estimate)
+ir                                          4.94% on VDD, 5.72% on VSS against 3%, worst at the pending payload macros
 lvs                                         pass (ASAP7 has no LVS deck: metal traced to the pins)
 slack                                       setup met in ``func`` and ``shift`` at SS, TT and FF; hold misses
 electrical                                  slew on 2,585 pins at SS; 74 ports without a buffer
-gatesim, rtl, routing, macros, ir, drc,     still running, not judged
+gatesim, rtl, routing, macros, drc,         still running, not judged
 clocks, sdc, constrained, exceptions
 =========================================== ======================================================================
 

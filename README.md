@@ -19,7 +19,7 @@ frozen, and every stage of the flow exists as a script, to GDS. The first pass o
 with 2 router markers left, filled, extracted and streamed to GDS. Sign-off was run on it in parts (timing, layout,
 logic, power, decks and gate simulation, each with `--only`), not as one whole run: setup is met in both modes at
 every corner, and placement, grid, antenna, structure, equivalence, crossings, LVS, corners, parasitics and power
-pass. Hold, removal in `shift`, slew on the scan enable tree and port buffers fail, and the checks still running at
+pass. Hold, removal in `shift`, slew on the scan enable tree, port buffers and IR drop fail, and the checks still running at
 this landing stand in `signoff/pending` unjudged.
 
 RTL freeze: the RTL of commit b00d6d8 is frozen, with its outline (core 238.896 x 149.310 um, die 241.056 x
@@ -52,8 +52,10 @@ What is open:
 - slew on the scan enable tree (2,585 pins, worst 0.85 ns at clock gate clones' SE pins) and 74 ports without a
   buffer (`electrical`);
 - insertion delay: 388.8 ps at SS and 283.7 ps at FF on the routed database (run r2), against 350 ps;
+- static IR drop: 4.94% on VDD and 5.72% on VSS against 3% (run r2, 117.95 mW), worst at the pending payload
+  macros in the north centre;
 - 2 M4 spacing markers from the router where two key-cache macros abut;
-- the sign-off checks `gatesim`, `rtl`, `routing`, `macros`, `ir`, `drc`, `clocks`, `sdc`, `constrained` and
+- the sign-off checks `gatesim`, `rtl`, `routing`, `macros`, `drc`, `clocks`, `sdc`, `constrained` and
   `exceptions` were still running on run r2 at this landing and are not judged;
 - the scan chains are stitched at placement, before the tree, so that most of the 3,340 hold buffers sit on scan
   paths between registers of different clock leaves; reordering the chains by clock leaf is not done;
@@ -80,7 +82,7 @@ What is open:
 | port budgets | as locked | in `constraints/`; `signoff --early` passes on the placed database | r2 |
 | SLVT share | <= 25% of cells | 16.3% of 59,221 cells in the final database | r2 |
 | routing layers | signals M1 to M7, M8 and M9 power | M2 to M7, no overflow; 566,713 um of wire, 2 router markers | r2 |
-| static IR drop | <= 3% per rail | not judged yet (run still going at this landing) | |
+| static IR drop | <= 3% per rail | 4.94% VDD, 5.72% VSS at 117.95 mW, worst at the pending payload macros | r2, sign-off |
 | LVS, antenna, equivalence | clean | pass (ASAP7 has no antenna rules; LVS traces metal to pins) | r2, sign-off |
 | hit throughput | >= 1000 per 1000 cycles | 1000 | testbench, b00d6d8 |
 | hit latency | <= 7 cycles | 6 | testbench, b00d6d8 |
