@@ -8,7 +8,7 @@ RTL_FILES := rtl/iommu_pkg.sv $(filter-out rtl/iommu_pkg.sv,$(sort $(wildcard rt
 FUNC_SDC := constraints/lahore_iommu.func.sdc
 SIGNOFF_CONFIG := signoff/lahore_iommu.toml
 
-.PHONY: all synth floorplan pdn place cts global_route detail_route final gds ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts global_route detail_route route_repair final gds ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff clean FORCE
 all: place
 
 # synthesis
@@ -95,7 +95,13 @@ $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/5_1_grt.odb flow/corners.tcl flow/de
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/detail_route.stamp
 	$(call timed,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_2_route.odb flow/corners.tcl flow/final.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/route_repair.stamp: $(FLOW_DIR)/5_2_route.odb flow/corners.tcl flow/route_repair.tcl $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/route_repair.stamp
+	$(call timed,route_repair,$(OPENROAD) flow/route_repair.tcl)
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_3_repair.odb flow/corners.tcl flow/final.tcl $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
@@ -104,6 +110,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
 cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/5_1_grt.odb
 detail_route: $(FLOW_DIR)/5_2_route.odb
+route_repair: $(FLOW_DIR)/5_3_repair.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # GDS

@@ -116,6 +116,14 @@ proc clone_clock_gates {max_sinks} {
 
 clone_clock_gates 24
 global_connect
+
+# scan enable to the clones
+# Each clone's SE pin joined the enable net of its original gate, which the placement stage had buffered for that
+# one gate. The enable's case analysis is lifted for this repair, since a constant net has no slew to repair.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # clock tree
@@ -208,9 +216,11 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 
 # timing repair at both corners
-# Repair runs at the slow and the fast corner together, with small margins for the routed parasitics.
+# Repair runs at the slow and the fast corner together, with margins for the routed parasitics. On the routed
+# wires of run r2 hold was up to 45 ps worse than here at a margin of 5 ps; a margin of 15 ps takes the bulk of
+# that before routing, and the repair stage on the routed database takes the rest.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 

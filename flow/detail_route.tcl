@@ -6,7 +6,7 @@ read_sdc constraints/lahore_iommu.func.sdc
 source $platform/setRC.tcl
 
 # detailed routing
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $::env(FLOW_DIR)/reports
 set route_arguments [list -verbose 1 \
   -output_drc $::env(FLOW_DIR)/reports/route_drc.rpt -drc_report_iter_step 5]

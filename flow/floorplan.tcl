@@ -72,10 +72,13 @@ foreach {west east} $tlb_ways {
   place_macro -macro_name $east -location [list $x $core_bottom] -orientation MX
   set x [expr {$x + $tlb_width}]
 }
+# The two macros of a column stand 20 M4 tracks apart: abutted, the router left M4 spacing faults between the pins
+# at their facing corners (run r2).
+set key_gap [expr {20 * 0.048}]
 foreach {column orientation} {0 R180 1 MX} {
   foreach row {0 1} {
     set name [lindex $key_ways [expr {2 * $column + $row}]]
-    place_macro -macro_name $name -location [list $x [expr {$core_bottom + $row * $key_height}]] -orientation $orientation
+    place_macro -macro_name $name -location [list $x [expr {$core_bottom + $row * ($key_height + $key_gap)}]] -orientation $orientation
   }
   set x [expr {$x + $key_width + $channel}]
 }

@@ -7,11 +7,13 @@ read_sdc constraints/lahore_iommu.func.sdc
 source $platform/setRC.tcl
 
 # layers and capacity
-# Signals and clocks stay on M2 to M7, and M8 and M9 carry the power mesh only. M2 loses more capacity because the
+# Signals stay on M2 to M7, and M8 and M9 carry the power mesh only. Clocks take M4 to M7: on M2 and M3 the
+# routed tree of run r2 reached its latest pins about 35 ps later than the M5 estimate of the tree stage, which set
+# the insertion delay (388.8 ps at SS against 350) and most of the hold misses after routing. M2 loses more capacity because the
 # followpin rails and the cell pins crowd it. The memories block M1 to M4, so M6 alone carries the horizontal
 # routes across the south macro row, and with 25% taken off it overflowed there by one or two tracks a cell. No
 # pin sits under it, so M6 keeps nearly all its tracks, and M4 most of its.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The tree builder gives its upper nets double spacing. With those rules the global router was still removing
 # overflow after 14 extra iterations of several minutes each, and without them it finished clean in 3.5 minutes,

@@ -279,6 +279,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# port buffers
+# Every port that switches meets a buffer of its own, so that the block presents one known cell to its
+# neighbours. buffer_ports skips inputs under case analysis, so test_mode gets its buffer by insert_buffer, as
+# scan_en got its tree's root above.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set test_mode_pin [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_R -buffer_name test_mode_buffer -net_name test_mode_buffered \
+  -location [list [ord::dbu_to_microns [$test_mode_pin xMin]] [expr {[ord::dbu_to_microns [$test_mode_pin yMin]] - 2.0}]]
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,157 @@
+source flow/corners.tcl
+read_db $::env(FLOW_DIR)/5_2_route.odb
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+file mkdir $::env(FLOW_DIR)/reports
+
+# parasitics of the routed wires
+# Repair works on the extracted wires, because the clock reaches the far registers later on them than on the
+# estimates that the tree and global route stages repaired against.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/5_2_route.spef
+read_spef -corner slow $::env(FLOW_DIR)/5_2_route.spef
+read_spef -corner fast $::env(FLOW_DIR)/5_2_route.spef
+
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    puts "$stage, setup at $corner"
+    report_checks -scenes $corner -path_delay max -format slack_only -digits 1
+    puts "$stage, hold at $corner"
+    report_checks -scenes $corner -path_delay min -format slack_only -digits 1
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+}
+report_slack "before repair"
+
+# cells as routed
+# Every cell's master and location is kept, so that the nets of new, resized and moved cells can be found after
+# the repair and routed again, and unchanged cells can be held in place while the new ones are legalized.
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+
+# electrical repair
+# The scan enable is held at 0 in functional mode, and a constant net has no slew to repair, so its case analysis
+# is lifted for this repair. The clock gate copies of the tree stage joined its nets after they were buffered.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# hold and removal
+# The resets' hold exceptions are lifted for this repair, so that their removal checks at the synchronizers' first
+# stages are repaired too: in shift mode the resets have no hold exception, and these checks are timed there.
+unset_path_exceptions -hold -from [get_ports {core_rst_n apb_presetn}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+report_slack "after repair, on the extracted wires of unchanged nets"
+
+# legal placement, moving only new and resized cells
+set held {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $routed $name] master x y status
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend changed $inst
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+# Where the new cells find no room among the held ones, every cell may move, and the moved ones count as changed.
+set locked_placement [expr {![catch {detailed_placement} message]}]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+if {!$locked_placement} {
+  puts "repair: legalizing with unchanged cells held failed ($message); legalizing with every cell free"
+  detailed_placement
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name]} {
+    lassign [dict get $routed $name] master x y
+    if {[list $x $y] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
+      lappend changed $inst
+    }
+  }
+}
+check_placement -verbose
+global_connect
+
+# The wires of every net that meets a new, resized or moved cell are removed and routed again, and so are those of
+# the cells beside it in its own and the adjacent rows: a new cell lands on their pin access wires, and the router,
+# left to mend those wires itself, broke a net's connectivity (DRT-0206) in a trial of this stage.
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_height [ord::microns_to_dbu 0.270]
+set reach [ord::microns_to_dbu 1.0]
+set touched {}
+foreach inst $changed {
+  dict set touched $inst 1
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry left right neighbour
+      if {$right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach} {
+        dict set touched $neighbour 1
+      }
+    }
+  }
+}
+set rerouted {}
+foreach inst [dict keys $touched] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+# Each such net also leaves one pin and joins it again, so that the incremental global route takes it as changed
+# and gives it new guides that reach the pins as the new cells left them.
+set wires 0
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "repair: [llength $changed] cells new, resized or moved, [dict size $touched] with their neighbours; $wires routed nets taken up"
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_route_repair.rpt
+
+# routing of the repaired nets
+set route_arguments [list -verbose 1 \
+  -output_drc $::env(FLOW_DIR)/reports/route_repair_drc.rpt -drc_report_iter_step 5]
+detailed_route {*}$route_arguments
+set rounds 0
+while {[check_antennas -report_file $::env(FLOW_DIR)/reports/route_repair_antennas.rpt] > 0 && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+
+write_db $::env(FLOW_DIR)/5_3_repair.odb
