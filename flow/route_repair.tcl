@@ -94,7 +94,7 @@ global_connect
 
 # The wires of every net that meets a new, resized or moved cell are removed and routed again, and so are those of
 # the cells beside it in its own and the adjacent rows: a new cell lands on their pin access wires, and the router,
-# left to mend those wires itself, broke a net's connectivity (DRT-0206) in a trial of this stage.
+# left to mend those wires itself, broke a net's connectivity (DRT-0206) in a trial of this stage on a small block.
 set rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
@@ -141,6 +141,9 @@ dict for {name net} $rerouted {
   }
 }
 puts "repair: [llength $changed] cells new, resized or moved, [dict size $touched] with their neighbours; $wires routed nets taken up"
+# Pin access is computed again for the new cells and their neighbours. Without it, the router of a trial of this
+# stage left pins of the rerouted nets unvisited (DRT-0206).
+pin_access
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_route_repair.rpt
 
 # routing of the repaired nets
