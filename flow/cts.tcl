@@ -34,7 +34,7 @@ puts "memory clock pins taken off: [expr {[llength $memory_clocks] / 3}]"
 
 # clock gate cloning
 # Synthesis gives each enable one gate, and some gates clock 200 registers spread over the block, so that their
-# subtrees set the insertion delay of the whole tree. A gate with more than 24 registers is split by bisecting its
+# subtrees set the insertion delay of the whole tree. A gate with more than 16 registers is split by bisecting its
 # registers' locations, and each part gets a copy of the gate at the centre of its registers.
 proc sink_location {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -114,8 +114,22 @@ proc clone_clock_gates {max_sinks} {
   puts "clock gates: [llength $gates], clones added: $clones"
 }
 
-clone_clock_gates 24
+clone_clock_gates 16
 global_connect
+
+# clock gate drive
+# Each gate and clone drives its registers directly, with no tree below it: an ICGx1 driving a tree of two BUFx24
+# levels took about 90 ps at SS, where an SLVT ICGx4 on 16 registers takes about 25. On the placed database of the
+# first trial of this stage, the latest register fell from 375.6 to 325.6 ps and the hold misses before repair from
+# 2,503 to 1,857 (runs/c2_gate_drive.rst).
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set_cts_config -skip_nets $gated_nets
 
 # scan enable to the clones
 # Each clone's SE pin joined the enable net of its original gate, which the placement stage had buffered for that
