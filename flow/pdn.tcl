@@ -8,14 +8,19 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # standard cell grid, fed from the block's M9 pins
+# Static drop on run r2 was 4.94% on VDD and 5.72% on VSS against 3%. A grid analysis of the placed block with the
+# bump points as sources and the specification's macro powers found the M8 and M9 mesh carrying about half of the
+# drop (one or two straps of a rail under each bump), M6 the next share, and the rails and M2-M5 via stacks most
+# of it at the worst single cells. M8 and M9 at a 6.4 um pitch, M7 at 10.8 and M5 at 2.7 cut that analysis's
+# worst drop from 3.1% to 1.6% per rail, for 9% of M5's tracks and 7% of M7's (runs/r3_clean_run.rst).
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
