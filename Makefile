@@ -181,11 +181,17 @@ own-checks: $(FLOW_DIR)/6_final.odb
 	  echo "$$check $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/own_checks.txt; \
 	done; exit $$status
 
+# The own checks and the command read the same final database and run side by side.
 signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; \
+	  ( start=$$(date +%s); $(MAKE) --no-print-directory own-checks > $(FLOW_DIR)/logs/own_checks.log 2>&1; own=$$?; \
+	    echo "own_checks $$(( $$(date +%s) - start ))" >> $(FLOW_DIR)/stage_times.txt; exit $$own ) & own_pid=$$!; \
 	  start=$$(date +%s); \
 	  signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(THREADS) --record 2>&1 | tee $(FLOW_DIR)/logs/signoff.log || status=1; \
 	  echo "signoff $$(( $$(date +%s) - start ))" >> $(FLOW_DIR)/stage_times.txt; \
+	  wait $$own_pid || status=1; \
+	  cat $(FLOW_DIR)/own_checks.txt; \
 	  exit $$status
 
 clean:

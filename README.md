@@ -110,10 +110,10 @@ detailed placement, the floorplan and scan check and the SLVT share), then
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement; each stage saves a database under `build/flow/` and reruns only when its inputs' content changes |
-| `make cts`, `global_route`, `detail_route`, `final`, `gds` | the clock tree, routing, filler and extraction, and the GDS |
+| `make cts`, `global_route`, `detail_route`, `route_repair`, `final`, `gds` | the clock tree, routing, the repair stage on the routed database (extraction, slew, hold and removal repair, incremental routing), filler and extraction, and the GDS |
 | `make ci-flow` | placement, then `scripts/check_floorplan.tcl` and `scripts/vt_share.tcl` |
 | `make own-checks` | insertion delay, SLVT share and floorplan check of the final database, scan shift, four-state and netlist trace simulations |
-| `make signoff` | every stage to GDS, the own checks and the whole sign-off run (`FLOW_DIR` selects another build folder) |
+| `make signoff` | every stage to GDS, then the own checks and the whole sign-off run side by side (`FLOW_DIR` selects another build folder) |
 | `make scan-shift-check`, `four-state-check`, `trace-check` | the own checks on a broken input, which must fail |
 | `make picture` | the layout picture of the placed block |
 | `make bench-depths` | the testbench at `PENDING_DEPTH` 24 and 40 |
@@ -129,8 +129,8 @@ detailed placement, the floorplan and scan check and the SLVT share), then
 | `model/` | the Python reference model, the trace compare, and the Murphi models (`model/murphi/`) |
 | `tests/` | trace stimuli and counterexamples (`tests/cases/`), and the scan shift and four-state benches |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | synthesis settings and the project's floorplan, power grid, placement, clock tree, routing and final stages, and the pin order |
-| `scripts/` | the project's own checks, cell models for gate simulation, and the layout picture |
+| `flow/` | synthesis settings and the project's floorplan, power grid, placement, clock tree, routing, repair and final stages, and the pin order |
+| `scripts/` | the project's own checks, cell models for gate simulation, the layout picture, and the generator of the bump points in the sign-off configuration |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and the records of runs that decided something |
