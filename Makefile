@@ -8,7 +8,7 @@ RTL_FILES := rtl/iommu_pkg.sv $(filter-out rtl/iommu_pkg.sv,$(sort $(wildcard rt
 FUNC_SDC := constraints/lahore_iommu.func.sdc
 SIGNOFF_CONFIG := signoff/lahore_iommu.toml
 
-.PHONY: all synth floorplan pdn place cts global_route detail_route route_repair final gds ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts global_route detail_route route_repair final gds views ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff clean FORCE
 all: place
 
 # synthesis
@@ -131,6 +131,21 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 gds: $(FLOW_DIR)/6_final.gds
+
+# hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, parasitics and constraints
+VIEWS := $(FLOW_DIR)/views
+$(VIEWS)/lahore_iommu_slow.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
+	$(call timed,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/lahore_iommu_fast.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
+	$(call timed,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+
+views: $(VIEWS)/lahore_iommu_slow.lib $(VIEWS)/lahore_iommu_fast.lib $(FLOW_DIR)/6_final.gds
+	cp $(FLOW_DIR)/6_final.gds $(VIEWS)/lahore_iommu.gds
+	cp $(FLOW_DIR)/6_final.v $(VIEWS)/lahore_iommu.v
+	cp $(FLOW_DIR)/6_final.spef $(VIEWS)/lahore_iommu.spef
+	cp $(FLOW_DIR)/6_final.sdc $(VIEWS)/lahore_iommu.sdc
+	ls -l $(VIEWS)
 
 # the part of the flow that every landing runs
 ci-flow: $(FLOW_DIR)/4_place.odb

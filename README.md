@@ -112,6 +112,7 @@ detailed placement, the floorplan and scan check and the SLVT share), then
 | `make place` | synthesis to detailed placement; each stage saves a database under `build/flow/` and reruns only when its inputs' content changes |
 | `make cts`, `global_route`, `detail_route`, `route_repair`, `final`, `gds` | the clock tree, routing, the repair stage on the routed database (extraction, slew, hold and removal repair, incremental routing), filler and extraction, and the GDS |
 | `make ci-flow` | placement, then `scripts/check_floorplan.tcl` and `scripts/vt_share.tcl` |
+| `make views` | the hand-off views of the final block: GDS, abstract LEF, a Liberty timing model for each corner (each written in a session of its own), netlist, SPEF and SDC, in `build/flow/views/` |
 | `make own-checks` | insertion delay, SLVT share and floorplan check of the final database, scan shift, four-state and netlist trace simulations |
 | `make signoff` | every stage to GDS, then the own checks and the whole sign-off run side by side (`FLOW_DIR` selects another build folder) |
 | `make scan-shift-check`, `four-state-check`, `trace-check` | the own checks on a broken input, which must fail |
