@@ -46,6 +46,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# setup
+# On the extracted wires of run r3 the slow corner missed setup by 16.1 ps (2 endpoints), where the global routes had shown
+# +13.0 ps: the repair on the global routes is judged against their estimate.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+
 # hold and removal
 # The resets' hold exceptions are lifted for this repair, so that their removal checks at the synchronizers' first
 # stages are repaired too: in shift mode the resets have no hold exception, and these checks are timed there.
