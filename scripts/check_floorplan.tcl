@@ -93,7 +93,9 @@ foreach inst $macros {
       set resting 0
       foreach other $macros {
         set other_box [$other getBBox]
-        if {abs([microns [$other_box yMax]] - $bottom) < 0.1 && abs([microns [$other_box xMin]] - $left) < 0.1} {
+        # The upper key-cache macro of a column stands up to one micron above the lower one.
+        set gap [expr {$bottom - [microns [$other_box yMax]]}]
+        if {$gap > -0.001 && $gap < 1.0 && abs([microns [$other_box xMin]] - $left) < 0.1} {
           set resting 1
         }
       }
