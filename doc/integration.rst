@@ -82,7 +82,7 @@ Power
 -----
 
 The block's supplies are ``VDD`` and ``VSS``, brought out as pins on M9. Inside, a mesh on M8 and M9 feeds straps on
-M5 and M6 and followpins on M1 and M2. The die connects its own grid to the M9 pins. The block uses every layer from
+M7, M6 and M5 and followpins on M1 and M2. The M9 straps of each rail stand on a 6.4 um pitch. The die connects its own grid to the M9 pins. The block uses every layer from
 M1 to M9 over its whole area, so the die routes no signal across it.
 
 The block meets a static IR drop of 3% per rail from its M9 pins, at the typical corner. The die's own drop to those

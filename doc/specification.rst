@@ -451,8 +451,8 @@ positions follow the pin order file of the flow, which the floorplan script read
 Power grid
 ----------
 
-The grid has followpins on M1 and M2 along the rows, straps on M5 and M6, and a mesh on M8 and M9 fed from the
-block's own M9 pins. The macros' power pins are on M4, and they are connected from M4 to M5 over every macro. Signals
+The grid has followpins on M1 and M2 along the rows, straps on M5 (2.7 um pitch), M6 (5.4 um) and M7 (10.8 um),
+and a mesh on M8 and M9 (6.4 um) fed from the block's own M9 pins. The macros' power pins are on M4, and they are connected from M4 to M5 over every macro. Signals
 route on M1 to M7, and the router starts at M2. M8 and M9 carry power only.
 
 Static IR drop is at most 3% per rail, measured at the typical corner (0.7 V), which is 21 mV on each of ``VDD`` and
@@ -485,11 +485,14 @@ The tree is built in the clock tree stage as follows.
 
 * Synthesis gives each register enable one clock gate (``ICGx1``), so that about three quarters of the core
   registers sit behind 114 gates, some of which clock 200 registers spread over the block. Every gate with more
-  than 24 registers is cloned, by bisecting its registers' locations, and each copy is placed at the centre of its
-  registers. The gates' subtrees then stay shallow, and the tree builder needs fewer delay buffers to balance them
-  against the ungated registers.
+  than 16 registers is cloned, by bisecting its registers' locations, and each copy is placed at the centre of its
+  registers. Every gate and copy then becomes an SLVT ``ICGx4`` and drives its registers directly, with no tree
+  below it, so that a gated register is clocked one gate below its leaf and the tree builder needs fewer delay
+  buffers to balance the gates against the ungated registers.
+* The enable of each gate copy joins the scan enable tree, which is repaired again after cloning.
 * The tree uses SLVT ``BUFx24`` at the root and ``BUFx16f`` and ``BUFx12f`` below it, with clusters of at most 30
-  registers within 50 um. Branches may run over the macros, because routing round them added about 45 ps.
+  registers within 50 um. Branches may run over the macros, because routing round them added about 45 ps. Clock
+  nets are routed on M4 to M7, where their resistance is near the M5 estimate that the tree is built against.
 * The macro clock pins are disconnected before the tree is built. Each macro then gets a leaf buffer of its own,
   beside its clock pin, driven from the net above the ungated register leaf with a register nearest that pin.
 * The SDC is read again after the tree, so that the port delays count from the registers' mean clock arrival, and

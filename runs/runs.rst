@@ -19,10 +19,20 @@ p5    8138f45 (24)   detailed placement        -169.3       -9.9         not run
 p6    5e3cea1 (24)   detailed placement        -211.2       -5.4         not run  no route yet   --    19,546 um2, 55%
 r1    5e3cea1 (24)   global route, stopped     +9.2 (tree)  0.0 (tree)   +4.0     7,679 (probe)  --    20,864 um2, 58%
 r2    b00d6d8 (24)   GDS                       +10.8        0.0          -39.2    0              2     20,658 um2, 58%
+t3    b00d6d8 (24)   global route; router      +10.7 (grt)  0.0 (grt)    -32.9    0              --    21,137 um2, 59%
+                     killed for memory
+r3    b00d6d8 (24)   detailed route; repair    -16.1        -0.018       -18.4    0              0     20,693 um2, 58%
+                     stage killed, run again
+r3a   b00d6d8 (24)   GDS, whole sign-off run   -16.1        -0.018       -18.4    0              0     20,693 um2, 58%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
 commit, whose files were committed in the next commits. Records of the runs that decided something:
 ``p1_first_placement.rst``, ``p4_pending_depth.rst``, ``p5_key_cache_paths.rst``, ``p6_miss_unit_paths.rst``,
-``c1_clock_tree.rst`` (the clock tree variants, on the database of p6), ``r1_first_global_route.rst`` and
-``r2_first_routed.rst`` (with ``r2_paths.rst``).
+``c1_clock_tree.rst`` (the clock tree variants, on the database of p6), ``r1_first_global_route.rst``,
+``r2_first_routed.rst`` (with ``r2_paths.rst``), ``c2_gate_drive.rst`` (clock gate drive, on the placed database of
+t3), and ``r3_clean_run.rst`` (runs t3, r3 and r3a, the power grid study, the repair stage and the whole sign-off
+run, with ``r3_paths.rst``). Run t3 is the trial of the flow of commit 12c73cc in ``build/dev``; r3 is ``make
+signoff`` in a clean checkout, from commit 12c73cc (synthesis, floorplan) and d4eb297 (the rest); r3a is r3's routed
+database before the repair stage, taken through the final stage by hand and judged by one whole ``signoff run``.
+Their WNS, TNS (ns) and hold are the flow's extracted figures at SS and FF.

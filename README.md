@@ -7,27 +7,32 @@ records reference and change. It is one flat block, `lahore_iommu`, in ASAP7 at 
 and 17 SRAM macros. The specification is in [doc/specification.rst](doc/specification.rst), and everything seen at
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed block](runs/r2_routed.png)
+![routed block](runs/r3_routed.png)
 
-Routed database of run r2: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key
-cache green, IOTLB light blue, registers grey).
+Routed database of run r3 (before its repair stage): macros dark, standard cells coloured by unit (pending queue
+blue, walkers red, key cache green, IOTLB light blue, registers grey).
 
 ## Status
 
 The design is not signed off. The RTL, the testbench, the reference model and the protocol models are complete and
-frozen, and every stage of the flow exists as a script, to GDS. The first pass of the frozen RTL (run r2) is routed
-with 2 router markers left, filled, extracted and streamed to GDS. Sign-off was run on it in parts (timing, layout,
-logic, power, decks and gate simulation, each with `--only`), not as one whole run: setup is met in both modes at
-every corner, and placement, grid, antenna, structure, equivalence, crossings, LVS, corners, parasitics and power
-pass. Hold, removal in `shift`, slew on the scan enable tree, port buffers and IR drop fail, and the checks still running at
-this landing stand in `signoff/pending` unjudged.
+frozen, and every stage of the flow exists as a script, to GDS and the hand-off views. Run r3 is `make signoff` from
+an empty `build/`: it rebuilt synthesis, floorplan, the new power grid, placement, the clock tree, global and
+detailed routing (no marker left), and then lost its repair stage to the kernel's memory limit while a sign-off ran
+beside it. That routed database, taken through the final stage and the GDS by hand (r3a), was judged by one whole
+`signoff run`: lock, design, bench, coverage, mutants, gatesim, size, structure, equivalence, crossings, placement,
+macros, grid, routing, power, DRC, LVS, corners, parasitics, constraints, exceptions and SDC pass; `slack`,
+`electrical`, `clocks`, `ir` and `rtl` fail and stand in `signoff/pending` with their figures; the run took 54.5 minutes. The repair stage was then
+run again on r3's database (see below).
 
 RTL freeze: the RTL of commit b00d6d8 is frozen, with its outline (core 238.896 x 149.310 um, die 241.056 x
 151.470 um, die area 36,513 um2). From here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit. Coverage runs in CI.
 
-Every figure below comes from run r2 (RTL of commit b00d6d8, flow of commit b3662e3) or from the sign-off
-runs on that commit, except where a row names another run. What is closed:
+Figures come from run r3 (RTL b00d6d8; flow of commit d4eb297 to detailed routing, in a clean checkout) and from
+the whole sign-off run and own checks of r3a (r3's routed database before the repair stage, final stage of the same
+commit), except where a row names another run; `runs/r3_clean_run.rst` records both. HEAD is later than d4eb297 by
+the repair stage's setup repair, `make views`, the parallel own checks of `make signoff` and the floorplan check's
+allowance for the key-cache gap; none of these has yet made a figure below but where named. What is closed:
 
 - the specification, interface, integration notes and design review table (`doc/`);
 - both Murphi models (`make model`), with every counterexample kept as a case in `tests/cases/`;
@@ -37,31 +42,42 @@ runs on that commit, except where a row names another run. What is closed:
 - the testbench: twelve runs pass, the mutant check passes (26 of 30 over all modules, 19 of 20 in control logic),
   and coverage reaches 99.93% of lines and 99.86% of branches with five exclusions, each with its reason;
 - constraints for `func` and `shift`, and the flow through synthesis, floorplan, power grid, scan, placement, clock
-  tree, global route, detailed route, filler and GDS, each a Tcl stage of the project's that saves its database;
-- placed setup timing at the slow corner: +51.6 ps before any timing repair (run r2);
-- the scan shift simulation (16 chains) and the four-state simulation on the final netlist of run r2, and the trace
-  match of the gate netlist after the clock tree stage (19 of 19 stimuli); each is seen to fail on a broken input;
-- setup timing after routing in both modes at every corner (run r2).
+  tree, global route, detailed route, the repair stage, filler, GDS and hand-off views, each a Tcl stage of the
+  project's that saves its database;
+- detailed routing with no marker (r3), and the key-cache macros 20 M4 tracks apart, which removed r2's two markers;
+- a buffer at every switching port (`electrical`'s port item passes on r3a);
+- clock insertion delay within 350 ps at every corner on the routed, extracted database: 338.6 ps at SS and 239.4
+  ps at FF (r3a, `scripts/insertion_delay.tcl`);
+- the scan shift simulation (16 chains), the four-state simulation and the trace match (19 of 19 stimuli) on the
+  routed netlist of r3a; each is seen to fail on a broken input;
+- the sign-off checks that r2 left unjudged: `gatesim`, `routing`, `macros`, `drc`, `sdc`, `constrained` and
+  `exceptions` pass on r3a.
 
 What is open:
 
-- hold after routing (run r2, sign-off timing): worst -4.8 ps at SS, -21.1 ps at TT and -30.3 ps at FF (596
-  endpoints), at port inputs and scan paths, and removal in `shift` (-70.3 ps on `core_rst_n`). The flow repairs
-  hold only at the clock tree stage, with placement parasitics; hold repair on the global routes ran 18 minutes
-  without finishing a pass, and the repair on the routed database, as a scripted ECO stage, is not written yet;
-- slew on the scan enable tree (2,585 pins, worst 0.85 ns at clock gate clones' SE pins) and 74 ports without a
-  buffer (`electrical`);
-- insertion delay: 388.8 ps at SS and 283.7 ps at FF on the routed database (run r2), against 350 ps;
-- static IR drop: 4.94% on VDD and 5.72% on VSS against 3% (run r2, 117.95 mW), worst at the pending payload
-  macros in the north centre;
-- 2 M4 spacing markers from the router where two key-cache macros abut;
-- the sign-off checks `gatesim`, `rtl`, `routing`, `macros`, `drc`, `clocks`, `sdc`, `constrained` and
-  `exceptions` were still running on run r2 at this landing and are not judged;
-- the scan chains are stitched at placement, before the tree, so that most of the 3,340 hold buffers sit on scan
-  paths between registers of different clock leaves; reordering the chains by clock leaf is not done;
-- the whole `make signoff` from a clean checkout has not been run; the stage times of run r2 are in
-  `runs/r2_first_routed.rst`;
-- the ECO revision (`key_wb_skip`), the hand-off views (LEF, Liberty, SPEF) and the release;
+- setup after routing: -16.1 ps at SS in `func`, 2 endpoints, from clock skew between the tree's balanced branches
+  (r3a, sign-off); the repair stage now repairs setup on the extracted wires before hold;
+- hold after routing: -7.4 ps at TT (7 endpoints) and -18.4 ps at FF (64) on r3a, and removal in `shift`, -40.9 ps
+  at SS on `core_rst_n` to the core reset synchronizers; the repair stage repairs both (178 hold buffers on r3's
+  database), and its result has not been judged by the sign-off;
+- slew on the scan enable tree: 2,528 pins over 0.32 ns at SS, worst 0.78 ns at register-bus gate clones' SE pins
+  (r3a). The tree is a chain of BUFx24 stages of 57 to 114 pins each, built and repaired on the placement estimate;
+  the repair stage's `repair_design` runs without parasitics (`EST-0027`) and does not see it;
+- clock-pin slew at TT: 128 ps against 60 on 62 of 9,777 registers that a gate clone drives directly (r3a);
+- static IR drop: 3.30% on VDD and 3.12% on VSS against 3%, worst at the pending payload macros (r3a, new grid;
+  r2 had 4.94% and 5.72%);
+- the repair stage's routing reroutes the whole block (17,634 markers after its first pass, 27.8 GB), so it costs
+  a detailed route; two detailed routes do not fit in memory side by side;
+- the sign-off check `rtl` fails on r3a: 991 netlist registers carry names that match no RTL register and 1,276
+  RTL registers find no partner, so 2,026 next states, 186 macro inputs and `axi_rready` are reported as differing
+  (`equiv`, `gatesim` and the netlist trace pass); synthesis does not keep the flops' names yet;
+- `runs/signoff.csv` (`--record`) is not written: r3a ran without it, and no whole `make signoff` has reached its
+  sign-off step;
+- the scan chains are stitched at placement, before the tree, so that most of the 10,645 hold buffers of the tree
+  stage sit on scan paths between registers of different clock leaves; reordering the chains by clock leaf is not
+  done;
+- the ECO revision (`key_wb_skip`) and the release; `make views` writes the LEF and both timing models, and has
+  been run only on a probe database so far;
 - five mutants survive (`iommu_command.sv` 146, `iommu_round_robin.sv` 25, `iommu_walker.sv` 430 and 434,
   `iommu_key_cache.sv` 455), each argued to be unseen at the ports in the specification's Verification section,
   which is not proved.
@@ -70,27 +86,28 @@ What is open:
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| cells after synthesis | about 50,000 (100,000 ceiling) | 51,349 with the 17 macros | r2 |
+| cells after synthesis | about 50,000 (100,000 ceiling) | 51,349 with the 17 macros; 46,929 counted by the sign-off on the routed database | r3, r3a |
 | `PENDING_DEPTH` | 24 to 40 | 24 | p4 |
-| outline (frozen) | 1.6:1 at 52% | core 238.896 x 149.310 um, die 241.056 x 151.470 um (36,513 um2); 52.0% at floorplan, 54% placed, 57.9% after global route | r2 |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | met in sign-off timing at SS, TT and FF; the flow's own extracted figure is +10.8 ps at SS (+51.6 ps placed before repair) | r2 |
-| hold at SS and FF, 10 ps | slack >= 0 | -4.8 ps at SS (5 endpoints), -30.3 ps at FF (596 endpoints) | r2, sign-off timing |
-| `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | setup met; hold as in `func`; removal in `shift` -70.3 ps | r2, sign-off timing |
-| full scan | every flop on a chain | 16 chains of 601 to 737 flops; the shift simulation passes on the final netlist | r2 |
-| clock gating | from register enables | 114 ICGx1 gates from synthesis, 403 after cloning at the tree | r2 |
-| insertion delay | <= 350 ps | 388.8 ps at SS, 283.7 ps at FF, routed and extracted | r2 |
-| port budgets | as locked | in `constraints/`; `signoff --early` passes on the placed database | r2 |
-| SLVT share | <= 25% of cells | 16.3% of 59,221 cells in the final database | r2 |
-| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7, no overflow; 566,713 um of wire, 2 router markers | r2 |
-| static IR drop | <= 3% per rail | 4.94% VDD, 5.72% VSS at 117.95 mW, worst at the pending payload macros | r2, sign-off |
-| LVS, antenna, equivalence | clean | pass (ASAP7 has no antenna rules; LVS traces metal to pins) | r2, sign-off |
-| hit throughput | >= 1000 per 1000 cycles | 1000 | testbench, b00d6d8 |
-| hit latency | <= 7 cycles | 6 | testbench, b00d6d8 |
-| mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | signoff, b00d6d8 |
-| coverage | 90% of lines and branches | 99.93% and 99.86% | signoff, b00d6d8 |
-| trace match | identical port traces | 19 of 19 stimuli on the RTL at depths 24, 32, 40, and on the gate netlist after the tree | `make trace`, r2 |
-| four-state simulation | no control output unknown after reset | passes on the final netlist | r2 |
-| sign-off | SIGNOFF PASS | not signed off; run in parts, no whole run yet | |
+| outline (frozen) | 1.6:1 at 52% | core 238.896 x 149.310 um, die 241.056 x 151.470 um (36,513 um2); 52.0% at floorplan, 55% placed, 58.0% routed | r3 |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | -16.1 ps at SS in `func` (2 endpoints); met at TT and FF and in `shift` | r3a, sign-off |
+| power (workload, typical) | reported | 119.14 mW, with the specification's 45 mW of macro power | r3a, sign-off |
+| hold at SS and FF, 10 ps | slack >= 0 | +6.6 ps at SS; -7.4 ps at TT (7), -18.4 ps at FF (64) | r3a, sign-off |
+| `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | setup met; hold as in `func`; removal in `shift` -40.9 ps | r3a, sign-off |
+| full scan | every flop on a chain | 16 chains of 601 to 737 flops; the shift simulation passes on the routed netlist | r3a |
+| clock gating | from register enables | 114 gates from synthesis, 622 after cloning at the tree, all SLVT ICGx4 | r3 |
+| insertion delay | <= 350 ps | 338.6 ps at SS, 239.4 ps at FF, routed and extracted | r3a |
+| port budgets | as locked | in `constraints/`; `signoff --early` passes on the placed database | r3 |
+| SLVT share | <= 25% of cells | 14.7% of 62,895 cells | r3a |
+| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7 (clocks M4 to M7), no overflow; 572,868 um of wire, no marker | r3 |
+| static IR drop | <= 3% per rail | 3.30% VDD, 3.12% VSS, worst at the pending payload macros | r3a, sign-off |
+| DRC, LVS, antenna, equivalence | clean | pass (ASAP7 has no antenna rules; LVS traces metal to pins; DRC on 80 of 400 windows) | r3a, sign-off |
+| hit throughput | >= 1000 per 1000 cycles | 1000 | r3a, sign-off bench |
+| hit latency | <= 7 cycles | 6 | r3a, sign-off bench |
+| mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | r3a, sign-off |
+| coverage | 90% of lines and branches | 99.93% of lines (1,498 of 1,499) and 99.86% of branches | r3a, sign-off |
+| trace match | identical port traces | 19 of 19 stimuli on the RTL at depths 24, 32, 40, and on the routed netlist | `make trace`, r3a |
+| four-state simulation | no control output unknown after reset | passes on the routed netlist | r3a |
+| sign-off | SIGNOFF PASS | not signed off: `slack`, `electrical`, `clocks`, `ir` and `rtl` fail on r3a, `record` not written | r3a |
 
 ## Building and testing
 
