@@ -21,8 +21,8 @@ r1    5e3cea1 (24)   global route, stopped     +9.2 (tree)  0.0 (tree)   +4.0   
 r2    b00d6d8 (24)   GDS                       +10.8        0.0          -39.2    0              2     20,658 um2, 58%
 t3    b00d6d8 (24)   global route; router      +10.7 (grt)  0.0 (grt)    -32.9    0              --    21,137 um2, 59%
                      killed for memory
-r3    b00d6d8 (24)   detailed route; repair    -16.1        -0.018       -18.4    0              0     20,693 um2, 58%
-                     stage killed, run again
+r3    b00d6d8 (24)   GDS, repair stage run     +4.7         0.0          +3.7     0              0     20,735 um2, 58%
+                     again
 r3a   b00d6d8 (24)   GDS, whole sign-off run   -16.1        -0.018       -18.4    0              0     20,693 um2, 58%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 

@@ -22,17 +22,20 @@ beside it. That routed database, taken through the final stage and the GDS by ha
 `signoff run`: lock, design, bench, coverage, mutants, gatesim, size, structure, equivalence, crossings, placement,
 macros, grid, routing, power, DRC, LVS, corners, parasitics, constraints, exceptions and SDC pass; `slack`,
 `electrical`, `clocks`, `ir` and `rtl` fail and stand in `signoff/pending` with their figures; the run took 54.5 minutes. The repair stage was then
-run again on r3's database (see below).
+run again on r3's database at 12 threads: it routed with no marker, and on the final database that followed the
+flow's own extracted timing has setup +4.7 ps at SS and hold +3.7 ps at FF, TNS 0; the sign-off has not judged that
+database yet.
 
 RTL freeze: the RTL of commit b00d6d8 is frozen, with its outline (core 238.896 x 149.310 um, die 241.056 x
 151.470 um, die area 36,513 um2). From here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit. Coverage runs in CI.
 
-Figures come from run r3 (RTL b00d6d8; flow of commit d4eb297 to detailed routing, in a clean checkout) and from
-the whole sign-off run and own checks of r3a (r3's routed database before the repair stage, final stage of the same
-commit), except where a row names another run; `runs/r3_clean_run.rst` records both. HEAD is later than d4eb297 by
-the repair stage's setup repair, `make views`, the parallel own checks of `make signoff` and the floorplan check's
-allowance for the key-cache gap; none of these has yet made a figure below but where named. What is closed:
+Figures come from run r3 (RTL b00d6d8; flow of commit d4eb297 to detailed routing, in a clean checkout; the repair
+stage, final stage and GDS of commit 2388921 on that routed database) and from the whole sign-off run and own checks
+of r3a (r3's routed database before the repair stage, through the final stage of the same flow by hand), except
+where a row names another run; `runs/r3_clean_run.rst` records both. HEAD is later than 2388921 by the floorplan check's allowance for the key-cache gap and
+these records. `make views` has run only on a probe database, and `make signoff` with its own checks beside the
+command has not yet reached its sign-off step. What is closed:
 
 - the specification, interface, integration notes and design review table (`doc/`);
 - both Murphi models (`make model`), with every counterexample kept as a case in `tests/cases/`;
@@ -46,8 +49,8 @@ allowance for the key-cache gap; none of these has yet made a figure below but w
   project's that saves its database;
 - detailed routing with no marker (r3), and the key-cache macros 20 M4 tracks apart, which removed r2's two markers;
 - a buffer at every switching port (`electrical`'s port item passes on r3a);
-- clock insertion delay within 350 ps at every corner on the routed, extracted database: 338.6 ps at SS and 239.4
-  ps at FF (r3a, `scripts/insertion_delay.tcl`);
+- clock insertion delay within 350 ps at every corner on the routed, extracted database: 339.3 ps at SS and 239.6
+  ps at FF after the repair stage (r3), 338.6 and 239.4 ps before it (r3a), by `scripts/insertion_delay.tcl`;
 - the scan shift simulation (16 chains), the four-state simulation and the trace match (19 of 19 stimuli) on the
   routed netlist of r3a; each is seen to fail on a broken input;
 - the sign-off checks that r2 left unjudged: `gatesim`, `routing`, `macros`, `drc`, `sdc`, `constrained` and
@@ -55,11 +58,11 @@ allowance for the key-cache gap; none of these has yet made a figure below but w
 
 What is open:
 
-- setup after routing: -16.1 ps at SS in `func`, 2 endpoints, from clock skew between the tree's balanced branches
-  (r3a, sign-off); the repair stage now repairs setup on the extracted wires before hold;
-- hold after routing: -7.4 ps at TT (7 endpoints) and -18.4 ps at FF (64) on r3a, and removal in `shift`, -40.9 ps
-  at SS on `core_rst_n` to the core reset synchronizers; the repair stage repairs both (178 hold buffers on r3's
-  database), and its result has not been judged by the sign-off;
+- setup and hold after routing, as the sign-off judges them: on r3a (no repair stage) setup -16.1 ps at SS in
+  `func` (2 endpoints, clock skew between the tree's balanced branches), hold -7.4 ps at TT (7) and -18.4 ps at FF
+  (64), removal in `shift` -40.9 ps at SS on `core_rst_n`. The repair stage (r3) repaired setup, hold and removal
+  on the extracted wires, and the flow's own timing of its final database reads +4.7 ps setup at SS and +3.7 ps
+  hold at FF; the sign-off has not judged it;
 - slew on the scan enable tree: 2,528 pins over 0.32 ns at SS, worst 0.78 ns at register-bus gate clones' SE pins
   (r3a). The tree is a chain of BUFx24 stages of 57 to 114 pins each, built and repaired on the placement estimate;
   the repair stage's `repair_design` runs without parasitics (`EST-0027`) and does not see it;
@@ -89,16 +92,16 @@ What is open:
 | cells after synthesis | about 50,000 (100,000 ceiling) | 51,349 with the 17 macros; 46,929 counted by the sign-off on the routed database | r3, r3a |
 | `PENDING_DEPTH` | 24 to 40 | 24 | p4 |
 | outline (frozen) | 1.6:1 at 52% | core 238.896 x 149.310 um, die 241.056 x 151.470 um (36,513 um2); 52.0% at floorplan, 55% placed, 58.0% routed | r3 |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | -16.1 ps at SS in `func` (2 endpoints); met at TT and FF and in `shift` | r3a, sign-off |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | sign-off: -16.1 ps at SS in `func` (2 endpoints), met at TT and FF and in `shift` (r3a); flow, after the repair stage: +4.7 ps at SS (r3) | r3a, r3 |
 | power (workload, typical) | reported | 119.14 mW, with the specification's 45 mW of macro power | r3a, sign-off |
-| hold at SS and FF, 10 ps | slack >= 0 | +6.6 ps at SS; -7.4 ps at TT (7), -18.4 ps at FF (64) | r3a, sign-off |
+| hold at SS and FF, 10 ps | slack >= 0 | sign-off: +6.6 ps at SS, -7.4 ps at TT (7), -18.4 ps at FF (64) (r3a); flow, after the repair stage: +21.0 ps at SS, +3.7 ps at FF (r3) | r3a, r3 |
 | `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | setup met; hold as in `func`; removal in `shift` -40.9 ps | r3a, sign-off |
 | full scan | every flop on a chain | 16 chains of 601 to 737 flops; the shift simulation passes on the routed netlist | r3a |
 | clock gating | from register enables | 114 gates from synthesis, 622 after cloning at the tree, all SLVT ICGx4 | r3 |
-| insertion delay | <= 350 ps | 338.6 ps at SS, 239.4 ps at FF, routed and extracted | r3a |
+| insertion delay | <= 350 ps | 339.3 ps at SS, 239.6 ps at FF, routed and extracted | r3 |
 | port budgets | as locked | in `constraints/`; `signoff --early` passes on the placed database | r3 |
 | SLVT share | <= 25% of cells | 14.7% of 62,895 cells | r3a |
-| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7 (clocks M4 to M7), no overflow; 572,868 um of wire, no marker | r3 |
+| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7 (clocks M4 to M7), no overflow; 572,868 um of wire, no marker, and none after the repair stage | r3 |
 | static IR drop | <= 3% per rail | 3.30% VDD, 3.12% VSS, worst at the pending payload macros | r3a, sign-off |
 | DRC, LVS, antenna, equivalence | clean | pass (ASAP7 has no antenna rules; LVS traces metal to pins; DRC on 80 of 400 windows) | r3a, sign-off |
 | hit throughput | >= 1000 per 1000 cycles | 1000 | r3a, sign-off bench |
