@@ -33,9 +33,11 @@ test, written in its commit. Coverage runs in CI.
 Figures come from run r3 (RTL b00d6d8; flow of commit d4eb297 to detailed routing, in a clean checkout; the repair
 stage, final stage and GDS of commit 2388921 on that routed database) and from the whole sign-off run and own checks
 of r3a (r3's routed database before the repair stage, through the final stage of the same flow by hand), except
-where a row names another run; `runs/r3_clean_run.rst` records both. HEAD is later than 2388921 by the floorplan check's allowance for the key-cache gap and
-these records. `make views` has run only on a probe database, and `make signoff` with its own checks beside the
-command has not yet reached its sign-off step. What is closed:
+where a row names another run; `runs/r3_clean_run.rst` records both. HEAD is later than 2388921 by the floorplan
+check's allowance for the key-cache gap and these records. `make views` has run only on a probe database, and `make
+signoff` with its own checks beside the command has not yet reached its sign-off step.
+
+What is closed:
 
 - the specification, interface, integration notes and design review table (`doc/`);
 - both Murphi models (`make model`), with every counterexample kept as a case in `tests/cases/`;
