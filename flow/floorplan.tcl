@@ -3,7 +3,16 @@ read_db $::env(FLOW_DIR)/1_synth.odb
 set block [ord::get_db_block]
 
 # outline
-# The core is 1.6 times as wide as it is tall and sized so that the synthesized cells and the macros fill 52% of it.
+# The die and core were fixed at RTL freeze: the core is 1.6 times as wide as it is tall (553 rows of 0.270 um,
+# 4,424 sites of 0.054 um) and was sized so that the frozen netlist's cells and the macros filled 52% of it.
+set margin 1.080
+set core_width 238.896
+set core_height 149.310
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+set site_width 0.054
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -15,17 +24,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set row_height 0.270
-set site_width 0.054
-set rows [expr {round(sqrt(($cell_area + $macro_area) / 0.52 / 1.6) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$site_width * ceil(1.6 * $core_height / $site_width)}]
-set margin 1.080
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "outline: core %.3f x %.3f um, cells %.0f um2, macros %.0f um2, starting utilization %.2f%%" \
+  $core_width $core_height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
   -core_area [list $core_left $core_bottom $core_right $core_top]

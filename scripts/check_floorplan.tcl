@@ -26,6 +26,14 @@ set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.6) > 0.01} {
   fail [format "core aspect ratio %.3f, not 1.6" $aspect]
 }
+set die [$block getDieArea]
+set outline [format "die %.3f x %.3f um at %.3f %.3f, core %.3f x %.3f um at %.3f %.3f" \
+  [microns [$die dx]] [microns [$die dy]] [microns [$die xMin]] [microns [$die yMin]] \
+  $core_width $core_height $core_left $core_bottom]
+puts $outline
+if {$outline ne "die 241.056 x 151.470 um at 0.000 0.000, core 238.896 x 149.310 um at 1.080 1.080"} {
+  fail "outline differs from the one fixed at RTL freeze (die 241.056 x 151.470 um, core 238.896 x 149.310 um at 1.080 1.080)"
+}
 
 # utilization
 # The starting figure counts the synthesized cells and the macros of the floorplan. The placed figure also holds
