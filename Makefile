@@ -60,7 +60,7 @@ $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.odb flow/setup.tcl flow/floorpl
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call timed,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl FORCE
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl flow/supply_vias.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.stamp
@@ -101,7 +101,7 @@ $(FLOW_DIR)/route_repair.stamp: $(FLOW_DIR)/5_2_route.odb flow/corners.tcl flow/
 $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/route_repair.stamp
 	$(call timed,route_repair,$(OPENROAD) flow/route_repair.tcl)
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_3_repair.odb flow/corners.tcl flow/final.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_3_repair.odb flow/corners.tcl flow/final.tcl flow/supply_vias.tcl $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp

@@ -6,62 +6,10 @@ set ::clock_tree_built 1
 read_sdc constraints/lahore_iommu.func.sdc
 source $platform/setRC.tcl
 
-# supply vias outside their straps
-# Where the payload macros' grid ends an M7 strap at a macro's edge and a core M8 strap ends just past it, pdngen
-# places an M7-M8 via array whose cuts stick out of the M8 strap: on run r5, one at (93.87, 116.558) broke V7.AUX.1
-# ('V7 must be inside M7 and M8') in the sign-off's DRC; the M7 strap it touched reaches the next M8 strap of its rail
-# through a full via. Every supply via above M4 whose box does not lie inside one shape of its net on each of its two
-# layers is removed; on r5 that via was the only one. (M4 and below are left out: the macros' M4 pins and the
-# cells' rails are not special wires.)
-proc unenclosed_vias {net} {
-  set rects {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      dict lappend rects [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set found {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      if {[lindex $layers 0] in {M1 M2 M3 M4}} continue
-      set xl [$box xMin]
-      set yl [$box yMin]
-      set xh [$box xMax]
-      set yh [$box yMax]
-      foreach layer $layers {
-        set inside 0
-        if {[dict exists $rects $layer]} {
-          foreach rect [dict get $rects $layer] {
-            lassign $rect rxl ryl rxh ryh
-            if {$rxl <= $xl && $ryl <= $yl && $rxh >= $xh && $ryh >= $yh} {
-              set inside 1
-              break
-            }
-          }
-        }
-        if {!$inside} {
-          lappend found $box
-          break
-        }
-      }
-    }
-  }
-  return $found
-}
-foreach name {VDD VSS} {
-  set vias [unenclosed_vias [$block findNet $name]]
-  foreach box $vias {
-    odb::dbSBox_destroy $box
-  }
-  puts "supply vias outside their straps removed from $name: [llength $vias]"
-}
+# supply vias inside their straps
+# The power grid stage runs the same check after pdngen, and the stage stops if it fails.
+source flow/supply_vias.tcl
+check_supply_vias $block
 
 # filler
 # Each threshold flavour has its own implant, so the gaps take fillers of every flavour.

@@ -13,12 +13,29 @@ set_voltage_domain -power VDD -ground VSS
 # drop (one or two straps of a rail under each bump), M6 the next share, and the rails and M2-M5 via stacks most
 # of it at the worst single cells. M8 and M9 at a 6.4 um pitch, M7 at 10.8 and M5 at 2.7 cut that analysis's
 # worst drop from 3.1% to 1.6% per rail, for 9% of M5's tracks and 7% of M7's (runs/r3_clean_run.rst).
+# The payload register files' M7 pair is one of the core's M7 pairs: the M7 offset puts a VSS-VDD pair on the centre
+# line of the stack of three payload macros, so the pair runs unbroken over the stack and crosses every M8 strap in
+# full. On run r5 the payload grid drew that pair per macro and ended it at each macro's edge; where a shared edge lay
+# inside an M8 strap, pdngen drew an M7-M8 via whose cuts stuck out of the M8 strap (V7.AUX.1 in the sign-off's DRC).
+set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set payload_lines {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+  set box [$inst getBBox]
+  dict set payload_lines [expr {([$box xMin] + [$box xMax]) / 2}] 1
+}
+if {[dict size $payload_lines] != 1} {
+  error "the payload macros do not stand on one vertical centre line: [dict size $payload_lines] lines"
+}
+set payload_line [ord::dbu_to_microns [lindex [dict keys $payload_lines] 0]]
+set core_m7_offset [expr {fmod($payload_line - (0.544 + 0.544) / 2 - $core_left, 10.8)}]
+
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $core_m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
@@ -43,22 +60,22 @@ add_pdn_connect -grid memories -layers {M4 M5}
 # and one pair of M7 straps, centred on the macro's vertical centre line, took the sign-off's grid analysis script,
 # run on a copy of run r3a's routed block with its grid rebuilt so, to 1.92% VDD and 1.45% VSS at the stack, for
 # about a third of M5's and a fifth of M7's tracks over it. M6 carries most of the signals that cross the stack and
-# stays as the core grid draws it. The grid has no halo, so that the straps run on across the shared edges of the
-# stack and the core's VSS M7 strap beside it stays.
-# Offsets are the first (VSS) strap's centre from the macro's west edge; the pair's centre lies half a spacing and
+# stays as the core grid draws it; the M7 pair is the core's (see the core grid's M7 offset), joined by the core's
+# M6-M7 and M7-M8 vias. The grid has no halo, so that the M5 straps run on across the shared edges of the stack.
+# The offset is the first (VSS) strap's centre from the macro's west edge; the pair's centre lies half a spacing and
 # half a width east of it. The M5 pairs stand on the centre line and 2 um either side of it.
 set payload_centre [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_32x46] getWidth]] / 2}]
 set payload_m5_offset [expr {$payload_centre - 2.0 - (0.072 + 0.216) / 2}]
-set payload_m7_offset [expr {$payload_centre - (0.544 + 0.544) / 2}]
 define_pdn_grid -name payload -macro -cells {fakeregfile_32x46} -halo {0.0 0.0 0.0 0.0}
 add_pdn_stripe -grid payload -layer M5 -width 0.216 -spacing 0.072 -pitch 2.0 -offset $payload_m5_offset
-add_pdn_stripe -grid payload -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $payload_m7_offset
 add_pdn_connect -grid payload -layers {M4 M5}
 add_pdn_connect -grid payload -layers {M5 M6}
-add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid payload -layers {M7 M8}
 
 pdngen
+
+# supply vias inside their straps
+source flow/supply_vias.tcl
+check_supply_vias [ord::get_db_block]
 
 # The platform gives M8 and M9 no resistance, which stops the grid analysis. The values are the extraction
 # rules'. No signal uses these layers, so M7's capacitance stands in.
