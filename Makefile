@@ -18,7 +18,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS_WORK := $(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/lahore_iommu/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+  WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 # content stamps
 # A stage reruns only when the hash of its inputs changes. The stamp is rewritten only then, so make sees a new
@@ -124,7 +124,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_DIR)/klayout_tech.lef \
 	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS) \
-	  --reference-dir $(CURDIR)/$(FLOW_DIR)
+	  --reference-dir $(abspath $(FLOW_DIR))
 	$(call timed,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lahore_iommu \
 	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files='$(CELL_GDS)' -rd seal_file= \
 	  -rd out_file=$(FLOW_DIR)/6_final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt \

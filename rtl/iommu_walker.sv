@@ -470,6 +470,11 @@ module iommu_walker
     if (loading && inval_valid) begin
       key_only <= 1'b0;
     end
+
+    // level alone is reset, so that the table index and walk-cache level are known in four-state simulation
+    if (!rst_n) begin
+      level <= 3'd1;
+    end
   end
 
 endmodule
