@@ -83,7 +83,7 @@ $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_place.odb flow/corners.tcl flow/cts.tcl $(F
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call timed,cts,$(OPENROAD) flow/cts.tcl)
 
-$(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/5_cts.odb flow/corners.tcl flow/global_route.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/5_cts.odb flow/corners.tcl flow/global_route.tcl flow/wire_rc.tcl $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route.stamp
@@ -95,7 +95,7 @@ $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/5_1_grt.odb flow/corners.tcl flow/de
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/detail_route.stamp
 	$(call timed,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW_DIR)/route_repair.stamp: $(FLOW_DIR)/5_2_route.odb flow/corners.tcl flow/route_repair.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/route_repair.stamp: $(FLOW_DIR)/5_2_route.odb flow/corners.tcl flow/route_repair.tcl flow/wire_rc.tcl $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/route_repair.stamp

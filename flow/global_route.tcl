@@ -5,6 +5,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set ::clock_tree_built 1
 read_sdc constraints/lahore_iommu.func.sdc
 source $platform/setRC.tcl
+source flow/wire_rc.tcl
 
 # layers and capacity
 # Signals stay on M2 to M7, and M8 and M9 carry the power mesh only. Clocks take M4 to M7: on M2 and M3 the
@@ -34,8 +35,10 @@ pin_access
 global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $::env(FLOW_DIR)/reports/congestion.rpt -verbose
 
 # repair on the global routes
+# The margin covers the coupling of wires in full channels, which the estimate leaves out: on run r5 a net
+# of 87 um on M6 read 333 ps of slew at SS after extraction and 252 ps on the global routes.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repair_design.rpt
