@@ -8,7 +8,8 @@ RTL_FILES := rtl/iommu_pkg.sv $(filter-out rtl/iommu_pkg.sv,$(sort $(wildcard rt
 FUNC_SDC := constraints/lahore_iommu.func.sdc
 SIGNOFF_CONFIG := signoff/lahore_iommu.toml
 
-.PHONY: all synth floorplan pdn place cts global_route detail_route route_repair final gds views ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff clean FORCE
+PHONY_EXTRA := mutant-proof
+.PHONY: $(PHONY_EXTRA) all synth floorplan pdn place cts global_route detail_route route_repair final gds views ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff clean FORCE
 all: place
 
 # synthesis
@@ -77,7 +78,7 @@ pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
 
 # clock tree, routing and the final database
-$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_place.odb flow/corners.tcl flow/cts.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_place.odb flow/corners.tcl flow/cts.tcl flow/scan_order.tcl $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
@@ -167,6 +168,10 @@ model:
 
 bench-depths:
 	sh scripts/bench_depths.sh 24 40
+
+# mutants that change no output, proved equal to their original module
+mutant-proof:
+	python3 scripts/mutant_proof.py --work $(FLOW_DIR)/mutant_proof
 
 # sign-off
 # The project's own checks run first, each to its own log, and a line each goes to own_checks.txt. The command

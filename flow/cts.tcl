@@ -317,6 +317,9 @@ dict for {key pin_names} $memory_pins {
 global_connect
 detailed_placement
 
+# scan chains by clock leaf, before any timing repair
+source flow/scan_order.tcl
+
 # port budgets against the built tree
 # The SDC is read again so that the port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
