@@ -162,6 +162,7 @@ picture: $(FLOW_DIR)/4_place.odb
 # models and traces
 include model/trace.mk
 include scripts/gates.mk
+include eco/eco.mk
 
 model:
 	sh model/murphi/run.sh

@@ -326,6 +326,16 @@ While it is 1, a translated read queues no write-back when the key it was checke
 set, and a translated write queues none when that key already has reference and change set. While it is 0 the
 ECO revision behaves as the base revision.
 
+The key that a request is checked against is the block's copy of the frame's key, which holds the bits set by every
+earlier check and the key of every notice applied before it. For a request that returns after a walk and whose
+frame has no pending key update, it is the key that the walk read from memory, or a notice's key that replaced it.
+A request therefore skips its write-back only when it sets no new bit in that key: of several requests to a frame,
+the first that sets a bit writes it back and the later ones skip, except that the request after a returning one may
+write the bit back once more. Requests that fail write nothing back and set no
+bit, in both revisions. Skipping changes only the AXI4 write channels and, through the room that the write-backs
+need, ``req_ready``: a skipped write-back leaves its place in the write-back queue free. The outcome of each
+request and the order rules of ``out_`` and ``cpl_`` are the same in both revisions.
+
 Timing
 ------
 
@@ -531,7 +541,7 @@ register, or states that their order is free.
    * - Two requests on one frame, from one page or from different pages
      - Each is checked against the key as left by every earlier check, with the exception for returning requests
        given under `Storage keys`_. The first to set reference or change updates the cached key, and the next one
-       sees the set bits.
+       sees the set bits. In the ECO revision with ``key_wb_skip`` set, the next one queues no write-back for them.
    * - A parked request whose frame's key is evicted while it waits
      - It is checked against the key that its walk fetched, or a newer one from a notice, and never misses again.
    * - Two walks that fetch the key of one frame
@@ -561,7 +571,8 @@ register, or states that their order is free.
        starts, and keeps it.
    * - A ``CONTROL`` write and requests
      - A request is handled with the value at its own check, and a parked request is key-checked with the value
-       at its return. The bound is given under `Registers`_.
+       at its return. In the ECO revision ``key_wb_skip`` is taken one cycle after the check, when the request's
+       write-back is queued. The bound is given under `Registers`_.
    * - A ``KEY_BASE_HI`` write and key reads
      - Each key read uses the whole old or the whole new base.
    * - Two faults
@@ -581,7 +592,9 @@ order. ``axi_rresp`` 0 (``OKAY``) and 1 (``EXOKAY``) are success, 2 (``SLVERR``)
 
 The block raises ``axi_awvalid`` and ``axi_wvalid`` of one write in the same cycle, and each may then transfer first.
 ``axi_awid`` is always 0. It expects one write response for each write, in any order, and does not use ``axi_bid`` or ``axi_bresp``. A
-failed write-back is lost. Reference and change are hints that the next access sets again.
+failed write-back is lost. Reference and change are hints that the next access sets again. In the ECO revision with
+``CONTROL.key_wb_skip`` set, the next access finds the bit in the block's copy of the key and skips, so a lost bit
+is written again only after the frame's key has left the block's key cache, or after a notice or a core reset.
 
 Resets
 ------
@@ -615,7 +628,8 @@ APB reset alone
 
 ``apb_presetn`` low returns every register to its reset value and holds ``apb_pready`` low. An access that is in
 progress at the release waits and completes once the synchronized reset is released. ``CONTROL`` reads 0 afterwards,
-and the core sees translation disabled (fault 1) and key checks off once the bits have crossed. The core's copies
+and the core sees translation disabled (fault 1) and key checks off once the bits have crossed, and in the ECO
+revision ``key_wb_skip`` clear. The core's copies
 of ``key_base`` and the contexts stay as they were. A command, fault record or ``key_base`` word that is crossing
 when the reset is asserted may or may not take effect, and firmware issues it again. Traffic on the core ports
 continues throughout.

@@ -393,6 +393,43 @@ the key-cache logic and the APB block after global placement. The ECO adds or mo
 clock tree, and its new flops join existing clock leaves and scan chains. The frozen design's RTL and scripts stay
 as they are, and the change is a patch and a script applied to a copy of the frozen database.
 
+The change in the RTL:
+
+* ``iommu_regs`` holds the bit as ``control_key_wb_skip`` beside the other ``CONTROL`` bits, with the same byte
+  strobe merge and read path, reset by the APB reset. It crosses to the core through a synchronizer of its own
+  (``key_wb_skip_synchronizer``, an ``iommu_sync``), whose output ``key_wb_skip_enable`` the core reset clears. These
+  are the three new flops.
+* ``kc_key``, which held only a notice's key for the walkers, is also loaded with the key that a request or replay
+  was checked against at ``kc``: the buffered key when the key write buffer holds the frame, else the cached key
+  for a request and the carried key for a replay. A notice and a request or replay never share ``kr``, so the
+  walkers, which read ``kc_key`` only with ``kc_notice``, see no change. The register takes the existing key
+  select, so ``kc`` gains only a two-way select at the register's input.
+* At ``ob`` the write-back queue takes ``kc_write_back`` in place of ``kc_out``: ``kc_out``, unless
+  ``key_wb_skip_enable`` is set and ``kc_key`` holds reference and, for a write, change. ``iommu_key_wb`` is
+  unchanged.
+
+A translated request therefore skips its write-back exactly when its check at ``kc`` sets no new bit in the key it
+was checked against, the condition under which a request updates the key write buffer. A returning request that finds its frame outside the key write
+buffer is checked against the key that its walk fetched from memory, so it too skips only bits that memory already
+holds. Admission still counts a write-back queue slot for every translated request, but the queue holds only the
+write-backs that are not skipped, so with the bit set ``req_ready`` can stay high where the base revision waits for
+the AXI4 write channel. Outcomes, their order, and the rules of notices and invalidations are those of the base
+revision. With the bit clear the ECO revision is the base revision at every port, cycle for cycle.
+
+Bits that the host clears. The host clears reference or change in memory first and then sends the notice. A request
+checked before the notice is applied at ``kc`` is checked against the old key and may skip, although memory then
+holds the cleared bit. Every such request has left before ``kcn_ready``, which is why the host takes the clear as
+effective at the handshake (see `Keys and notices`_). The first request checked after the notice sets the bit again
+and writes it back, and every later one sees the bit in the buffered or cached key. A bit cleared in memory without
+a notice stays cleared while the frame's key stays cached with it, so firmware that sets ``key_wb_skip`` must clear
+bits only through notices. An AXI4 write-back that fails is likewise not repeated while the key stays cached.
+
+The revision's RTL, testbench and reference-model changes are the patches ``eco/key_wb_skip.rtl.patch``,
+``eco/key_wb_skip.tb.patch`` and ``eco/key_wb_skip.model.patch``; ``make eco-src`` applies them to a copy of the
+sources under ``$(FLOW_DIR)/eco/src`` and fails on a hunk that does not apply exactly. ``make eco-trace`` runs the
+trace match on that copy, ``make eco-trace-same`` shows that every stimulus that leaves the bit clear gives the base
+revision's port trace, and ``make eco-bench`` runs the testbench of the copy through the sign-off.
+
 Floorplan
 ---------
 
@@ -578,9 +615,11 @@ run              cases
 ``backpressure`` ``out_ready``, ``cpl_ready`` and every AXI4 channel held low, write errors
 ``walkers``      more pages than walkers, joins around a walk's return, a pending queue full of walks, parked
                  requests of one page leaving in acceptance order on ``out_`` and ``cpl_`` (three pages whose
-                 walks end in another order, and 12 requests waiting on one key fetch)
+                 walks end in another order, and 12 requests waiting on one key fetch), the round-robin order
+                 of walker reads released from a held ``axi_arready``
 ``keys``         key evictions during a walk, notices against streams and adjacent requests, two ways of one
-                 frame, a full key write buffer, a notice 0 to 30 cycles after a walk's key read
+                 frame, a full key write buffer, a notice 0 to 30 cycles after a walk's key read, the cycles
+                 with ``req_ready`` low in a hit stream with newly set bits and a refused write
 ``invalidate``   all three scopes against walks in flight, parked and buffered requests, walk-cache entries,
                  a command while busy, a walk's return swept across the ``INV_PAGE`` pulse, walks of a page
                  during its walk-cache clear after its segment entry moved, key-only misses across ``INV_PAGE``
@@ -590,40 +629,83 @@ run              cases
 
 The workload run measures the hit throughput and the worst hit latency and gives the activity for power, and every
 run asserts the 7-cycle limit. ``make bench-depths`` builds the testbench at ``PENDING_DEPTH`` 24 and 40 and runs
-every run at both, and the testbench passes at both depths. Coverage and the mutant score, run on commit b00d6d8,
-are:
+every run at both, and the testbench passes at both depths. Coverage, run on commit b00d6d8, and the mutant score,
+run with the directed tests for the earlier survivors described below, are:
 
 ====================================== ===================
 check                                  result
 ====================================== ===================
 line coverage                          99.93%
 branch coverage                        99.86%
-mutants caught, all modules            26 of 30
+mutants caught, all modules            28 of 30
 mutants caught, control logic          19 of 20
 ====================================== ===================
 
 Coverage leaves out five pieces of code that no input can reach, each listed with its reason in the sign-off
-configuration (``signoff/lahore_iommu.toml``). The surviving mutants are argued to be unseen at the ports:
+configuration (``signoff/lahore_iommu.toml``). Each of the five mutants that survived the earlier draw has a directed
+test that catches it or a proof that it changes no output, or is listed as open:
 
-================================ ===================================================================================
-mutant                           reason it is not seen at the ports
-================================ ===================================================================================
-``iommu_command.sv`` line 146    The drain never clears ``clear_phase``, which is already 0 whenever a drain starts.
-``iommu_round_robin.sv`` line 25 It changes only the order of walker reads on the AXI4 read channel, which the
-                                 interface leaves free.
-``iommu_walker.sv`` line 434     It forces bit 1 of the held fault to 0 while the walker waits for a table read, and
-                                 the held fault is 0 then.
-``iommu_walker.sv`` line 430     It loads the frame of a walk whose read failed, and a failed walk never sends its
-                                 frame.
-``iommu_key_cache.sv`` line 455  It lets a refused request set reference bits in a buffered key. Only the ECO
-                                 revision's ``key_wb_skip`` could show it.
-================================ ===================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 38 16
+
+   * - mutant
+     - change
+     - answer
+     - result
+   * - ``iommu_round_robin.sv`` line 25, read arbiter
+     - Bit 2 of the mask of walkers after the last grant feeds bits 3 to 7 as 1, so after a grant to walker 3 or
+       above, walkers from 3 up to the last one granted still count as after it.
+     - ``walkers``: walkers 0 to 3 wait for their key reads while walkers 4 to 7 fill the four stages of the read
+       path behind a held ``axi_arready``. After the release, the reads of the waiting walkers must follow in
+       cyclic order after the last walker granted (AXI4 master, under `Miss handling`_).
+     - caught: the mutant issues 3, 0, 1, 2 instead of 0, 1, 2, 3
+   * - ``iommu_key_cache.sv`` line 455
+     - A refused request that finds its frame in the key write buffer sets reference, and for a write change, in
+       the buffered key.
+     - ``keys``: a stream of back-to-back hits holds a read that newly sets reference, a refused write to the same
+       frame right behind it, and 40 hits later a write that newly sets change. Each newly set bit must take one
+       cycle with ``req_ready`` low.
+     - caught: the write takes none
+   * - ``iommu_command.sv`` line 146
+     - The drain does not clear ``clear_phase``.
+     - Proof: the command unit against its mutant, 196 registers each. Every register that decides the outcome
+       is reset to 0.
+     - equal, proved by pdr in 32 s
+   * - ``iommu_walker.sv`` line 434
+     - Bit 1 of the held fault is forced to 0 when a valid entry that is not a large frame returns.
+     - Proof: the walker against its mutant, 254 registers each. The fault register has no reset, and the idle
+       state, which follows reset, loads it with 0 in every cycle.
+     - equal, proved by pdr in 1.2 s
+   * - ``iommu_walker.sv`` line 430
+     - The frame register ignores ``read_error``, so a table read that fails loads the frame field of its data.
+     - None. The walker's own ``frame`` output shows the change (control case below), so no proof of the walker
+       alone is possible. The frame of a failed walk reaches only the replay, where the key cache compares it with
+       the key write buffer and loads it into ``kc_frame``; a replay with a fault uses neither. A proof of the
+       whole block, with the register block, the reset synchronizers and the macros cut out, was left undecided
+       by pdr after 40 minutes.
+     - open
+
+``python3 scripts/mutant_proof.py`` makes the proofs. For each case it copies the module, applies the mutation as
+an edit of the copy, and has Yosys build a miter of the original module against the mutant, with every input
+shared and every output compared in every cycle, valid or not. Every register starts at 0, the start that the
+sign-off's mutation check uses for its own proofs, and every input, reset included, is free in every cycle. ABC's
+property-directed reachability (``pdr``) then proves that the miter output never rises, which is an unbounded
+proof whose inductive invariant ABC checks again, or gives the input sequence after which the two differ. An
+undecided proof, a time-out or an edit that does not match fails the script. Two control cases must give
+counterexamples, and do: the drain setting ``clear_phase`` to 1 differs at frame 2, and the mutant of line 430
+against the walker alone differs at frame 7. The sign-off's mutation check still counts the two proved mutants as
+survivors, because its own proof over the whole block times out.
 
 The testbench has these known weaknesses:
 
 * A command's completion is seen by polling ``STATUS``, not at its true edge.
 * The order of parked requests is checked only for requests that are certain to park.
-* The order of AXI4 reads among walkers is not checked.
+* The order of AXI4 reads among walkers is checked in one directed case only, with every walker waiting behind a
+  held ``axi_arready``.
+* Cycles with ``req_ready`` low are counted in one directed stream only. Elsewhere the testbench does not check in
+  which cycles ``req_ready`` is low.
+* The mutant of ``iommu_walker.sv`` line 430 is neither caught nor proved.
 
 The limits of the directed tests of the protocol rules are given under `Protocol models`_.
 
