@@ -11,6 +11,12 @@ yosys proc
 memory_collect
 memory_map
 
+# one flop for each register bit of the RTL
+# opt_merge joins flops with the same inputs, and the joined flop keeps one name: on run r5 axi_rready and
+# axi_bready became one flop, and the compare of the netlist with the RTL failed every register that read the
+# dropped one. keep stops the merge until the flops are mapped, and flops that drive nothing still go.
+setattr -set keep 1 -set rtl_register 1 t:\$*dff*
+
 # every module is kept, so that cell names carry their unit
 keep_hierarchy
 # State machines keep the RTL's encoding, so that every state register has the name and width that it has in the
@@ -39,6 +45,7 @@ opt -purge
 # technology mapping
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
+setattr -unset keep -unset rtl_register a:rtl_register
 opt
 setundef -zero
 abc {*}$abc_args

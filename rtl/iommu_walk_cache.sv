@@ -48,7 +48,7 @@ module iommu_walk_cache
   logic compare_valid;
   logic compare_forced_miss;
   logic [WALKER_ID_W-1:0] compare_walker;
-  logic [54:0] compare_tag;
+  logic [54:1] compare_tag;
 
   logic [1:0] tag_enable;
   logic [1:0] tag_write;
@@ -148,7 +148,7 @@ module iommu_walk_cache
       .read_data   (entry_read[way])
     );
 
-    assign way_hit[way] = (tag_read[way][54:0] == compare_tag);
+    assign way_hit[way] = (tag_read[way][54:0] == {compare_tag, 1'b1});
   end
 
   // fills alternate between the ways
@@ -191,7 +191,7 @@ module iommu_walk_cache
     if (access_valid && !access_fill) begin
       compare_forced_miss <= clearing;
       compare_walker <= access_walker;
-      compare_tag <= access_tag;
+      compare_tag <= access_tag[54:1];
     end
   end
 
