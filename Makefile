@@ -43,7 +43,7 @@ endef
 
 OPENROAD := FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-$(FLOW_DIR)/synth.stamp: flow/config.mk flow/synth.tcl $(RTL_FILES) FORCE
+$(FLOW_DIR)/synth.stamp: flow/config.mk flow/synth.tcl flow/sync_reset_map.v $(RTL_FILES) FORCE
 	$(call stamp,$(DONT_USE))
 
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/synth.stamp

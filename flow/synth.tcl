@@ -44,6 +44,10 @@ opt -purge
 
 # technology mapping
 techmap -map $::env(LATCH_MAP_FILE)
+# The library has no flop with a synchronous reset. Left to abc, the reset was folded into the next-state logic,
+# and two bits of a settle counter came out as Q AND NOT Q during reset, which four-state simulation leaves unknown.
+# Each reset is therefore one library gate at the flop's D pin, and abc maps the rest without it.
+techmap -map flow/sync_reset_map.v
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 setattr -unset keep -unset rtl_register a:rtl_register
 opt

@@ -3,7 +3,9 @@
 module four_state_tb;
 
   localparam int RESET_CYCLES = 12;
-  localparam int RUN_CYCLES = 1000;
+  localparam int TRAFFIC_CYCLES = 1000;
+  localparam int TAIL_CYCLES = 200;
+  localparam int LIMIT_CYCLES = 4000;
   localparam int READ_LATENCY = 4;
   localparam int REPORT_LIMIT = 40;
 
@@ -450,10 +452,20 @@ module four_state_tb;
     completed += (cpl_valid === 1'b1 && cpl_ready);
   end
 
+  // a run that waits forever on a ready or a busy bit fails
+  initial begin
+    wait (cycle >= LIMIT_CYCLES);
+    $fatal(1, "four-state: FAIL, the run did not finish within %0d core cycles, %0d unknown or wrong output samples",
+           LIMIT_CYCLES, failures);
+  end
+
   initial begin
     logic [31:0] status;
+    logic [31:0] fault_info;
     logic        error;
     int          polls;
+    int          translated_before;
+    bit          invalidated;
 
     // both resets asserted from the start; +hold_reset keeps the core in reset
     repeat (RESET_CYCLES) @(posedge core_clk);
@@ -513,7 +525,45 @@ module four_state_tb;
       end
     join_none
 
-    wait (cycle >= RUN_CYCLES);
+    wait (cycle >= TRAFFIC_CYCLES);
+
+    // the fault log after the traffic: the page without an entry and the function without a context both fault,
+    // and the first of them to arrive is logged
+    apb_transfer(1'b0, 12'h004, '0, status, error);
+    if (status[2] !== 1'b1) begin
+      failures++;
+      $display("FAIL STATUS = %h after two faults, fault_valid is not 1", status);
+    end
+    apb_transfer(1'b0, 12'h030, '0, fault_info, error);
+    if (fault_info[17:0] !== {10'd5, 8'd1} && fault_info[17:0] !== {10'd6, 8'd2}) begin
+      failures++;
+      $display("FAIL FAULT_INFO = %h names neither faulting request", fault_info);
+    end
+
+    // one INV_ALL through the register bus, then a request that walks again
+    apb_transfer(1'b1, 12'h020, 32'h00000005, status, error);
+    if (error !== 1'b0) begin
+      failures++;
+      $display("FAIL the INV_ALL write ended with apb_pslverr = %b", error);
+    end
+    status = 32'h80000000;
+    polls = 0;
+    while (status[31] !== 1'b0 && polls < 60) begin
+      apb_transfer(1'b0, 12'h020, '0, status, error);
+      polls++;
+    end
+    if (status[31] !== 1'b0) begin
+      failures++;
+      $display("FAIL COMMAND.busy still %b after %0d reads", status[31], polls);
+    end
+    translated_before = translated;
+    fork
+      send_request(request(64'h61000, 8'd1, 10'd40, 1'b0));
+    join_none
+    repeat (TAIL_CYCLES) @(posedge core_clk);
+    apb_transfer(1'b0, 12'h004, '0, status, error);
+    invalidated = status[1] === 1'b0 && translated > translated_before;
+
     @(negedge core_clk);
     #0.1;
     $display("four-state: %0d checks, %0d translated, %0d completions, %0d notices, %0d reads, %0d writes",
@@ -524,7 +574,7 @@ module four_state_tb;
     if (core_released < 0 || apb_released < 0) begin
       $fatal(1, "four-state: FAIL, a reset was never released");
     end
-    if (translated == 0 || completed == 0 || notices == 0 || reads == 0 || write_beats == 0) begin
+    if (translated == 0 || completed == 0 || notices == 0 || reads == 0 || write_beats == 0 || !invalidated) begin
       $fatal(1, "four-state: FAIL, the stimulus did not run through");
     end
     $display("four-state: PASS, checks from the first edge after the core reset release (cycle %0d)", core_released);
