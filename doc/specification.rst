@@ -679,12 +679,15 @@ test that catches it or a proof that it changes no output, or is listed as open:
      - equal, proved by pdr in 1.2 s
    * - ``iommu_walker.sv`` line 430
      - The frame register ignores ``read_error``, so a table read that fails loads the frame field of its data.
-     - None. The walker's own ``frame`` output shows the change (control case below), so no proof of the walker
-       alone is possible. The frame of a failed walk reaches only the replay, where the key cache compares it with
-       the key write buffer and loads it into ``kc_frame``; a replay with a fault uses neither. A proof of the
-       whole block, with the register block, the reset synchronizers and the macros cut out, was left undecided
-       by pdr after 40 minutes.
-     - open
+     - Proof at the walker's ports only: against its mutant, every output is equal, and ``frame``,
+       ``cache_frame`` and ``read_frame`` are equal except while the walker holds fault 9 in its done or idle
+       state. The AXI4 read path takes a walker's table address from ``read_frame`` one or more cycles after its
+       grant. A read response with that walker's ID that arrives before the read is issued therefore makes the
+       mutant send a different ``axi_araddr``. AXI4 allows no such response, and the block does not check for
+       one. Without it, the frame of a failed walk reaches only the replay, which the key cache completes with
+       its fault without using the frame. No proof of the whole block with that AXI4 rule as an assumption has
+       been made.
+     - open; equal at the walker's ports outside fault 9, proved by pdr in 3 s
 
 ``python3 scripts/mutant_proof.py`` makes the proofs. For each case it copies the module, applies the mutation as
 an edit of the copy, and has Yosys build a miter of the original module against the mutant, with every input
@@ -692,9 +695,11 @@ shared and every output compared in every cycle, valid or not. Every register st
 sign-off's mutation check uses for its own proofs, and every input, reset included, is free in every cycle. ABC's
 property-directed reachability (``pdr``) then proves that the miter output never rises, which is an unbounded
 proof whose inductive invariant ABC checks again, or gives the input sequence after which the two differ. An
-undecided proof, a time-out or an edit that does not match fails the script. Two control cases must give
-counterexamples, and do: the drain setting ``clear_phase`` to 1 differs at frame 2, and the mutant of line 430
-against the walker alone differs at frame 7. The sign-off's mutation check still counts the two proved mutants as
+undecided proof, a time-out or an edit that does not match fails the script. For line 430 a wrapped case compares
+the walker's ports except ``frame``, ``cache_frame`` and ``read_frame`` while the walker holds fault 9 in its done or
+idle state. Three control cases must give counterexamples, and do: the drain setting ``clear_phase`` to 1 differs at
+frame 2, the mutant of line 430 against the walker alone differs at frame 7, and so does the wrapped case with the
+frame outputs compared in the done state. The sign-off's mutation check still counts the two proved mutants as
 survivors, because its own proof over the whole block times out.
 
 The testbench has these known weaknesses:
@@ -705,7 +710,8 @@ The testbench has these known weaknesses:
   held ``axi_arready``.
 * Cycles with ``req_ready`` low are counted in one directed stream only. Elsewhere the testbench does not check in
   which cycles ``req_ready`` is low.
-* The mutant of ``iommu_walker.sv`` line 430 is neither caught nor proved.
+* The mutant of ``iommu_walker.sv`` line 430 is neither caught nor proved. It reaches ``axi_araddr`` only through
+  a read response for a read not yet issued, which AXI4 does not allow and which the block does not reject.
 
 The limits of the directed tests of the protocol rules are given under `Protocol models`_.
 
