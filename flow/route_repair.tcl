@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/lahore_iommu.func.sdc
 source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $::env(FLOW_DIR)/reports
 
@@ -42,8 +43,21 @@ global_route -start_incremental
 # electrical repair
 # The scan enable is held at 0 in functional mode, and a constant net has no slew to repair, so its case analysis
 # is lifted for this repair. The clock gate copies of the tree stage joined its nets after they were buffered.
+# The repair reads the extracted wires of every net it has not changed (the resizer's EST-0027 warning says only that
+# it keeps no estimate of its own). Slew is repaired to 10% under the library's 0.32 ns limit: on run r5's routed
+# database 14 pins were over it (up to 0.346 ns), and after that run's repair and routing 27 pins were (0.336 ns at
+# FF in u_tlb); the nets that this stage routes again come out of the router a little different from the wires and
+# estimates that the repair read.
+proc report_slew {stage} {
+  set count [sta::max_slew_violation_count]
+  set slack [format %.1f [sta::max_slew_check_slack]]
+  set share [format %.1f [expr {100.0 * [sta::max_slew_check_slack_limit]}]]
+  puts "$stage: $count pins over their slew limit, worst slack $slack ps ($share% of the limit)"
+}
+report_slew "before repair"
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10
+report_slew "after repair, on the extracted wires of unchanged nets"
 set_case_analysis 0 [get_ports scan_en]
 
 # setup
@@ -224,9 +238,10 @@ dict for {name net} $rerouted {
   }
 }
 puts "repair: [llength $changed] cells new, resized or moved, [dict size $touched] with their neighbours; $wires routed nets taken up"
-# Pin access is computed again for the new cells and their neighbours. Without it, the router of a trial of this
-# stage left pins of the rerouted nets unvisited (DRT-0206).
-pin_access
+# No pin_access here: run before the end of the incremental global route, it makes that route take up the wires of
+# every net, and the router then routes the whole block again (56 minutes and 30 GB on run r5). Without it only the
+# nets taken up above reach the router and every other net keeps its wires, but the router's first pass still visits
+# every tile of the block and holds as much memory as a full route.
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_route_repair.rpt
 
 # routing of the repaired nets
@@ -240,4 +255,26 @@ while {[check_antennas -report_file $::env(FLOW_DIR)/reports/route_repair_antenn
   incr rounds
 }
 
+set violations [detailed_route_num_drvs]
+puts "repair: $violations routing violations after the last route"
+
 write_db $::env(FLOW_DIR)/5_3_repair.odb
+
+# checks on the routed result
+# The database is written first: extraction drops the router's patches from it. The stage fails when the router left
+# a violation or a pin's slew breaks its limit on a fresh extraction of the routed wires (at the limit itself; the
+# margin belongs to the repair).
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/reports/route_repair_check.spef
+read_spef -corner slow $::env(FLOW_DIR)/reports/route_repair_check.spef
+read_spef -corner fast $::env(FLOW_DIR)/reports/route_repair_check.spef
+report_slack "after routing, on a fresh extraction"
+foreach corner {slow fast} {
+  puts "after routing, slew at $corner"
+  report_check_types -scenes $corner -max_slew -violators -digits 1
+}
+report_slew "after routing, on a fresh extraction"
+set slew_violations [sta::max_slew_violation_count]
+if {$violations > 0 || $slew_violations > 0} {
+  error "repair: $violations routing violations and $slew_violations pins over their slew limit after routing"
+}
