@@ -238,10 +238,13 @@ dict for {name net} $rerouted {
   }
 }
 puts "repair: [llength $changed] cells new, resized or moved, [dict size $touched] with their neighbours; $wires routed nets taken up"
-# No pin_access here: run before the end of the incremental global route, it makes that route take up the wires of
-# every net, and the router then routes the whole block again (56 minutes and 30 GB on run r5). Without it only the
-# nets taken up above reach the router and every other net keeps its wires, but the router's first pass still visits
-# every tile of the block and holds as much memory as a full route.
+# Pin access is computed again for the new cells and their neighbours. It makes the incremental global route take up
+# the wires of every net, so the router routes the whole block again (56 minutes and 30 GB on run r5). Routing only
+# the nets taken up above failed with this build of the router: without pin_access, on run r6's routed database with
+# 845 nets taken up, its first pass had 1,441,954 violations at 60% of the block and held 32 GB, and it was stopped;
+# on run r5's, with the first pass on tiles of 21 gcells, it ended with 2,166,937 violations, 8,683 unchanged nets
+# left with unvisited pins, and a segmentation fault.
+pin_access
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_route_repair.rpt
 
 # routing of the repaired nets
