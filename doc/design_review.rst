@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 plan. They worked concrete cases through it and recomputed its budgets, and each finding below is a case that
 failed. Findings R1 to R17 come from that review. Findings S1 to S6 are cases found later by reading the plan against
 the requirements. Findings M1 to M9 are counterexamples of the protocol models that changed the design
-after both reviews. Every fix is part of the specification. Runs named ``test=NAME`` are runs of the testbench
+after both reviews. Findings F1 to F6 are faults of the implementation that the sign-off or the project's own
+checks found after RTL freeze. Every fix is part of the specification. Runs named ``test=NAME`` are runs of the testbench
 (``tb/lahore_iommu_tb.sv``), the message model's runs are ``translation`` and ``keys``, the key pipeline model's are
 ``notices`` and ``writes``, and checks marked as planned do not exist yet.
 
@@ -174,7 +175,8 @@ after both reviews. Every fix is part of the specification. Runs named ``test=NA
      - The host updates memory before it sends the notice, and ``kcn_ready`` completes the handshake only after
        the notice is applied and every request checked before it has left. The clear takes effect at the
        handshake.
-     - ``test=keys`` on the ECO revision with ``key_wb_skip`` set (planned), notice handshake in ``test=keys``,
+     - ``test=keys`` of the ECO revision (``make eco-bench``: a notice that clears change, then a write that writes
+       back), notice handshake in ``test=keys``,
        key pipeline model ``notices`` and ``writes`` (``key_wb_skip`` set)
    * - S6
      - high
@@ -241,3 +243,49 @@ after both reviews. Every fix is part of the specification. Runs named ``test=NA
        lost.
      - The entry stays in the buffer and drains again.
      - key pipeline model ``notices``, no directed test yet
+   * - F1
+     - medium
+     - The compare of the final netlist with the RTL (run r5e) fails ``axi_rready`` and 653 registers' next states.
+       Synthesis merged ``axi_rready`` with ``axi_bready`` and the write-back queue's ``count[0]`` with
+       ``wb_free_count[0]`` (equal next states) and kept one name, and removed ``compare_tag[0]``, which only ever
+       loads 1. The compare finds no partner for the dropped registers and fails everything that reads them.
+     - Synthesis keeps every register bit as a flop of its own until library mapping (``keep``), and the walk
+       cache registers only bits 54 to 1 of its compare tag.
+     - sign-off ``rtl`` on the synthesized database of run r6 (passes)
+   * - F2
+     - high
+     - The four-state simulation of r5's final netlist finds 31 handshake outputs and memory controls unknown from
+       698 cycles after the core reset ends. The walker's ``level`` has no reset, and its ``IDLE`` load was
+       synthesized as NOT(Q AND NOT Q).
+     - ``level`` resets to 1, the value that ``IDLE`` loads.
+     - four-state simulation on the final netlist of run r6
+   * - F3
+     - medium
+     - After traffic, a read of ``STATUS`` returns two unknown bits in four-state simulation. The fault record
+       crossing's settle counter has a synchronous reset, but abc folded it into the next-state logic, and bits 1
+       and 3 came out as Q AND NOT Q while the reset is asserted.
+     - Synthesis maps every synchronous reset to one gate at the flop's D pin before abc. The four-state bench
+       reads ``STATUS`` and ``FAULT_INFO`` and issues an invalidation after its traffic.
+     - four-state simulation on the final netlist of run r6
+   * - F4
+     - medium
+     - The clock tree stage adds 10,832 hold buffers (17% of the cells, run r4), most of them on shift paths between
+       flops of different clock leaves, because the chains are stitched at placement before the tree exists.
+     - The chains are reordered by clock leaf after the tree is built, before hold repair.
+     - run r6 (clock tree stage), scan shift simulation and scan check on its final netlist
+   * - F5
+     - medium
+     - The sign-off's DRC flags V7.AUX.1 at the payload register files (run r5): their own M7 pair ended at each
+       macro's edge, and where a shared edge lay inside an M8 strap, pdngen drew a via whose cuts stuck out of it.
+     - One of the core's M7 pairs runs over the stack's centre line. The power grid and final stages stop on any
+       supply via outside its straps.
+     - run r6 (power grid stage check, sign-off ``drc``)
+   * - F6
+     - medium
+     - 27 pins exceed the 0.32 ns slew limit after extraction (run r5) on nets that the estimates had passed. The
+       global-route estimate was optimistic in driver-to-sink resistance, and the repair stage repaired without a
+       margin and then routed every net again.
+     - Wire resistance and capacitance of the global-route estimate fitted on r5's extraction, a 10% slew margin
+       at global route and in the repair stage, and a slew check on a fresh extraction after the repair stage's
+       routing.
+     - run r6 (repair stage check, sign-off ``electrical``)

@@ -379,7 +379,13 @@ Test
 
 The block has full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), shifted with ``scan_en`` in the
 ``shift`` mode, in which both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, which are not
-scanned. The chains are stitched by the flow's scan stage and balanced in length.
+scanned. The placement stage stitches the chains in stripes of the core: chains 0 to 14 take the core flops and
+chain 15 the register bus flops, so no chain crosses between clocks. Once the clock tree is built, the clock tree
+stage reorders every chain by clock leaf, so that the flops of one clock gate or leaf buffer follow one another and
+shift paths rarely cross between leaves, whose skew at FF would otherwise call for hold buffers. Each chain keeps its
+ports, its stripe and its length (594 or 595 flops in chains 0 to 14, 732 in chain 15, run r6). The order is written
+to ``reports/scan_chains.txt`` in the flow folder, where the ECO finds the chain and position of a new flop's
+neighbour.
 
 ECO revision
 ------------
