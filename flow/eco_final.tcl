@@ -1,0 +1,109 @@
+# Final session of the ECO stage: the wiring of the changed nets from the scratch route
+# ($ECO_DIR/eco_scratch_routed.def) goes into the patched database ($ECO_DIR/6_eco_placed.odb); then filler,
+# checks, the final files, extraction and timing at both corners, as flow/final.tcl does for the base.
+
+source flow/corners.tcl
+source flow/eco_route.tcl
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$::env(FLOW_DIR)/eco"}]
+read_db $eco_dir/6_eco_placed.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
+source $platform/setRC.tcl
+
+# the changed nets, from the ECO's list
+set rerouted {}
+set changes [open $eco_dir/reports/eco_changes.txt]
+set summary {}
+while {[gets $changes line] >= 0} {
+  lassign [split $line " "] kind name
+  if {$kind eq "net"} {
+    dict set rerouted $name 1
+  } elseif {[llength [split $line " "]] == 2 && ![string match #* $line]} {
+    lappend summary "$kind $name"
+  }
+}
+close $changes
+# held nets that the scratch route released, and routed again
+set file [open $eco_dir/reports/eco_released_nets.txt]
+set released 0
+foreach name [split [string trim [read $file]] \n] {
+  if {$name ne ""} {
+    dict set rerouted $name 1
+    incr released
+  }
+}
+close $file
+lappend summary "nets_released $released"
+
+# vias that the scratch route made go into this block too
+lassign [eco_route::split_def $eco_dir/eco_scratch_routed.def] before routed_entries after
+eco_route::add_vias $before
+
+set routed_wires 0
+foreach {name entry} $routed_entries {
+  if {![dict exists $rerouted $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: routed net $name is not in the patched database"
+  }
+  eco_route::encode_wire $net $entry
+  incr routed_wires
+}
+if {$routed_wires != [dict size $rerouted]} {
+  error "eco: $routed_wires of [dict size $rerouted] changed nets came back routed"
+}
+puts "eco: wiring of $routed_wires nets copied from the scratch route"
+
+# supply vias, filler and placement
+source flow/supply_vias.tcl
+check_supply_vias $block
+set fillers_before 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fillers_before
+  }
+}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fillers_after 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fillers_after
+  }
+}
+lappend summary "fillers_added [expr {$fillers_after - $fillers_before}]"
+global_connect
+check_placement -verbose
+
+# final database and hand-off files, written before extraction, which drops the router's patches
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog $eco_dir/6_final.v
+write_sdc -no_timestamp $eco_dir/6_final.sdc
+
+# extraction and timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/6_final.spef
+read_spef -corner slow $eco_dir/6_final.spef
+read_spef -corner fast $eco_dir/6_final.spef
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+    > $eco_dir/reports/final_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+    > $eco_dir/reports/final_hold_$corner.rpt
+  foreach {kind check} {max setup min hold} {
+    utl::teeStringBegin
+    report_checks -scenes $corner -path_delay $kind -format slack_only -digits 1
+    set text [utl::teeStringEnd]
+    lappend summary "${check}_slack_$corner [join [regexp -all -inline {\S+} $text] { }]"
+  }
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_design_area
+set file [open $eco_dir/reports/eco_summary.txt w]
+puts $file "# ECO summary, written by flow/eco_final.tcl (cells and nets from flow/eco.tcl)."
+puts $file [join $summary \n]
+close $file
+puts [join $summary \n]
