@@ -28,6 +28,7 @@ r3b   b00d6d8 (24)   make signoff on r3        +4.7         0.0          +3.7   
 r4    b00d6d8 (24)   detailed route, stopped   +10.8 (grt)  0.0 (grt)    -6.7     0              --    20,824 um2, 59%
 r5    b00d6d8 (24)   GDS, make signoff         +8.0         0.0          +4.1     0              7     20,830 um2, 59%
 r5e   b00d6d8 (24)   r5, final stage again     +8.0         0.0          +4.1     0              0     20,830 um2, 59%
+r6    9dc3fa1 (24)   GDS, make signoff         +3.0         0.0          +5.3     0              0     20,804 um2, 58%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -44,5 +45,8 @@ c811a48 in that checkout: every stage of r3 was up to date by its content stamp,
 whole sign-off run with ``--record`` on r3's repaired final database; its WNS and hold are the sign-off's worst
 setup and hold slack over every mode and corner (``r3b_signoff.rst``). Runs r4 and r5 are ``make`` in build folders of
 their own (``r5_run.rst``); r4 was stopped in detailed routing, and r5 took over its synthesis and floorplan. r5e is
-r5's repaired database through the final stage of commit 16f3b19. For r5 and r5e the figures are the sign-off's; DRC
-counts the cuts of its marker group.
+r5's repaired database through the final stage of commit 16f3b19. For r5, r5e and r6 the figures are the sign-off's;
+DRC counts the cuts of its marker group. Run r6 (``r6_run.rst``, paths in ``r6_paths.rst``) is ``make`` from an empty
+build folder in a clean worktree, stage by stage as its fixes landed (synthesis to detailed route of commit 9dc3fa1,
+the repair stage of f7c65ca, final stage and ``make signoff`` of d55eaef), with the RTL of 9dc3fa1 (walker
+``level`` reset and the walk cache's compare tag).
