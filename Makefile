@@ -3,7 +3,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_DIR := build/flow
+# Thread counts are pinned: the placer and the routers give the same result again only at the same count. Synthesis
+# to global route run at THREADS, detailed route, the repair stage and the final stage at ROUTE_THREADS.
 THREADS ?= 8
+ROUTE_THREADS ?= 14
 RTL_FILES := rtl/iommu_pkg.sv $(filter-out rtl/iommu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/lahore_iommu.func.sdc
 SIGNOFF_CONFIG := signoff/lahore_iommu.toml
@@ -42,6 +45,7 @@ define timed
 endef
 
 OPENROAD := FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(THREADS)
+ROUTE_OPENROAD := FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 $(FLOW_DIR)/synth.stamp: flow/config.mk flow/synth.tcl flow/sync_reset_map.v $(RTL_FILES) FORCE
 	$(call stamp,$(DONT_USE))
@@ -94,19 +98,19 @@ $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/5_1_grt.odb flow/corners.tcl flow/de
 	$(call stamp)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/detail_route.stamp
-	$(call timed,detail_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call timed,detail_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
 
 $(FLOW_DIR)/route_repair.stamp: $(FLOW_DIR)/5_2_route.odb flow/corners.tcl flow/route_repair.tcl flow/wire_rc.tcl $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/route_repair.stamp
-	$(call timed,route_repair,$(OPENROAD) flow/route_repair.tcl)
+	$(call timed,route_repair,$(ROUTE_OPENROAD) flow/route_repair.tcl)
 
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_3_repair.odb flow/corners.tcl flow/final.tcl flow/supply_vias.tcl $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
-	$(call timed,final,$(OPENROAD) flow/final.tcl)
+	$(call timed,final,$(ROUTE_OPENROAD) flow/final.tcl)
 
 cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/5_1_grt.odb
