@@ -12,7 +12,7 @@ FUNC_SDC := constraints/lahore_iommu.func.sdc
 SIGNOFF_CONFIG := signoff/lahore_iommu.toml
 
 PHONY_EXTRA := mutant-proof
-.PHONY: $(PHONY_EXTRA) all synth floorplan pdn place cts global_route detail_route route_repair final gds views ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff clean FORCE
+.PHONY: $(PHONY_EXTRA) all synth floorplan pdn place cts global_route detail_route route_repair final gds views ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff signoff-base clean FORCE
 all: place
 
 # synthesis
@@ -137,20 +137,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 
 gds: $(FLOW_DIR)/6_final.gds
 
-# hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, parasitics and constraints
-VIEWS := $(FLOW_DIR)/views
-$(VIEWS)/lahore_iommu_slow.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
-	$(call timed,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
-
-$(VIEWS)/lahore_iommu_fast.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
-	$(call timed,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
-
-views: $(VIEWS)/lahore_iommu_slow.lib $(VIEWS)/lahore_iommu_fast.lib $(FLOW_DIR)/6_final.gds
-	cp $(FLOW_DIR)/6_final.gds $(VIEWS)/lahore_iommu.gds
-	cp $(FLOW_DIR)/6_final.v $(VIEWS)/lahore_iommu.v
-	cp $(FLOW_DIR)/6_final.spef $(VIEWS)/lahore_iommu.spef
-	cp $(FLOW_DIR)/6_final.sdc $(VIEWS)/lahore_iommu.sdc
-	ls -l $(VIEWS)
+# hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, parasitics and the constraints of each
+# mode, for the base revision (views-base) and the ECO revision (views-eco)
+include flow/views.mk
 
 # the part of the flow that every landing runs
 ci-flow: $(FLOW_DIR)/4_place.odb
@@ -206,8 +195,14 @@ own-checks: $(FLOW_DIR)/6_final.odb
 	  echo "$$check $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/own_checks.txt; \
 	done; exit $$status
 
-# The own checks and the command read the same final database and run side by side.
-signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+# Both revisions: the base to GDS first, then the base's sign-off and the ECO revision's stages and sign-off side by
+# side (eco/eco.mk). Each revision's own checks and the command read the same final database and run side by side.
+# The target fails if either revision fails.
+signoff:
+	$(MAKE) --no-print-directory $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -k -j2 signoff-base eco-signoff
+
+signoff-base: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds views-base
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; \
 	  ( start=$$(date +%s); $(MAKE) --no-print-directory own-checks > $(FLOW_DIR)/logs/own_checks.log 2>&1; own=$$?; \

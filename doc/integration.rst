@@ -1,96 +1,241 @@
 LAHORE-IOMMU integration notes
 ==============================
 
-LAHORE-IOMMU is a flat hard block that translates and key-checks the inbound DMA of one PCIe Gen5 x16 port. The I/O
-hub die carries eight instances, one for each port. Each sits between its port's transaction layer on the west
-and the host interface on the east, with its register bus on the north edge. Its ports, formats and registers are
-specified in the interface document (LAHORE-IOMMU interface), and its structure in the specification
-(LAHORE-IOMMU specification).
+LAHORE-IOMMU is a flat hard block, ``lahore_iommu``, that translates and key-checks the inbound DMA of one PCIe Gen5
+x16 port. The I/O hub die carries eight instances, one for each port. Each sits between its port's transaction layer
+on the west and the host interface on the east, with its register bus on the north edge. Its ports, formats and
+registers are specified in the interface document (LAHORE-IOMMU interface), and its structure in the specification
+(LAHORE-IOMMU specification). These notes give what the die needs to place, connect, clock, time, power and test the
+block.
 
-Clocks and resets
------------------
+Run r6 is the signed-off build of the base revision (sign-off verdict PASS). Every measured figure below names its
+run. Budgets and limits are the specification's and belong to no run.
 
-=============== ========= ===========================================================================================
-signal          period    notes
-=============== ========= ===========================================================================================
-``core_clk``    1.0 ns    the transaction layer's clock, also used by the host interface and the AXI4 interconnect
-``apb_pclk``    10.0 ns   register bus clock, asynchronous to ``core_clk``
-``core_rst_n``            active low, shared with the host interface and the AXI4 interconnect
-``apb_presetn``           active low, shared with the APB bus
-=============== ========= ===========================================================================================
+Revisions and hand-off views
+----------------------------
 
-The block's ``core_clk`` insertion delay is at most 350 ps, so that it balances with the transaction layer and the
-host interface. The die's clock tree should deliver ``core_clk`` to the pin at the middle of the north edge with the
-same latency as to the neighbours' clock pins, since the port budgets assume the neighbours' registers and the
-block's port registers see one clock edge.
+The block has two revisions:
 
-Both resets may be asserted at any time, without a clock, and are released through synchronizers inside the block.
-Either can be applied alone, and the interface document says what each one drops and keeps. ``core_rst_n`` must also
-reset the host interface and the AXI4 interconnect. The block keeps no record of transactions from before a reset, so
-a response that arrives after ``core_rst_n`` has been asserted is a protocol error.
+* the base revision, as signed off in run r6;
+* the ECO revision ``key_wb_skip``, which adds ``CONTROL`` bit 2 (see `ECO revision key_wb_skip`_).
 
-In the ``shift`` mode both clocks run at 10 ns. ``test_mode`` is high during scan test and low in functional
-operation. It bypasses the reset synchronizers, so that the tester controls the resets directly.
+Both have the same ports, pins, pin order, outline and clock tree, so one floorplan, one set of pin connections and
+one clock tree of the die serve either.
 
-Ports and edges
----------------
+``make views`` writes the views of each revision into a folder of its own. ``FLOW_DIR`` is the flow folder, by
+default ``build/flow``.
 
-============ ========================================== =================== ========== ===========
-edge         ports                                      neighbour           input      output
-============ ========================================== =================== ========== ===========
-west         ``req_``, ``cpl_``                         transaction layer   450 ps     550 ps
-east         ``out_``, ``kcn_``, ``axi_``               host interface      500 ps     550 ps
-north        ``apb_``                                   register bus        4.0 ns     4.0 ns
-north        clocks, resets, ``scan_``, ``test_mode``   die                 40%        40%
-============ ========================================== =================== ========== ===========
+================ =================================================== ================================================
+revision         views written by ``make views``                     committed copies
+================ =================================================== ================================================
+base             ``$(FLOW_DIR)/views/``                              ``views/base/``
+ECO              ``$(FLOW_DIR)/eco/views/``                          ``views/eco/``
+================ =================================================== ================================================
 
-Delays are external delays relative to ``core_clk`` (``apb_pclk`` for ``apb_``), counted from the mean clock arrival
-at the block's port registers. Minimum delays are 0 ns. In the ``shift`` mode every port has 4.0 ns. The block
-assumes ``BUFx4_ASAP7_75t_L`` drivers on its inputs, and 5 fF loads on the west and east outputs and 10 fF on the
-north outputs. Every input is captured directly into a register and every output comes from one, so no
-combinational path crosses the block, and the west and east neighbours can abut.
+Each views folder holds:
 
-Pin order
----------
+=================== =============================================================================================
+view                contents
+=================== =============================================================================================
+GDS                 layout of the block, for the die's assembly
+LEF                 abstract with the signal pins, the ``VDD`` and ``VSS`` pins and the routing blockages
+Liberty, slow       timing model at the slow corner (SS)
+Liberty, fast       timing model at the fast corner (FF)
+netlist             gate-level Verilog of the final block, for simulation, equivalence and scan pattern generation
+SPEF                parasitics of the block's nets, one file for both corners (the kit has one extraction rule set)
+SDC, ``func``       constraints of the functional mode
+SDC, ``shift``      constraints of the scan shift mode
+=================== =============================================================================================
 
-The order and position of the pins along each edge is set by the flow's pin order file (``flow/pin_order.cfg``),
-which the floorplan reads. The neighbours' pins should be placed in the same order to keep the abutting nets short
-and uncrossed. The pin order file is part of the hand-off,
-and both revisions use the same one.
+The files are named after the block, with the corner or mode in the name. Each Liberty view is written in a session
+of its own that loads only its corner's libraries, so that no arc of one corner takes the other corner's delays. The
+timing models are written from the functional constraints without their ``set_driving_cell``, so that no arc carries
+the assumed driver of the clock port. The abstract LEF and both Liberty views of each revision are also committed
+under ``views/base/`` and ``views/eco/``. They are generated files, they name their generator, and the sign-off
+compares them with the rebuilt ones.
 
-Hand-off views
---------------
+Selection rule. A chip build selects a revision by choosing its views folder: ``views/base/`` with
+``$(FLOW_DIR)/views/`` for the base revision, or ``views/eco/`` with ``$(FLOW_DIR)/eco/views/`` for the ECO revision.
+Every view of one chip build (GDS, LEF, Liberty, netlist, SPEF and SDC) comes from the one revision so chosen, and
+none from the other. The base revision is the one signed off. The ECO revision is ready for selection only when its
+own sign-off run passes.
 
-The Makefile builds every view from a clean checkout for each of the two revisions, the frozen base revision and the
-ECO revision:
+The SRAM macros have typical views only, so every timing and power figure that rests on them, in the views as here,
+is an estimate.
 
-=============== ===========================================================================================
-view            use
-=============== ===========================================================================================
-GDS             layout for the die's assembly
-LEF             abstract with pins, blockages and the power pins
-Liberty         timing model of the block at its ports
-netlist         gate-level Verilog for simulation and equivalence
-SPEF            parasitics of the block's nets
-SDC             constraints by mode (``func``, ``shift``), arranged by clock and interface
-=============== ===========================================================================================
+Outline and pins
+----------------
 
-Both revisions share one outline and one pin order, so the die can take either. The SRAM macros have typical views
-only, so the Liberty timing and the power figures are estimates. The README lists what has passed sign-off.
+The die is 241.056 x 151.470 um and the core 238.896 x 149.310 um at (1.080, 1.080), fixed at RTL freeze (run r6
+measures the same). Signal pins are 0.2 x 0.024 um shapes on M4 on the west and east edges and on M5 on the north
+edge, each on a routing track of its layer (0.048 um pitch). The south edge has no pins. The floorplan places
+each group of the pin order file (``flow/pin_order.cfg``) evenly over its span of the edge, from south to north on
+the west and east edges and from west to east on the north edge, and a bus from bit 0 upwards. Both revisions use the
+same pin order file.
 
-Power
------
+Positions are pin centres along the edge, from the die's south-west corner (run r6).
 
-The block's supplies are ``VDD`` and ``VSS``, brought out as pins on M9. Inside, a mesh on M8 and M9 feeds straps on
-M7, M6 and M5 and followpins on M1 and M2. The M9 straps of each rail stand on a 6.4 um pitch. The die connects its own grid to the M9 pins. The block uses every layer from
-M1 to M9 over its whole area, so the die routes no signal across it.
+===== ============================================================================ ===== =================
+edge  groups in order                                                              pins  position (um)
+===== ============================================================================ ===== =================
+west  ``cpl_valid``, ``cpl_ready``, ``cpl_data``                                   34    6.060 to 36.348
+west  ``req_valid``, ``req_ready``, ``req_data``                                   130   45.420 to 99.948
+east  ``out_valid``, ``out_ready``, ``out_data``                                   130   4.524 to 34.860
+east  ``kcn_valid``, ``kcn_ready``, ``kcn_frame``, ``kcn_key``                     43    37.884 to 45.420
+east  AXI4 read: ``axi_arvalid``, ``axi_arready``, ``axi_araddr``, ``axi_arid``,   138   48.492 to 75.756
+      ``axi_arlen``, ``axi_arsize``, ``axi_arburst``, ``axi_rvalid``,
+      ``axi_rready``, ``axi_rid``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``
+east  AXI4 write: ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``, ``axi_awid``,  148   78.780 to 103.020
+      ``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_wvalid``,
+      ``axi_wready``, ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``, ``axi_bvalid``,
+      ``axi_bready``, ``axi_bid``, ``axi_bresp``
+north ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``,                87    60.252 to 86.796
+      ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``,
+      ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+north ``scan_in``, ``scan_en``, ``test_mode``, ``core_rst_n``                      19    101.244 to 115.692
+north ``core_clk``                                                                 1     120.540
+north ``scan_out``                                                                 16    124.140 to 128.988
+===== ============================================================================ ===== =================
 
-The block's limit is a static IR drop of 3% per rail from its M9 pins, at the typical corner; the README gives the
-measured drop and its run. The die's own drop to those pins adds to it and must be held within the die's share of
-the limit. The specification budgets the macros at 45 mW. The sign-off's power analysis takes the macros' power from
-their Liberty views at the workload's activity, which gave 101.1 mW of the block's 119.1 mW on run r3b, and its IR
-analysis uses those currents; the three payload register files, about 6.5 mW each, have a grid of their own over
-them.
+The west edge has 164 pins, the east edge 459 and the north edge 123. The neighbours' pins should follow the same
+order, so that the abutting nets stay short and do not cross. Every data port that the logic uses has a ``BUFx2``
+buffer of its own at the pin, so the neighbours see one known cell on each port, and each clock pin drives the root
+buffers of its clock tree.
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid: 38 ``VDD`` straps from x = 6.98 um and
+37 ``VSS`` straps from x = 3.78 um, each 1.6 um wide on a pitch of 6.4 um and running over the core's height
+(run r6). The block uses every layer from M1 to M9 over its whole area, so the die routes no signal across it.
+
+Clocks
+------
+
+========== =========================== ================ ================ ===============================
+clock      pin                         ``func`` period  ``shift`` period uncertainty (setup, hold)
+========== =========================== ================ ================ ===============================
+core_clk   north edge, x = 120.540 um  1.0 ns           10.0 ns          30 ps, 10 ps
+apb_pclk   north edge, x = 60.252 um   10.0 ns          10.0 ns          30 ps, 10 ps
+========== =========================== ================ ================ ===============================
+
+``apb_pclk`` is asynchronous to ``core_clk``. Every path between the two clocks passes a synchronizer or a held-word
+crossing and is bounded to one core period (Specification, section Registers and clock domains).
+
+Insertion delay is measured from the clock pin to the clock pins of the registers and macros, on the final database
+and its parasitics, in two ways: the project's insertion delay check takes the earliest and latest rising edge over
+every register and macro clock pin, and the sign-off's clock check takes the mean arrival at the port registers (the
+registers that the ports' paths start or end at) and the largest distance of a port register from that mean.
+
+Insertion delay of run r6:
+
+========== ====== ========================== ======================== ==============================
+clock      corner earliest / latest pin      mean at port registers   port register skew
+========== ====== ========================== ======================== ==============================
+core_clk   SS     217.6 / 333.0 ps           269.9 ps                 28.4 ps over 557 registers
+core_clk   TT     not measured               212.8 ps                 25.3 ps
+core_clk   FF     146.8 / 236.8 ps           184.0 ps                 26.5 ps
+apb_pclk   SS     145.3 / 189.4 ps           165.9 ps                 10.4 ps over 387 registers
+apb_pclk   TT     not measured               129.0 ps                 10.7 ps
+apb_pclk   FF     95.0 / 131.0 ps            110.3 ps                 11.5 ps
+========== ====== ========================== ======================== ==============================
+
+The latest ``core_clk`` pin is a context macro's clock pin, 333.0 ps at SS and 236.8 ps at FF (run r6), within the
+specification's 350 ps (Specification, section Clocking). The spread from earliest to latest pin is 115.4 ps at SS
+and 90.0 ps at FF (run r6). The port register skew is held within 50 ps for ``core_clk`` and 500 ps for ``apb_pclk``
+at every corner. The worst clock pin slew is 45.5 ps at TT (run r6), within 60 ps.
+
+What the die's clock tree must do:
+
+* Port budgets count from the mean clock arrival at the block's port registers, so the die's tree must clock the
+  neighbours' registers that exchange data with the block at that same mean arrival. The block's ``core_clk`` pin is
+  therefore a sink with an insertion delay of its own, 269.9 ps at SS and 184.0 ps at FF to the mean of its port
+  registers (run r6). The die's tree delivers the edge to the pin earlier than to the neighbours' registers by that
+  amount at each corner. The 85.9 ps by which the two corners differ (run r6) must be matched by the die's own tree
+  to the neighbours, or it is taken from the port margins below.
+* The Liberty views carry the block's clock tree as minimum and maximum clock tree paths on the clock pins, and
+  their arcs count from the block's clock pins, so a chip-level timing run with the views includes the insertion
+  delay at each corner.
+* Hold at the top. The block assumes a minimum external delay of 0 ns on every port, counted from the mean arrival,
+  and meets hold with the 10 ps hold uncertainty on top. Any skew of the die's tree between a neighbour's register
+  and the block's port registers comes out of the hold margins seen at sign-off, which are as small as 8.5 ps on the
+  scan inputs and 8.6 ps on the east inputs at FF (run r6, table in `Port timing`_).
+* ``apb_pclk`` is balanced the same way against the register bus, with 4.0 ns budgets.
+
+Port timing
+-----------
+
+The functional constraints (the ``func`` SDC) give every port an external delay against its clock, counted from the
+mean clock arrival at the block's port registers. In the SDC views these delays refer to one register clock pin
+whose arrival is that mean. Minimum delays are 0 ns on every port.
+
+===================================== ========== ======================== ========= ===========
+ports                                 clock      input                    output    output load
+===================================== ========== ======================== ========= ===========
+west: ``req_``, ``cpl_``              core_clk   450 ps                   550 ps    5 fF
+east: ``out_``, ``kcn_``, ``axi_``    core_clk   500 ps                   550 ps    5 fF
+north: ``apb_``                       apb_pclk   4.0 ns                   4.0 ns    10 fF
+``scan_in[14:0]``, ``scan_out[14:0]`` core_clk   400 ps                   400 ps    10 fF
+``scan_in[15]``, ``scan_out[15]``     apb_pclk   4.0 ns                   4.0 ns    10 fF
+``core_rst_n``                        core_clk   0 ps, 1.0 ns bound       --        --
+``apb_presetn``                       apb_pclk   0 ps, 1.0 ns bound       --        --
+``scan_en``, ``test_mode``            --         constant 0               --        --
+===================================== ========== ======================== ========= ===========
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The specification's limits give the clocks, resets
+and test ports 40% of their clock's period both ways, and the scan ports take exactly that. Every data input ends at
+a register or at a clock gate's enable, and every output starts at a register, the handshake outputs gated by the
+synchronized reset, so no combinational path leads from a data input to an output and the west and east neighbours
+can abut. What each budget leaves inside the block is given in the Specification, section Timing budgets.
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1, and every port has 4.0 ns
+both ways against its domain's clock: the core ports, ``core_rst_n`` and chains 0 to 14 against ``core_clk``, the
+``apb_`` ports, ``apb_presetn`` and chain 15 against ``apb_pclk``. Every output carries 10 fF.
+
+Margins at the ports, functional mode, worst port of each group (run r6, sign-off). Setup is at SS and hold at FF,
+the worse corner for each.
+
+=========================== ================ =============== ================= ================
+ports                       input setup      input hold      output setup      output hold
+=========================== ================ =============== ================= ================
+``req_``                    198.8 ps         14.7 ps         94.9 ps           104.7 ps
+``cpl_``                    153.9 ps         14.9 ps         76.9 ps           63.3 ps
+``out_``                    52.7 ps          20.4 ps         34.0 ps           30.7 ps
+``kcn_``                    37.0 ps          11.7 ps         51.4 ps           126.1 ps
+``axi_``                    137.5 ps         8.6 ps          52.3 ps           34.5 ps
+``apb_``                    5,124.6 ps       30.6 ps         5,621.0 ps        75.7 ps
+``scan_in``, ``scan_out``   270.5 ps         8.5 ps          256.9 ps          48.8 ps
+=========================== ================ =============== ================= ================
+
+In each of the core's port groups the worst output setup starts at the core's port reset synchronizer, whose output
+gates the handshake outputs (see `Resets`_), and the worst input setup ends at a clock gate's enable.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through two-flop synchronizers inside the block
+(Specification, section Resets; Interface, section Resets). Each reset has two synchronizers, one for the logic and
+one that gates the handshake outputs, and none of the four is on a scan chain.
+
+=============== ========== ============================================================================================
+reset           clock      the die drives it from
+=============== ========== ============================================================================================
+``core_rst_n``  core_clk   the same source as the host interface's and the AXI4 interconnect's reset
+``apb_presetn`` apb_pclk   the register bus's reset
+=============== ========== ============================================================================================
+
+* Assertion may come at any time, with or without a running clock. The handshake outputs of the domain fall at once
+  (Interface, section Channels), and the constraints bound every path from the reset pin, through the synchronizers
+  to those outputs too, to one core period (1.0 ns) with no hold check. The recovery margins at the synchronizers
+  are 561.7 ps for ``core_rst_n`` and 698.0 ps for ``apb_presetn`` at SS (run r6).
+* Release needs no timing against the clock: the logic behind a reset leaves it at the second rising edge of its
+  clock at which the pin is sampled high, so the clock must run at the release. After a core reset the block clears
+  its memories for 256 cycles, and ``req_ready`` first rises 260 edges after ``core_rst_n`` rises; firmware waits for
+  ``STATUS.core_ready``.
+* ``core_rst_n`` must reset the host interface and the AXI4 interconnect with the block, since the block keeps no
+  record of transactions from before a reset, and a response that arrives after ``core_rst_n`` was asserted is a
+  protocol error.
+* ``test_mode`` high bypasses all four synchronizers, so that the tester drives the resets directly. In functional
+  operation the die holds ``test_mode`` and ``scan_en`` at 0; the ``func`` mode takes both as constant 0.
+* In the ``shift`` mode the reset pins are timed inputs of their clocks (4.0 ns). The tester holds both resets high
+  while it shifts. The removal margins are 9.7 ps for ``core_rst_n`` and 17.8 ps for ``apb_presetn`` at FF (run r6).
 
 Scan
 ----
@@ -98,15 +243,156 @@ Scan
 ====================== ===== ====================================================================
 port                   width use
 ====================== ===== ====================================================================
-``scan_en``            1     shift enable, low in functional operation
-``test_mode``          1     high for the whole scan test
-``scan_in``            16    chain inputs
-``scan_out``           16    chain outputs
+``scan_en``            1     shift enable; also opens every clock gate; low in functional operation
+``test_mode``          1     high for the whole scan test; bypasses the reset synchronizers
+``scan_in``            16    chain inputs, chain i at ``scan_in[i]``
+``scan_out``           16    chain outputs, chain i at ``scan_out[i]``
 ====================== ===== ====================================================================
 
-Every flip-flop except the reset synchronizers is on one of the 16 chains, which are balanced in length. In the ECO
-revision the new flops join existing chains, so the chain count and the ports are unchanged. The chain lengths are
-given in the specification under its measured figures once the flow has stitched them.
+Chains 0 to 14 hold the ``core_clk`` flops, in stripes of the core from west to east, and chain 15 holds the
+``apb_pclk`` flops, so no chain crosses between clocks. Within each chain the flops are ordered by clock leaf
+(Specification, section Test). The order, one flop a line with its chain and position, is written to
+``$(FLOW_DIR)/reports/scan_chains.txt``; the netlist view holds the same chains.
+
+=============================== ===================== ========================================
+chains (run r6)                 flops in each chain   ``scan_out`` against ``scan_in``
+=============================== ===================== ========================================
+0 to 6, 8 to 13                 595                   inverted
+7, 14                           594                   not inverted
+15                              732                   not inverted
+=============================== ===================== ========================================
+
+The chains hold 9,655 flops (run r6). The eight reset synchronizer flops have no scan twin and are not on a chain,
+and neither are the eight spare flops, which stay free for the ECO revision.
+
+Chain inversion. ASAP7's scan flop ``SDFH`` has only an inverting output ``QN``, and each chain runs from ``QN`` to
+the next flop's ``SI`` with no inverter between. Every flop therefore inverts: the flop at position p (position 0
+next to ``scan_in``) holds the scan input bit inverted when p is odd, and ``scan_out`` gives ``scan_in`` delayed by
+the chain's length and inverted when that length is odd. The project's scan shift check traces each chain in the
+final netlist, counts its flops and inversions, and shifts a pseudo-random pattern through all 16 chains in
+simulation; on run r6 it passes on every chain with the inversions in the table above (988 shift cycles).
+
+Shift. The tester sets ``test_mode`` to 1 for the whole test, holds ``core_rst_n`` and ``apb_presetn`` high, sets
+``scan_en`` to 1, and runs ``core_clk`` and ``apb_pclk`` at 10 ns (the ``shift`` SDC). ``scan_in`` may change from
+the rising edge to 4.0 ns after it, and ``scan_out`` is valid from 4.0 ns before the next rising edge. ``scan_en``
+reaches about 10,000 scan flop and clock gate enable pins through a buffer tree whose root stands by its pin. No
+capture mode has constraints of its own: a capture cycle differs from the ``func`` mode only in that the reset pins
+drive the logic directly.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 0.7 V at the typical corner, and one ground, ``VSS``. Inside, a mesh on M8 and
+M9 feeds straps on M7, M6 and M5 and followpins on M1 and M2 (Specification, section Power grid). The die connects
+its grid to the block's M9 straps.
+
+Power of the workload run (the bench's ``workload`` test on the final netlist, 20,398.5 ns, in the ``func`` mode at
+TT), from the sign-off report of run r6:
+
+============================ ============= ============================================================
+part                         power (r6)    note
+============================ ============= ============================================================
+macros                       101.13 mW     17 instances, below
+clock network                12.14 mW
+sequential cells             4.63 mW
+combinational cells          2.73 mW
+total                        120.63 mW     2,460.7 nJ over the workload
+============================ ============= ============================================================
+
+By rail. ``VDD`` carries the whole supply current and ``VSS`` returns it: 120.63 mW at 0.7 V is 172.3 mA on each
+rail (run r6). The specification's limit is a static IR drop of 3% per rail at TT, counted from the block's M9 pins,
+which is 21 mV. The die's own drop to those pins adds to it and is held within the die's share of its limit.
+
+======= ============================ ==================== =========================================================
+rail    worst static drop (run r6)   share of 3% limit    worst point (run r6)
+======= ============================ ==================== =========================================================
+VDD     1.93% (13.5 mV)              64%                  pending payload register file 0, at (93.8, 142.1) um
+VSS     1.57% (11.0 mV)              52%                  a key cache cell at (50.1, 106.4) um
+======= ============================ ==================== =========================================================
+
+Supply assumption. The IR analysis feeds each rail at the die's bumps, with ideal supplies: the die's bumps stand on
+a 50 um grid for each rail, with the ``VSS`` grid offset by half a pitch, and are 16 um wide. Each bump feeds the
+block's M9 straps of its rail that pass under it, at its centre and 8 um either side. That gives 108 ``VDD`` and 88
+``VSS`` feed points on the block. A die whose bumps lie elsewhere over the block repeats the analysis with its own
+feed points.
+
+By macro. The sign-off's power check writes the power of every instance at the workload's activity, and its IR
+analysis draws the current of each macro from that power plus the specification's figure for the macro's kind
+(4 mW for ``fakeram_256x128``, 3 mW for ``fakeram_256x64``, 2 mW for ``fakeram7_256x34`` and 1 mW for
+``fakeregfile_32x46``; Specification, section Power grid). The table gives both parts (run r6, TT):
+
+=================================================== ===================== ============ ============= ===========
+instance                                            macro                 Liberty      specification total
+=================================================== ===================== ============ ============= ===========
+``u_tlb/g_way[0].u_way/memory``                     ``fakeram_256x128``   2.854 mW     4.0 mW        6.854 mW
+``u_tlb/g_way[1].u_way/memory``                     ``fakeram_256x128``   2.830 mW     4.0 mW        6.830 mW
+``u_tlb/g_way[2].u_way/memory``                     ``fakeram_256x128``   2.829 mW     4.0 mW        6.829 mW
+``u_tlb/g_way[3].u_way/memory``                     ``fakeram_256x128``   2.830 mW     4.0 mW        6.830 mW
+``u_ctx/u_context0/memory``                         ``fakeram_256x64``    2.824 mW     3.0 mW        5.824 mW
+``u_ctx/u_context1/memory``                         ``fakeram_256x64``    2.822 mW     3.0 mW        5.822 mW
+``u_miss/walk_cache/g_way[0].tag_macro/memory``     ``fakeram_256x64``    2.822 mW     3.0 mW        5.822 mW
+``u_miss/walk_cache/g_way[0].entry_macro/memory``   ``fakeram_256x64``    2.822 mW     3.0 mW        5.822 mW
+``u_miss/walk_cache/g_way[1].tag_macro/memory``     ``fakeram_256x64``    2.822 mW     3.0 mW        5.822 mW
+``u_miss/walk_cache/g_way[1].entry_macro/memory``   ``fakeram_256x64``    2.821 mW     3.0 mW        5.821 mW
+``u_key_cache/g_way[0].u_way/memory``               ``fakeram7_256x34``   2.826 mW     2.0 mW        4.826 mW
+``u_key_cache/g_way[1].u_way/memory``               ``fakeram7_256x34``   2.825 mW     2.0 mW        4.825 mW
+``u_key_cache/g_way[2].u_way/memory``               ``fakeram7_256x34``   2.824 mW     2.0 mW        4.824 mW
+``u_key_cache/g_way[3].u_way/memory``               ``fakeram7_256x34``   2.824 mW     2.0 mW        4.824 mW
+``u_miss/pending/g_bank[0].payload/memory``         ``fakeregfile_32x46`` 5.522 mW     1.0 mW        6.522 mW
+``u_miss/pending/g_bank[1].payload/memory``         ``fakeregfile_32x46`` 5.517 mW     1.0 mW        6.517 mW
+``u_miss/pending/g_bank[2].payload/memory``         ``fakeregfile_32x46`` 5.513 mW     1.0 mW        6.513 mW
+all 17                                                                    56.13 mW     45.0 mW       101.13 mW
+=================================================== ===================== ============ ============= ===========
+
+The Liberty column is the memory's own view at the workload's activity: OpenSTA in OpenROAD with the TT libraries,
+the final database, its TT parasitics and the activity of every pin from the workload run, the power of each
+instance as the sign-off's power check writes it (``power/instances.tsv`` in the sign-off's output folder
+``build/signoff/lahore_iommu/``). Most of it is internal power, nearly the same for every instance of a kind
+whatever its activity: 2.69 mW for each RAM and 5.38 mW for each register file (run r6). The totals are the
+per-instance figures that the IR analysis used, and they add up to the sign-off's macro power of 101.13 mW (run r6).
+The three payload register files have a grid of their own over them; the worst ``VDD`` drop of run r6 lies on the
+first of them.
+
+ECO revision key_wb_skip
+------------------------
+
+The ECO revision adds ``CONTROL.key_wb_skip`` (``CONTROL`` bit 2, reset 0, cleared by the APB reset). While it is 1, a
+translated read queues no write-back when the key it was checked against already has reference set, and a
+translated write none when that key has reference and change set (Interface, section Write-back; Specification,
+section ECO revision). Skipping changes only the AXI4 write channels and, through the room that write-backs need,
+``req_ready``. With the bit clear, the ECO revision behaves as the base revision at every port, cycle for cycle.
+
+Facts that do not depend on a run:
+
+* Ports, pins, pin order, outline and clock tree are the base revision's. The ECO starts from the base's final
+  database, and its sign-off compares these with the base and allows no difference other than the spare flops that
+  take the names of the new registers.
+* The change adds three flops: the ``CONTROL`` bit on ``apb_pclk`` and the two flops of its synchronizer on
+  ``core_clk``. They are spare flops placed in the base revision, which already hang on clock leaves, so the clock
+  tree gains no cell and no sink. The ECO adds or moves at most 300 cells (Specification, section ECO revision).
+* The new flops join existing chains, so the chain count and the scan ports stay. A chain that gains an odd number of
+  flops changes its inversion.
+* The constraints of both modes, the port budgets, the driving cell and the loads are the base's.
+* In the base revision ``CONTROL`` bit 2 is not stored and reads 0, so firmware can tell the revisions apart by
+  writing 1 to the bit and reading it back, before it writes the value it means to use.
+* Firmware that sets ``CONTROL.key_wb_skip`` must clear reference and change bits only through key-change notices
+  (see `Firmware`_).
+
+Figures of the ECO revision that come from its own run:
+
+================================================== ====================
+figure                                             ECO revision
+================================================== ====================
+sign-off verdict                                   to be measured
+cells added or moved (at most 300)                 to be measured
+nets rerouted                                      to be measured
+setup slack at SS, hold slack at FF                to be measured
+port margins                                       to be measured
+insertion delay, mean arrival at port registers    to be measured
+scan chain lengths and inversions                  to be measured
+power (workload, TT)                               to be measured
+static IR drop, VDD and VSS                        to be measured
+================================================== ====================
 
 Firmware
 --------

@@ -199,3 +199,17 @@ reason = "the walker's state register uses 13 of its 16 codes, and no transition
 module = "iommu_walker"
 text = ["if (load_response) begin"]
 reason = "the pending queue answers a payload read in the cycle after it accepts it, so a walker never spends a second cycle in LOAD_WAIT"
+
+# hand-off views: the committed abstract and timing models equal the ones that 'make views-base' writes from the
+# flow folder's final database
+[[rebuilt]]
+committed = "views/base/lahore_iommu.lef"
+built = "$flow/views/lahore_iommu.lef"
+
+[[rebuilt]]
+committed = "views/base/lahore_iommu_slow.lib"
+built = "$flow/views/lahore_iommu_slow.lib"
+
+[[rebuilt]]
+committed = "views/base/lahore_iommu_fast.lib"
+built = "$flow/views/lahore_iommu_fast.lib"
