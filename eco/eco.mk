@@ -8,7 +8,7 @@
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/key_wb_skip.rtl.patch eco/key_wb_skip.tb.patch eco/key_wb_skip.model.patch
-ECO_INPUTS := $(shell find rtl tb model tests signoff constraints -type f) design.json
+ECO_INPUTS := $(shell find rtl tb model tests signoff constraints views -type f) design.json runs/signoff.csv
 ECO_TRACE_DIR = $(abspath $(ECO_DIR))/trace
 ECO_BASE_TRACE_DIR = $(abspath $(ECO_DIR))/base_trace
 # stimuli that leave CONTROL.key_wb_skip clear, whose traces must not change
@@ -19,7 +19,9 @@ ECO_SAME_CASES := $(filter-out tests/cases/key_wb_skip%,$(sort $(wildcard tests/
 $(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_INPUTS)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -R rtl tb model tests signoff constraints design.json $(ECO_SRC)/
+	cp -R rtl tb model tests signoff constraints views design.json $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/runs
+	cp runs/signoff.csv $(ECO_SRC)/runs/
 	for patch_file in $(ECO_PATCHES); do \
 	  echo "applying $$patch_file"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch_file || exit 1; \
@@ -62,11 +64,20 @@ ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/lahore_iommu/base
 ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO_ORFS_WORK)) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 ECO_OPENROAD := FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(THREADS)
+ECO_ROUTE_OPENROAD := FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 .PHONY: eco-synth eco eco-gds eco-signoff
 
+# The synthesis reruns only when the patched RTL or the synthesis scripts change in content, not when eco-src copies
+# the sources again for a change elsewhere (a stimulus, the sign-off configuration).
+$(ECO_DIR)/synth.stamp: $(ECO_SRC)/applied.txt flow/config.mk flow/synth.tcl flow/sync_reset_map.v FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/config.mk flow/synth.tcl flow/sync_reset_map.v; echo '$(DONT_USE)'; \
+	  cd $(ECO_SRC) && sha256sum rtl/*.sv; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 # The file list is read when the recipe runs, after the patches have been applied.
-$(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied.txt flow/config.mk flow/synth.tcl flow/sync_reset_map.v
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.stamp
 	rm -rf $(ECO_ORFS_WORK)
 	$(call timed,eco_synth,$(ECO_ORFS) synth \
 	  VERILOG_FILES='$(ECO_SRC)/rtl/iommu_pkg.sv $(filter-out $(ECO_SRC)/rtl/iommu_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))')
@@ -85,21 +96,39 @@ $(ECO_DIR)/patched.blif: $(ECO_DIR)/1_synth.v flow/eco_blif.tcl
 # the ECO on the base final database, in three OpenROAD sessions: the netlist change, placement and scan chains
 # (flow/eco.tcl); the route of the changed nets in a scratch design (flow/eco_route_nets.tcl); their wiring in the
 # patched database, filler, the final files and extraction (flow/eco_final.tcl). The scan chain order comes from the
-# base's clock tree stage. The base database is frozen: it is read as it stands and never rebuilt from here, so it
-# is no prerequisite.
+# base's clock tree stage. The base final database is read as it stands and never written here; from an empty
+# build folder, make builds it first by the base flow.
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.odb
+$(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/5_cts.odb
+
 ECO_SCRIPTS := flow/eco.tcl flow/eco_logic.tcl flow/eco_route.tcl flow/corners.tcl $(FUNC_SDC)
 
-$(ECO_DIR)/6_eco_placed.odb: $(FLOW_DIR)/reports/scan_chains.txt $(ECO_DIR)/base.blif $(ECO_DIR)/patched.blif \
-  $(ECO_SCRIPTS)
-	@test -f $(FLOW_DIR)/6_final.odb || (echo "eco: no base database $(FLOW_DIR)/6_final.odb"; exit 1)
+# Each stage's stamp holds the hash of its inputs, and is rewritten only when that changes, as in the base flow.
+define eco_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(ECO_DIR)/eco.stamp: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/scan_chains.txt $(ECO_DIR)/base.blif \
+  $(ECO_DIR)/patched.blif $(ECO_SCRIPTS) FORCE
+	$(eco_stamp)
+
+$(ECO_DIR)/6_eco_placed.odb: $(ECO_DIR)/eco.stamp
 	$(call timed,eco,ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco.tcl)
 
-$(ECO_DIR)/eco_scratch_routed.def: $(ECO_DIR)/6_eco_placed.odb flow/eco_route_nets.tcl
-	$(call timed,eco_route,ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_route_nets.tcl)
+$(ECO_DIR)/eco_route.stamp: $(ECO_DIR)/6_eco_placed.odb flow/eco_route_nets.tcl FORCE
+	$(eco_stamp)
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_scratch_routed.def flow/eco_final.tcl flow/eco_route.tcl flow/supply_vias.tcl \
-  flow/corners.tcl $(FUNC_SDC)
-	$(call timed,eco_final,ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_final.tcl)
+$(ECO_DIR)/eco_scratch_routed.def: $(ECO_DIR)/eco_route.stamp
+	$(call timed,eco_route,ECO_DIR=$(ECO_DIR) $(ECO_ROUTE_OPENROAD) flow/eco_route_nets.tcl)
+
+$(ECO_DIR)/eco_final.stamp: $(ECO_DIR)/eco_scratch_routed.def flow/eco_final.tcl flow/eco_route.tcl \
+  flow/supply_vias.tcl flow/corners.tcl $(FUNC_SDC) FORCE
+	$(eco_stamp)
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_final.stamp
+	$(call timed,eco_final,ECO_DIR=$(ECO_DIR) $(ECO_ROUTE_OPENROAD) flow/eco_final.tcl)
 
 eco: $(ECO_DIR)/6_final.odb
 
@@ -117,8 +146,70 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
 
 eco-gds: $(ECO_DIR)/6_final.gds
 
-# sign-off of the ECO revision, from the patched copy, with its own configuration; SIGNOFF_ARGS adds options
-# (--only, --early FILE)
-eco-signoff: $(ECO_SRC)/applied.txt
-	cd $(ECO_SRC) && signoff run signoff/lahore_iommu_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) \
-	  --out $(abspath $(ECO_DIR))/signoff
+$(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
+
+# own checks of the revision, as on the base: insertion delay, SLVT share, floorplan and scan check against the
+# base's floorplan, scan shift through every chain, four-state, and the netlist trace of the revision's stimuli
+ECO_OWN_CHECKS := eco-insertion-delay eco-vt-share eco-floorplan eco-scan-shift eco-four-state eco-netlist-trace
+ECO_GATES := $(ECO_DIR)/gates
+ECO_TRACE_SOURCES := $(ECO_GATES)/6_final/trace/lahore_iommu_wrapper.v $(ECO_GATES)/6_final/trace/lahore_iommu_netlist.v \
+  $(ECO_GATES)/asap7_cells_verilator.v
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS)
+
+eco-insertion-delay: $(ECO_DIR)/6_final.odb
+	INSERTION_ODB=$(ECO_DIR)/6_final.odb INSERTION_SPEF=$(ECO_DIR)/6_final.spef $(OPENROAD) scripts/insertion_delay.tcl
+
+eco-vt-share: $(ECO_DIR)/6_final.odb
+	VT_ODB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/vt_share.tcl
+
+eco-floorplan: $(ECO_DIR)/6_final.odb
+	CHECK_ODB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-scan-shift: $(ECO_DIR)/6_final.v
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_DIR)/6_final.v GATES_DIR=$(ECO_GATES)
+
+eco-four-state: $(ECO_DIR)/6_final.v
+	$(MAKE) --no-print-directory four-state NETLIST=$(ECO_DIR)/6_final.v GATES_DIR=$(ECO_GATES)
+
+# the reference model and the final netlist of the revision on every stimulus of the patched copy
+eco-netlist-trace: $(ECO_DIR)/6_final.v $(ECO_SRC)/applied.txt
+	$(MAKE) --no-print-directory NETLIST=$(ECO_DIR)/6_final.v GATES_DIR=$(ECO_GATES) $(ECO_TRACE_SOURCES)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f model/trace.mk trace TRACE_DESIGN=netlist \
+	  TRACE_DIR=$(abspath $(ECO_DIR))/trace TRACE_DEPTH=$(TRACE_DEPTH) \
+	  TRACE_SOURCES='$(abspath $(ECO_TRACE_SOURCES)) $(MACRO_MODELS)'
+
+eco-own-checks: $(ECO_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	@rm -f $(ECO_DIR)/own_checks.txt
+	@status=0; for check in $(ECO_OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > $(FLOW_DIR)/logs/$$check.log 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "$$check $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/own_checks.txt; \
+	done; exit $$status
+
+# sign-off of the revision, from the patched copy, with its own configuration, beside its own checks. SIGNOFF_ARGS
+# adds options (--only, --early FILE). The figures that --record writes to the copy's runs/signoff.csv go back into
+# the checkout's, in place of the revision's earlier rows.
+eco-signoff: $(ECO_SRC)/applied.txt $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds views-eco
+	@status=0; \
+	  ( start=$$(date +%s); $(MAKE) --no-print-directory eco-own-checks > $(FLOW_DIR)/logs/eco_own_checks.log 2>&1; \
+	    own=$$?; echo "eco_own_checks $$(( $$(date +%s) - start ))" >> $(FLOW_DIR)/stage_times.txt; exit $$own ) & own_pid=$$!; \
+	  start=$$(date +%s); \
+	  ( cd $(ECO_SRC) && signoff run signoff/lahore_iommu_eco.toml -j $(THREADS) $(or $(SIGNOFF_ARGS),--record) \
+	    --out $(abspath $(ECO_DIR))/signoff ) 2>&1 | tee $(FLOW_DIR)/logs/eco_signoff.log || status=1; \
+	  echo "eco_signoff $$(( $$(date +%s) - start ))" >> $(FLOW_DIR)/stage_times.txt; \
+	  if [ -z "$(SIGNOFF_ARGS)" ]; then \
+	    { grep -v '^lahore_iommu_eco,' runs/signoff.csv; grep '^lahore_iommu_eco,' $(ECO_SRC)/runs/signoff.csv; } \
+	      > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv; \
+	  fi; \
+	  wait $$own_pid || status=1; \
+	  cat $(ECO_DIR)/own_checks.txt; \
+	  exit $$status
+
+# what every landing runs on the revision: its sources and bench from the patched copy (lock, design, bench), and
+# its constraints on its synthesized netlist (--early)
+.PHONY: eco-ci
+eco-ci: $(ECO_DIR)/1_synth.v
+	cd $(ECO_SRC) && signoff run signoff/lahore_iommu_eco.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(abspath $(ECO_DIR))/signoff_ci
+	cd $(ECO_SRC) && signoff run signoff/lahore_iommu_eco.toml --early $(abspath $(ECO_DIR))/1_synth.v

@@ -51,7 +51,7 @@ foreach net [$block getNets] {
 
 # --- the netlist change -------------------------------------------------------------------------------------------
 
-set result [eco::apply $eco_dir/base.blif $eco_dir/patched.blif]
+set result [eco::apply $eco_dir/base.blif $eco_dir/patched.blif $eco_dir]
 set new_registers [dict get $result new_registers]
 
 # --- placement ----------------------------------------------------------------------------------------------------

@@ -9,12 +9,16 @@
 # Names follow the database: the hierarchy is joined with '/', and '[', ']' and '/' inside a name are escaped.
 
 namespace eval eco {
-  # The first half of the rounds draws every source bit alone. In the second half, each bus (the bits of one name)
-  # takes one of four words that the round shares among all buses (all zeros, all ones and two random words), and
-  # each of its bits keeps that word's bit with a probability of 3/4 to 31/32. Equality compares between buses (a tag
-  # against a request's frame) and against constants (an address decode) then hold in a fair share of the patterns,
-  # where under independent bits they almost never do.
-  variable rounds 16
+  # The rounds come in four quarters. The first draws every source bit alone. In the second, each bus (the bits of
+  # one name) takes one of four words that the round shares among all buses (all zeros, all ones and two random
+  # words), and each of its bits keeps that word's bit with a probability of 3/4 to 31/32. Equality compares between
+  # buses (a tag against a request's frame) and against constants (an address decode) then hold in a fair share of
+  # the patterns, where under independent bits they almost never do. In the third, bits are sparse (a one with a
+  # probability of 1/4 to 1/32), and in the fourth dense (a zero as rarely), so that states with few set bits (no
+  # valid entry, no request, a zero address) come up too; in both, half the buses are all zeros or all ones for the
+  # whole round. On run r6's revision, 16 rounds of the first two kinds alone matched nets that differ in such
+  # states, and the resulting database differed from the patched netlist in three registers.
+  variable rounds 32
   # a net whose patterns hold fewer ones or zeros than this is not matched by its patterns alone
   variable least_count 16
 }
@@ -322,7 +326,8 @@ proc eco::source_word {key round} {
     set list {}
     for {set i 0} {$i < $rounds} {incr i} {
       set word [random_word]
-      if {$i >= $rounds / 2} {
+      set quarter [expr {4 * $i / $rounds}]
+      if {$quarter == 1} {
         # a mask of density 1 - 2^-(2 + i mod 4)
         set mask [random_word]
         for {set j 0} {$j < 1 + $i % 4} {incr j} {
@@ -330,6 +335,19 @@ proc eco::source_word {key round} {
         }
         set shared [lindex $common $i [lindex $bus_choice($bus) $i]]
         set word [expr {($mask & $shared) | (~$mask & $word)}]
+      } elseif {$quarter >= 2} {
+        # sparse ones (third quarter) or sparse zeros (fourth), of density 2^-(2 + i mod 4); a bus whose choice is 0
+        # or 1 is all zeros or all ones for the round
+        for {set j 0} {$j < 1 + $i % 4} {incr j} {
+          set word [expr {$word & [random_word]}]
+        }
+        if {$quarter == 3} {
+          set word [expr {~$word}]
+        }
+        switch -- [lindex $bus_choice($bus) $i] {
+          0 {set word 0}
+          1 {set word -1}
+        }
       }
       lappend list $word
     }
@@ -863,6 +881,256 @@ proc eco::boundary_changes {} {
   return $changes
 }
 
+# --- cut points, proved -----------------------------------------------------------------------------------------------
+
+# A patched net is joined to a database net only where the two are proved equal (or complementary) over the sources
+# that both netlists share: ports, registers matched by name, memory outputs and constants. Equal words on the
+# random patterns only nominate a pair; each nominated pair is then proved with Yosys's SAT solver. A pair that fails,
+# or whose proof does not finish, is refuted, and the patched net's cone is followed further down. On run r6's
+# revision, pairs chosen by patterns alone left three registers that differed from the patched netlist in states
+# that the patterns never reached.
+
+# Ids of the database nets whose words equal those of patched net id (invert 1: their complement) and that the proof
+# accepted.
+proc eco::proven_candidates {id invert} {
+  variable hash
+  variable proven
+  set words [words N $id]
+  if {$invert} {
+    set words [complement $words]
+  }
+  if {![dict exists $hash $words]} {
+    return {}
+  }
+  set result {}
+  foreach candidate [dict get $hash $words] {
+    if {[dict exists $proven $id,$candidate,$invert]} {
+      lappend result $candidate
+    }
+  }
+  return $result
+}
+
+# The pairs still to prove below the roots: the walk stops at a patched net that has a proved partner or unproved
+# candidates, and goes on through the cells of the patched netlist otherwise.
+proc eco::plan_cuts {roots} {
+  variable hash
+  variable proven
+  variable refuted
+  variable rounds
+  variable least_count
+  upvar #0 eco::cells_N cells eco::driver_N driver
+  set total [expr {63 * $rounds}]
+  set visited {}
+  set pairs {}
+  set work $roots
+  while {[llength $work] > 0} {
+    set work [lassign $work id]
+    if {$id eq "" || [dict exists $visited $id]} continue
+    dict set visited $id 1
+    set words [words N $id]
+    set count [ones $words]
+    if {$count >= $least_count && $count <= $total - $least_count && ![dict exists $eco::tainted $id]} {
+      set open {}
+      set accepted 0
+      foreach invert {0 1} {
+        set key [expr {$invert ? [complement $words] : $words}]
+        if {![dict exists $hash $key]} continue
+        foreach candidate [lrange [dict get $hash $key] 0 7] {
+          if {[dict exists $proven $id,$candidate,$invert]} {
+            set accepted 1
+          } elseif {![dict exists $refuted $id,$candidate,$invert]} {
+            lappend open [list $id $candidate $invert]
+          }
+        }
+      }
+      if {$accepted} continue
+      if {[llength $open] > 0} {
+        lappend pairs {*}$open
+        continue
+      }
+    }
+    if {![info exists driver($id)]} continue
+    lassign $driver($id) cell_index pin
+    lassign [lindex $cells $cell_index] name type cell_pins
+    lassign [cell_functions $type] cell_inputs cell_outputs expressions
+    if {[dict size $expressions] == 0} continue
+    foreach {input input_id} $cell_pins {
+      if {$input ni $cell_outputs} {
+        lappend work $input_id
+      }
+    }
+  }
+  return $pairs
+}
+
+# Verilog of net id of netlist tag (N or F), as a wire expression; the cells of its cone go to eco::verilog_lines.
+proc eco::emit {tag id} {
+  variable emitted
+  if {[info exists emitted($tag,$id)]} {
+    return $emitted($tag,$id)
+  }
+  variable source_map_$tag
+  upvar #0 eco::cells_$tag cells eco::driver_$tag driver eco::source_map_$tag sources
+  variable verilog_lines
+  variable verilog_inputs
+  if {[info exists sources($id)]} {
+    lassign $sources($id) key invert
+    switch -glob -- $key {
+      constant:0 - clock:* - undriven {set value 1'b0}
+      constant:1 {set value 1'b1}
+      default {
+        if {![dict exists $verilog_inputs $key]} {
+          dict set verilog_inputs $key s_[dict size $verilog_inputs]
+        }
+        set value [dict get $verilog_inputs $key]
+      }
+    }
+    if {$invert} {
+      set value "~$value"
+    }
+    set emitted($tag,$id) $value
+    return $value
+  }
+  if {![info exists driver($id)]} {
+    set emitted($tag,$id) 1'b0
+    return 1'b0
+  }
+  lassign $driver($id) cell_index out_pin
+  lassign [lindex $cells $cell_index] name type pins
+  lassign [cell_functions $type] cell_inputs cell_outputs expressions
+  if {[dict size $expressions] == 0} {
+    error "eco: net $id of netlist $tag is driven by $name, which is neither a source nor logic"
+  }
+  variable current_overrides
+  variable current_override_nets
+  set map {}
+  foreach pin $cell_inputs {
+    dict set map %$pin% 1'b0
+  }
+  foreach {pin net} $pins {
+    if {$pin in $cell_outputs} continue
+    if {$tag eq "F" && [dict exists $current_overrides $cell_index/$pin]} {
+      set name_o [dict get $current_overrides $cell_index/$pin]
+      dict set map %$pin% [emit N [dict get $current_override_nets $name_o]]
+    } else {
+      dict set map %$pin% [emit $tag $net]
+    }
+  }
+  set wire [string tolower $tag]_$id
+  lappend verilog_lines "  wire $wire = [string map $map [dict get $expressions $out_pin]];"
+  set emitted($tag,$id) $wire
+  return $wire
+}
+
+# Proves each pair {patched_id database_id invert} with Yosys's SAT solver, in one miter: each round shows the pairs
+# that its model tells apart, which are refuted and left out of the next round, until a round finds no model. A
+# round that does not finish refutes every pair left.
+proc eco::prove_pairs {pairs folder} {
+  variable proven
+  variable refuted
+  variable emitted
+  variable verilog_lines {}
+  variable verilog_inputs {}
+  array unset emitted
+  foreach tag {N F} {
+    upvar #0 eco::source_map_$tag map
+    array unset map
+    foreach source [set eco::sources_$tag] {
+      lassign $source id key invert
+      set map($id) [list $key $invert]
+    }
+  }
+  set outputs {}
+  foreach pair $pairs {
+    lassign $pair id candidate invert
+    set left [emit N $id]
+    set right [emit F $candidate]
+    lappend outputs "([expr {$invert ? "~" : ""}]$left ^ $right)"
+  }
+  set count [llength $pairs]
+  set file [open $folder/eco_cuts.v w]
+  puts $file "// cut-point miter of the ECO stage, written by flow/eco_logic.tcl"
+  puts $file "module eco_cuts ("
+  foreach {key name} $verilog_inputs {
+    puts $file "  input $name,"
+  }
+  puts $file "  input \[$count-1:0\] excluded,"
+  puts $file "  output \[$count-1:0\] differs,"
+  puts $file "  output any"
+  puts $file ");"
+  puts $file [join $verilog_lines \n]
+  set index 0
+  foreach output $outputs {
+    puts $file "  assign differs\[$index\] = $output;"
+    incr index
+  }
+  puts $file "  assign any = |(differs & ~excluded);"
+  puts $file "endmodule"
+  close $file
+  set excluded [lrepeat $count 0]
+  for {set round 0} {1} {incr round} {
+    set mask [join [lreverse $excluded] ""]
+    set script [open $folder/eco_cuts.ys w]
+    puts $script "read_verilog $folder/eco_cuts.v"
+    puts $script "hierarchy -top eco_cuts"
+    puts $script "sat -timeout 300 -set excluded $count'b$mask -prove any 0 -show differs"
+    close $script
+    set status [catch {exec yosys -q -l $folder/eco_cuts.log -s $folder/eco_cuts.ys} message]
+    set file [open $folder/eco_cuts.log]
+    set log [read $file]
+    close $file
+    if {[string match "*SUCCESS!*" $log] && ![string match "*FAIL!*" $log]} {
+      break
+    }
+    if {![regexp {\\differs\s+\S+\s+\S+\s+([01]+)} $log -> bits] || [string length $bits] != $count} {
+      # no model to read: the proof did not finish, and nothing left is accepted
+      puts "eco: cut-point proof round $round did not finish; [llength [lsearch -all $excluded 0]] pairs left unproved"
+      set excluded [lrepeat $count 1]
+      break
+    }
+    set bits [string reverse $bits]
+    set found 0
+    for {set i 0} {$i < $count} {incr i} {
+      if {[string index $bits $i] eq "1" && [lindex $excluded $i] == 0} {
+        lset excluded $i 1
+        incr found
+      }
+    }
+    if {$found == 0} {
+      error "eco: cut-point proof found a model that tells no pair apart"
+    }
+  }
+  set accepted 0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $pairs $i] id candidate invert
+    if {[lindex $excluded $i]} {
+      dict set refuted $id,$candidate,$invert 1
+    } else {
+      dict set proven $id,$candidate,$invert 1
+      incr accepted
+    }
+  }
+  return $accepted
+}
+
+# Rounds of planning and proof, until no pair is left to prove below the roots.
+proc eco::prove_cuts {roots folder} {
+  variable proven {}
+  variable refuted {}
+  set start [clock seconds]
+  for {set round 0} {1} {incr round} {
+    if {$round == 20} {
+      error "eco: cut-point proof did not settle in 20 rounds"
+    }
+    set pairs [plan_cuts $roots]
+    if {[llength $pairs] == 0} break
+    set accepted [prove_pairs $pairs $folder]
+    puts "eco: cut-point round $round: $accepted of [llength $pairs] pairs proved"
+  }
+  puts "eco: cut points: [dict size $proven] pairs proved, [dict size $refuted] refuted ([expr {[clock seconds] - $start}] s)"
+}
+
 # --- the patch -------------------------------------------------------------------------------------------------------
 
 proc eco::centre {inst} {
@@ -978,15 +1246,16 @@ proc eco::realize {id x y} {
   set count [ones $words]
   set total [expr {63 * $rounds}]
   if {$count >= $least_count && $count <= $total - $least_count && ![dict exists $eco::tainted $id]} {
-    if {[dict exists $hash $words]} {
-      set net [nearest_net [dict get $hash $words] $x $y]
+    set direct [proven_candidates $id 0]
+    if {[llength $direct] > 0} {
+      set net [nearest_net $direct $x $y]
       dict set realized $id $net
       return $net
     }
-    set inverse [complement $words]
-    if {[dict exists $hash $inverse]} {
+    set inverted_candidates [proven_candidates $id 1]
+    if {[llength $inverted_candidates] > 0} {
       # one inverter for each database net that is needed inverted
-      set source [nearest_net [dict get $hash $inverse] $x $y]
+      set source [nearest_net $inverted_candidates $x $y]
       variable inverted
       if {![dict exists $inverted [$source getName]]} {
         set inst [new_cell INVx1_ASAP7_75t_L $x $y]
@@ -1231,7 +1500,7 @@ proc eco::sweep {} {
 }
 
 # The whole netlist change. Returns a dict of what was done.
-proc eco::apply {base_blif patched_blif} {
+proc eco::apply {base_blif patched_blif {eco_dir .}} {
   variable created {}
   variable used_spares {}
   variable realized {}
@@ -1387,6 +1656,23 @@ proc eco::apply {base_blif patched_blif} {
 
   # the change in the database
   build_hash
+  set roots {}
+  foreach key $unmatched {
+    lappend roots [pin_net N [dict get $registers_N $key] D]
+  }
+  foreach entry $changed {
+    switch [lindex $entry 0] {
+      register {lappend roots [pin_net N [dict get $registers_N [lindex $entry 1]] D]}
+      output {lappend roots [dict get $ports_N [lindex $entry 1]]}
+      memory {lappend roots [pin_net N [dict get $eco::memories_N [lindex $entry 1]] [lindex $entry 2]]}
+    }
+  }
+  dict for {pin id} $changes {
+    lappend roots $id
+  }
+  variable current_overrides $overrides
+  variable current_override_nets $override_nets
+  prove_cuts $roots $eco_dir
   variable spares {}
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && ![string match TIE* [[$inst getMaster] getName]]} {

@@ -225,3 +225,17 @@ reason = "the walker's state register uses 13 of its 16 codes, and no transition
 module = "iommu_walker"
 text = ["if (load_response) begin"]
 reason = "the pending queue answers a payload read in the cycle after it accepts it, so a walker never spends a second cycle in LOAD_WAIT"
+
+# hand-off views: the committed abstract and timing models of the revision equal the ones that 'make views-eco'
+# writes from the ECO's final database; 'make eco-src' copies views/ into the patched copy with the other sources
+[[rebuilt]]
+committed = "views/eco/lahore_iommu.lef"
+built = "$eco/views/lahore_iommu.lef"
+
+[[rebuilt]]
+committed = "views/eco/lahore_iommu_slow.lib"
+built = "$eco/views/lahore_iommu_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/lahore_iommu_fast.lib"
+built = "$eco/views/lahore_iommu_fast.lib"
