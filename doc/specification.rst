@@ -430,6 +430,19 @@ and writes it back, and every later one sees the bit in the buffered or cached k
 a notice stays cleared while the frame's key stays cached with it, so firmware that sets ``key_wb_skip`` must clear
 bits only through notices. An AXI4 write-back that fails is likewise not repeated while the key stays cached.
 
+The physical change is made on the base revision's final database by three scripted sessions (``make eco``). The
+first (``flow/eco.tcl`` with ``flow/eco_logic.tcl``) synthesizes nothing itself: it reads the base and the patched
+synthesized netlists and the database, simulates all three on the same patterns, matches registers by name, and finds
+the registers, outputs and memory pins whose function changed. Each changed cone is copied from the patched netlist
+into the database down to nets that the database already has. Such a cut point is first nominated by equal
+simulation words and then proved equal (or complementary) over the shared sources by Yosys's SAT solver; a refuted
+pair sends the copy one level further down. New gates take a spare cell of the same function within 30 um, else a new
+cell in the nearest run of filler cells; the new registers take spare flops on their clock root, so the clock tree
+gains no cell and no sink, and each joins the scan chain of its nearest neighbour. Every other cell keeps its place.
+The second session routes only the changed nets, in a scratch copy of the block in which every other signal net is
+held as fixed wiring; a held net that blocks a changed one is released and routed again. The third copies that wiring
+into the database and adds filler, extraction and the final files.
+
 The revision's RTL, testbench and reference-model changes are the patches ``eco/key_wb_skip.rtl.patch``,
 ``eco/key_wb_skip.tb.patch`` and ``eco/key_wb_skip.model.patch``; ``make eco-src`` applies them to a copy of the
 sources under ``$(FLOW_DIR)/eco/src`` and fails on a hunk that does not apply exactly. ``make eco-trace`` runs the

@@ -63,8 +63,9 @@ ECO_ORFS_WORK := $(ECO_DIR)/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/lahore_iommu/base
 ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO_ORFS_WORK)) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+# Every ECO session runs at THREADS (8 by default): the scratch route gives the same wiring again only at the same
+# count.
 ECO_OPENROAD := FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(THREADS)
-ECO_ROUTE_OPENROAD := FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 .PHONY: eco-synth eco eco-gds eco-signoff
 
@@ -120,15 +121,27 @@ $(ECO_DIR)/6_eco_placed.odb: $(ECO_DIR)/eco.stamp
 $(ECO_DIR)/eco_route.stamp: $(ECO_DIR)/6_eco_placed.odb flow/eco_route_nets.tcl FORCE
 	$(eco_stamp)
 
+# Up to three rounds, each a session of its own: status 3 asks for another round with more held nets released.
 $(ECO_DIR)/eco_scratch_routed.def: $(ECO_DIR)/eco_route.stamp
-	$(call timed,eco_route,ECO_DIR=$(ECO_DIR) $(ECO_ROUTE_OPENROAD) flow/eco_route_nets.tcl)
+	@mkdir -p $(FLOW_DIR)/logs
+	@for round in 1 2 3; do \
+	  start=$$(date +%s); \
+	  ECO_ROUTE_ROUND=$$round ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_route_nets.tcl \
+	    > $(FLOW_DIR)/logs/eco_route_$$round.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "eco_route_$$round $$seconds" >> $(FLOW_DIR)/stage_times.txt; \
+	  grep '^eco route:' $(FLOW_DIR)/logs/eco_route_$$round.log; \
+	  if [ $$status -eq 0 ]; then echo "eco_route done in round $$round"; exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -30 $(FLOW_DIR)/logs/eco_route_$$round.log; \
+	    echo "eco_route failed in round $$round"; rm -f $@; exit 1; fi; \
+	done; echo "eco_route: no round left"; rm -f $@; exit 1
 
 $(ECO_DIR)/eco_final.stamp: $(ECO_DIR)/eco_scratch_routed.def flow/eco_final.tcl flow/eco_route.tcl \
   flow/supply_vias.tcl flow/corners.tcl $(FUNC_SDC) FORCE
 	$(eco_stamp)
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_final.stamp
-	$(call timed,eco_final,ECO_DIR=$(ECO_DIR) $(ECO_ROUTE_OPENROAD) flow/eco_final.tcl)
+	$(call timed,eco_final,ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_final.tcl)
 
 eco: $(ECO_DIR)/6_final.odb
 

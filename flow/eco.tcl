@@ -4,7 +4,8 @@
 # 1_synth.v, $ECO_DIR/patched.blif from the patched RTL's), copies the changed logic into the database
 # (flow/eco_logic.tcl), places the new cells in the gaps beside their logic with every other cell where it was,
 # joins new flops to their neighbours' clock leaves and scan chains, and writes the patched database and its DEF
-# with the changed nets unrouted. flow/eco_route_nets.tcl routes those nets and writes the final files.
+# with the changed nets unrouted. flow/eco_route_nets.tcl routes those nets, and flow/eco_final.tcl writes the final
+# files.
 # Environment: FLOW_DIR; ECO_DIR (default $FLOW_DIR/eco).
 
 source flow/corners.tcl
@@ -407,31 +408,3 @@ puts "eco: [llength $added] cells added, [llength $moved] moved, [llength $resiz
 
 write_db $eco_dir/6_eco_placed.odb
 write_def $eco_dir/6_eco_placed.def
-
-# The scratch design for the route: the block without its filler cells, in which every other signal net is a
-# special net. (A window around the changed nets would grow to most of the block here: some changed nets cross it,
-# and a window that meets a memory must hold the whole memory.)
-source flow/eco_route.tcl
-set die [$block getDieArea]
-set window [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set widths {}
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    dict set widths [$layer getName] [$layer getWidth]
-  }
-}
-set sizes {}
-set fillers {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    dict set sizes [$master getName] [list [$master getWidth] [$master getHeight]]
-    if {[$master getType] eq "CORE_SPACER"} {
-      dict set fillers [$master getName] 1
-    }
-  }
-}
-lassign [eco_route::write_scratch_def $eco_dir/6_eco_placed.def $eco_dir/eco_scratch.def $rerouted $widths $window \
-  $sizes $fillers] components held kept die
-puts [format "eco: scratch design %.1f x %.1f um with %d cells, %d nets held as special nets and %d nets to route" \
-  [ord::dbu_to_microns [expr {[lindex $die 2] - [lindex $die 0]}]] \
-  [ord::dbu_to_microns [expr {[lindex $die 3] - [lindex $die 1]}]] $components $held $kept]
