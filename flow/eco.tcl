@@ -103,7 +103,70 @@ proc connected_centre {inst at} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# The free place nearest to x y for a cell of width: a run of filler cells in one row, on the site grid.
+# Clock wiring on M1 and M2 (and the vias from M1), by row: no new cell goes under it. The clock tree is frozen, so the
+# ECO route cannot move a clock net, and a new cell's pin under a clock wire could not be reached (on run r6's
+# revision, a buffer placed under a leaf net's M2 wire left a short in every round of the route).
+set clock_blocks {}
+set clock_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2}} continue
+      incr clock_shapes
+      set row_y [expr {([$shape yMin] / $row_height) * $row_height}]
+      for {set y $row_y} {$y < [$shape yMax]} {incr y $row_height} {
+        dict lappend clock_blocks $y [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+}
+puts "eco: $clock_shapes clock wire shapes on M1 and M2 kept clear of new cells"
+
+# The runs of filler cells in a row between left and right, less the clock wiring over them, as {left right}.
+proc clear_runs {row_y left right} {
+  global clock_blocks
+  set runs [list [list $left $right]]
+  if {![dict exists $clock_blocks $row_y]} {
+    return $runs
+  }
+  foreach block [dict get $clock_blocks $row_y] {
+    lassign $block block_left block_right
+    set kept {}
+    foreach run $runs {
+      lassign $run run_left run_right
+      if {$block_right <= $run_left || $block_left >= $run_right} {
+        lappend kept $run
+        continue
+      }
+      if {$block_left > $run_left} {
+        lappend kept [list $run_left $block_left]
+      }
+      if {$block_right < $run_right} {
+        lappend kept [list $block_right $run_right]
+      }
+    }
+    set runs $kept
+  }
+  return $runs
+}
+
+# The free place nearest to x y for a cell of width: a run of filler cells in one row, clear of clock wiring, on the
+# site grid.
 proc free_place {x y width} {
   global rows occupants row_height
   set best {}
@@ -112,6 +175,7 @@ proc free_place {x y width} {
     set dy [expr {abs($row_y + $row_height / 2 - $y)}]
     if {$dy > [ord::microns_to_dbu 30] || ($best_cost ne {} && $dy >= $best_cost)} continue
     lassign $row row_left row_right orient site
+    set filler_runs {}
     set run_left ""
     set run_right ""
     foreach occupant [expr {[dict exists $occupants $row_y] ? [dict get $occupants $row_y] : {}}] {
@@ -122,31 +186,26 @@ proc free_place {x y width} {
         }
         set run_right $right
       } else {
-        if {$run_left ne "" && $run_right - $run_left >= $width} {
-          set place [expr {min(max($x - $width / 2, $run_left), $run_right - $width)}]
-          set place [expr {$row_left + (($place - $row_left) / $site) * $site}]
-          if {$place < $run_left} {
-            incr place $site
-          }
-          if {$place + $width <= $run_right} {
-            set cost [expr {$dy + abs($place + $width / 2 - $x)}]
-            if {$best_cost eq {} || $cost < $best_cost} {
-              set best [list $place $row_y $orient]
-              set best_cost $cost
-            }
-          }
+        if {$run_left ne ""} {
+          lappend filler_runs [list $run_left $run_right]
         }
         set run_left [expr {$filler ? $left : ""}]
         set run_right [expr {$filler ? $right : ""}]
       }
     }
-    if {$run_left ne "" && $run_right - $run_left >= $width} {
-      set place [expr {min(max($x - $width / 2, $run_left), $run_right - $width)}]
-      set place [expr {$row_left + (($place - $row_left) / $site) * $site}]
-      if {$place < $run_left} {
-        incr place $site
-      }
-      if {$place + $width <= $run_right} {
+    if {$run_left ne ""} {
+      lappend filler_runs [list $run_left $run_right]
+    }
+    foreach filler_run $filler_runs {
+      foreach run [clear_runs $row_y {*}$filler_run] {
+        lassign $run run_left run_right
+        if {$run_right - $run_left < $width} continue
+        set place [expr {min(max($x - $width / 2, $run_left), $run_right - $width)}]
+        set place [expr {$row_left + (($place - $row_left) / $site) * $site}]
+        if {$place < $run_left} {
+          incr place $site
+        }
+        if {$place + $width > $run_right} continue
         set cost [expr {$dy + abs($place + $width / 2 - $x)}]
         if {$best_cost eq {} || $cost < $best_cost} {
           set best [list $place $row_y $orient]
@@ -375,6 +434,68 @@ foreach net [$block getNets] {
   }
 }
 
+# Held nets with wiring on M1 or M2 over a new cell or a spare cell taken into use: their wires would block the new
+# pins, which the route cannot reach without moving them, so they are routed again with the changed nets from the
+# first round of the route (flow/eco_route_nets.tcl). Clock nets never lie there (see the placement above).
+set new_boxes {}
+set new_insts [lmap name $added {$block findInst $name}]
+foreach {name type} $spares {
+  # a spare flop that became a register has that register's name now
+  if {[$block findInst $name] ne "NULL"} {
+    lappend new_insts [$block findInst $name]
+  }
+}
+dict for {key entry} $new_registers {
+  lappend new_insts [lindex $entry 0]
+}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend new_boxes $y [list [$box xMin] [$box xMax]]
+  }
+}
+set prereleased {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found 0
+  while {!$found && [$itr getNextPath $path]} {
+    while {!$found && [$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2}} continue
+      set row_y [expr {([$shape yMin] / $row_height) * $row_height}]
+      for {set y $row_y} {!$found && $y < [$shape yMax]} {incr y $row_height} {
+        if {![dict exists $new_boxes $y]} continue
+        foreach box [dict get $new_boxes $y] {
+          if {[$shape xMin] < [lindex $box 1] && [$shape xMax] > [lindex $box 0]} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$found} {
+    dict set prereleased [$net getName] 1
+  }
+}
+set file [open $eco_dir/reports/eco_prereleased_nets.txt w]
+puts $file [join [lsort [dict keys $prereleased]] \n]
+close $file
+puts "eco: [dict size $prereleased] held nets with M1 or M2 wiring over new cells, routed again with the changed nets"
+
 set report [open $eco_dir/reports/eco_changes.txt w]
 puts $report "# ECO changes against the base database, written by flow/eco.tcl."
 puts $report "cells_added [llength $added]"
@@ -384,6 +505,7 @@ puts $report "cells_removed [llength $removed]"
 puts $report "spare_cells_used [expr {[llength $spares] / 2}]"
 puts $report "fillers_removed $removed_fill"
 puts $report "nets_rerouted [dict size $rerouted]"
+puts $report "nets_prereleased [dict size $prereleased]"
 foreach name $added {
   puts $report "added $name [[[$block findInst $name] getMaster] getName]"
 }

@@ -1,7 +1,8 @@
 # Route session of the ECO stage, one round. It writes $ECO_DIR/eco_scratch.def, the patched block
 # ($ECO_DIR/6_eco_placed.def) without its filler cells, in which every signal net is held as special wiring except the
 # nets to route: the changed nets of $ECO_DIR/reports/eco_changes.txt and the held nets that earlier rounds released
-# ($ECO_DIR/reports/eco_released_nets.txt). It routes those and writes $ECO_DIR/eco_scratch_routed.def.
+# ($ECO_DIR/reports/eco_released_nets.txt, which starts as the list of held nets with wiring over new cells that
+# flow/eco.tcl writes). It routes those and writes $ECO_DIR/eco_scratch_routed.def.
 #
 # The router cannot move a held net. Where a violation is left between a routed net and a held signal net (a new pin
 # under a held wire, say), that held net is added to the released list, and the session exits with status 3; the
@@ -37,7 +38,7 @@ while {[gets $changes line] >= 0} {
 close $changes
 set released_file $eco_dir/reports/eco_released_nets.txt
 if {$round == 1} {
-  close [open $released_file w]
+  file copy -force $eco_dir/reports/eco_prereleased_nets.txt $released_file
 }
 set released {}
 set file [open $released_file]
