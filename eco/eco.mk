@@ -136,12 +136,25 @@ $(ECO_DIR)/eco_scratch_routed.def: $(ECO_DIR)/eco_route.stamp
 	    echo "eco_route failed in round $$round"; rm -f $@; exit 1; fi; \
 	done; echo "eco_route: no round left"; rm -f $@; exit 1
 
-$(ECO_DIR)/eco_final.stamp: $(ECO_DIR)/eco_scratch_routed.def flow/eco_final.tcl flow/eco_route.tcl \
+# The whole block routed again, as the base's repair stage does, at the routers' thread count.
+$(ECO_DIR)/eco_route_block.stamp: $(ECO_DIR)/6_eco_placed.odb flow/eco_route_block.tcl flow/corners.tcl \
+  flow/wire_rc.tcl $(FUNC_SDC) FORCE
+	$(eco_stamp)
+
+$(ECO_DIR)/6_eco_routed.odb: $(ECO_DIR)/eco_route_block.stamp
+	$(call timed,eco_route_block,ECO_DIR=$(ECO_DIR) \
+	  FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route_block.tcl)
+
+# ECO_ROUTE selects the route: nets (the changed nets alone, in a scratch copy) or block (the whole block).
+ECO_ROUTE ?= block
+ECO_ROUTED := $(if $(filter block,$(ECO_ROUTE)),$(ECO_DIR)/6_eco_routed.odb,$(ECO_DIR)/eco_scratch_routed.def)
+
+$(ECO_DIR)/eco_final.stamp: $(ECO_ROUTED) flow/eco_final.tcl flow/eco_route.tcl \
   flow/supply_vias.tcl flow/corners.tcl $(FUNC_SDC) FORCE
 	$(eco_stamp)
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_final.stamp
-	$(call timed,eco_final,ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_final.tcl)
+	$(call timed,eco_final,ECO_ROUTE=$(ECO_ROUTE) ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_final.tcl)
 
 eco: $(ECO_DIR)/6_final.odb
 

@@ -1,20 +1,17 @@
-# Final session of the ECO stage: the wiring of the changed nets from the scratch route
-# ($ECO_DIR/eco_scratch_routed.def) goes into the patched database ($ECO_DIR/6_eco_placed.odb); then filler,
-# checks, the final files, extraction and timing at both corners, as flow/final.tcl does for the base.
+# Final session of the ECO stage. With ECO_ROUTE=nets, the wiring of the changed nets from the scratch route
+# ($ECO_DIR/eco_scratch_routed.def) goes into the patched database ($ECO_DIR/6_eco_placed.odb); with ECO_ROUTE=block it
+# reads the block routed again ($ECO_DIR/6_eco_routed.odb). Then filler, checks, the final files, extraction and
+# timing at both corners, as flow/final.tcl does for the base.
 
 source flow/corners.tcl
 source flow/eco_route.tcl
 set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$::env(FLOW_DIR)/eco"}]
-read_db $eco_dir/6_eco_placed.odb
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/lahore_iommu.func.sdc
-source $platform/setRC.tcl
-
-# the changed nets, from the ECO's list
-set rerouted {}
-set changes [open $eco_dir/reports/eco_changes.txt]
+# ECO_ROUTE: nets (the changed nets routed in a scratch copy, flow/eco_route_nets.tcl) or block (the whole block
+# routed again, flow/eco_route_block.tcl)
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "nets"}]
 set summary {}
+set changes [open $eco_dir/reports/eco_changes.txt]
+set rerouted {}
 while {[gets $changes line] >= 0} {
   lassign [split $line " "] kind name
   if {$kind eq "net"} {
@@ -24,36 +21,53 @@ while {[gets $changes line] >= 0} {
   }
 }
 close $changes
-# held nets that the scratch route released, and routed again
-set file [open $eco_dir/reports/eco_released_nets.txt]
-set released 0
-foreach name [split [string trim [read $file]] \n] {
-  if {$name ne ""} {
-    dict set rerouted $name 1
-    incr released
-  }
-}
-close $file
-lappend summary "nets_released $released"
+lappend summary "route $route_mode"
 
-# vias that the scratch route made go into this block too
-lassign [eco_route::split_def $eco_dir/eco_scratch_routed.def] before routed_entries after
-eco_route::add_vias $before
-
-set routed_wires 0
-foreach {name entry} $routed_entries {
-  if {![dict exists $rerouted $name]} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: routed net $name is not in the patched database"
+if {$route_mode eq "block"} {
+  read_db $eco_dir/6_eco_routed.odb
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc constraints/lahore_iommu.func.sdc
+  source $platform/setRC.tcl
+} elseif {$route_mode eq "nets"} {
+  read_db $eco_dir/6_eco_placed.odb
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc constraints/lahore_iommu.func.sdc
+  source $platform/setRC.tcl
+  # held nets that the scratch route released, and routed again
+  set file [open $eco_dir/reports/eco_released_nets.txt]
+  set released 0
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+      dict set rerouted $name 1
+      incr released
+    }
   }
-  eco_route::encode_wire $net $entry
-  incr routed_wires
+  close $file
+  lappend summary "nets_released $released"
+
+  # vias that the scratch route made go into this block too
+  lassign [eco_route::split_def $eco_dir/eco_scratch_routed.def] before routed_entries after
+  eco_route::add_vias $before
+
+  set routed_wires 0
+  foreach {name entry} $routed_entries {
+    if {![dict exists $rerouted $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: routed net $name is not in the patched database"
+    }
+    eco_route::encode_wire $net $entry
+    incr routed_wires
+  }
+  if {$routed_wires != [dict size $rerouted]} {
+    error "eco: $routed_wires of [dict size $rerouted] changed nets came back routed"
+  }
+  puts "eco: wiring of $routed_wires nets copied from the scratch route"
+} else {
+  error "eco: ECO_ROUTE must be nets or block, not $route_mode"
 }
-if {$routed_wires != [dict size $rerouted]} {
-  error "eco: $routed_wires of [dict size $rerouted] changed nets came back routed"
-}
-puts "eco: wiring of $routed_wires nets copied from the scratch route"
 
 # supply vias, filler and placement
 source flow/supply_vias.tcl
