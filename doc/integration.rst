@@ -366,7 +366,8 @@ Facts that do not depend on a run:
 
 * Ports, pins, pin order, outline and clock tree are the base revision's. The ECO starts from the base's final
   database, and its sign-off compares these with the base and allows no difference other than the spare flops that
-  take the names of the new registers.
+  take the names of the new registers. The ECO routes the whole block again, so the clock tree keeps its cells, sinks
+  and connections but not its wires: its insertion delay is measured again for the revision (table below).
 * The change adds three flops: the ``CONTROL`` bit on ``apb_pclk`` and the two flops of its synchronizer on
   ``core_clk``. They are spare flops placed in the base revision, which already hang on clock leaves, so the clock
   tree gains no cell and no sink. The ECO adds or moves at most 300 cells (Specification, section ECO revision).

@@ -29,6 +29,7 @@ r4    b00d6d8 (24)   detailed route, stopped   +10.8 (grt)  0.0 (grt)    -6.7   
 r5    b00d6d8 (24)   GDS, make signoff         +8.0         0.0          +4.1     0              7     20,830 um2, 59%
 r5e   b00d6d8 (24)   r5, final stage again     +8.0         0.0          +4.1     0              0     20,830 um2, 59%
 r6    9dc3fa1 (24)   GDS, make signoff         +3.0         0.0          +5.3     0              0     20,804 um2, 58%
+r7    9dc3fa1 (24)   GDS, make signoff-base    +3.0         0.0          +5.3     0              0     20,804 um2, 58%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -49,4 +50,5 @@ r5's repaired database through the final stage of commit 16f3b19. For r5, r5e an
 DRC counts the cuts of its marker group. Run r6 (``r6_run.rst``, paths in ``r6_paths.rst``) is ``make`` from an empty
 build folder in a clean worktree, stage by stage as its fixes landed (synthesis to detailed route of commit 9dc3fa1,
 the repair stage of f7c65ca, final stage and ``make signoff`` of d55eaef), with the RTL of 9dc3fa1 (walker
-``level`` reset and the walk cache's compare tag).
+``level`` reset and the walk cache's compare tag). Run r7 (``r7_run.rst``) is ``make gds`` from an empty build folder at commit e31eddf,
+which pins the thread counts, and ``make signoff-base`` at e87fa9a; every database equals r6's byte for byte.
