@@ -195,11 +195,13 @@ own-checks: $(FLOW_DIR)/6_final.odb
 	  echo "$$check $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/own_checks.txt; \
 	done; exit $$status
 
-# Both revisions: the base to GDS first, then the base's sign-off and the ECO revision's stages and sign-off side by
-# side (eco/eco.mk). Each revision's own checks and the command read the same final database and run side by side.
-# The target fails if either revision fails.
+# Both revisions: the base to GDS, then the ECO revision's stages to GDS (eco/eco.mk) beside the base's views, then
+# both sign-offs side by side, each beside its own checks. The ECO's route of the whole block (about 30 GB at
+# ROUTE_THREADS) runs with no sign-off beside it: together they overran the machine's 48 GB. The target fails if
+# either revision fails.
 signoff:
 	$(MAKE) --no-print-directory $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -j2 views-base eco-gds
 	$(MAKE) --no-print-directory -k -j2 signoff-base eco-signoff
 
 signoff-base: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds views-base

@@ -1,14 +1,15 @@
 # ECO revision key_wb_skip
 # The frozen RTL, testbench, reference model and stimuli stay as they are. The revision's changes are patches in
 # eco/, which this rule applies with 'patch -p1' to a copy of rtl/, tb/, model/ and tests/ under $(FLOW_DIR)/eco/src,
-# together with design.json, constraints/ and signoff/, so that the copy is a project root that the sign-off command
-# can judge.
+# together with design.json and every other folder that it or the sign-off configuration names (doc/, flow/,
+# constraints/, signoff/, views/), so that the copy is a project root that the sign-off command can judge.
 # A hunk that does not apply exactly, without fuzz, fails the rule.
 
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/key_wb_skip.rtl.patch eco/key_wb_skip.tb.patch eco/key_wb_skip.model.patch
-ECO_INPUTS := $(shell find rtl tb model tests signoff constraints views -type f) design.json runs/signoff.csv
+ECO_COPIED := rtl tb model tests signoff constraints views doc flow
+ECO_INPUTS := $(shell find $(ECO_COPIED) -type f) design.json runs/signoff.csv
 ECO_TRACE_DIR = $(abspath $(ECO_DIR))/trace
 ECO_BASE_TRACE_DIR = $(abspath $(ECO_DIR))/base_trace
 # stimuli that leave CONTROL.key_wb_skip clear, whose traces must not change
@@ -16,10 +17,10 @@ ECO_SAME_CASES := $(filter-out tests/cases/key_wb_skip%,$(sort $(wildcard tests/
 
 .PHONY: eco-src eco-trace eco-trace-base eco-trace-same eco-bench
 
-$(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_INPUTS)
+$(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_INPUTS) eco/eco.mk
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -R rtl tb model tests signoff constraints views design.json $(ECO_SRC)/
+	cp -R $(ECO_COPIED) design.json $(ECO_SRC)/
 	mkdir -p $(ECO_SRC)/runs
 	cp runs/signoff.csv $(ECO_SRC)/runs/
 	for patch_file in $(ECO_PATCHES); do \
