@@ -216,5 +216,21 @@ signoff-base: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds views-base
 	  cat $(FLOW_DIR)/own_checks.txt; \
 	  exit $$status
 
+# The release bars of both revisions (signoff run --release), on what make signoff built and judged, side by side,
+# each in a folder of its own. Nothing may be open.
+.PHONY: release release-base release-eco
+release:
+	$(MAKE) --no-print-directory -k -j2 release-base release-eco
+
+release-base: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(FLOW_DIR)/logs
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(THREADS) --release --out $(FLOW_DIR)/release 2>&1 | \
+	  tee $(FLOW_DIR)/logs/release.log
+
+release-eco: $(ECO_SRC)/applied.txt $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
+	@mkdir -p $(FLOW_DIR)/logs
+	( cd $(ECO_SRC) && signoff run signoff/lahore_iommu_eco.toml -j $(THREADS) --release \
+	  --out $(abspath $(ECO_DIR))/release ) 2>&1 | tee $(FLOW_DIR)/logs/eco_release.log
+
 clean:
 	rm -rf $(FLOW_DIR)
