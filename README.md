@@ -14,13 +14,19 @@ green, IOTLB light blue, registers grey).
 
 ## Status
 
-Run r6 is signed off: `make signoff` on its final database gives `SIGNOFF PASS lahore_iommu: 27 passed`, and every
-one of the project's own checks passes (insertion delay, SLVT share, floorplan and scan check, scan shift, four-state
-simulation, netlist trace). r6 was built from an empty build folder, stage by stage as its fixes landed, and its
-final stage and sign-off ran at commit d55eaef; every stage's content stamp matches that commit. The sign-off's
-`lock` item was not applicable in that run's worktree and passes when run alone from the checkout. The run and its
-figures are recorded in `runs/r6_run.rst`, its worst paths in `runs/r6_paths.rst`, and `runs/signoff.csv` was
-written by its sign-off run.
+The base revision is signed off. Run r6 gave `SIGNOFF PASS lahore_iommu` with every one of the project's own checks
+passing (insertion delay, SLVT share, floorplan and scan check, scan shift, four-state simulation, netlist trace).
+Run r7 rebuilt it from an empty build folder at commit e31eddf, which pins the thread counts, and every database
+equals r6's byte for byte; `make signoff-base` at commit e87fa9a on that folder gave `SIGNOFF PASS lahore_iommu: 29
+passed` (with `lock` 2 of 2 and the committed base views `rebuilt` 3 of 3) and every own check passed. The figures
+below are r7's sign-off figures, which are r6's; the runs are recorded in `runs/r6_run.rst` and `runs/r7_run.rst`,
+the worst paths in `runs/r6_paths.rst`, and `runs/signoff.csv` was written by r7's sign-off run.
+
+The ECO revision `key_wb_skip` is not signed off. Its patches pass their trace match and bench on the RTL; on r6's
+database its stages copied the change in with every cut point proved (`equiv` passes, 6 of 6, on the placed ECO
+database), placed 126 new cells beside their logic with no base cell moved, and routed the block with no router
+violation; that build folder was lost with its machine before the revision's views, own checks and sign-off ran
+(`runs/eco_r6_run.rst`). Its views are not yet committed under `views/eco/`, and release 1.0 has not been made.
 
 The RTL was frozen at commit b00d6d8 with its outline (die 241.056 x 151.470 um, core 238.896 x 149.310 um). Two
 RTL changes followed, each with a failing check as its reason: the walker's `level` got a reset (four-state
@@ -28,13 +34,13 @@ simulation), and the walk cache registers only the variable bits of its compare 
 
 ## Targets and results
 
-| target (specification) | limit | result (run r6, commit d55eaef) |
+| target (specification) | limit | result (runs r6 and r7, sign-off at commit e87fa9a) |
 |---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 27 checks passed |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks passed (r7) |
 | cells after synthesis | about 50,000 (100,000 planned) | 53,179 with the 17 macros; 49,164 cells without buffers and ties on the final database |
 | `PENDING_DEPTH` | 24 to 40 | 24 |
 | outline (frozen) | 1.6:1, 52% at freeze; die 36,505 to 36,520 um2, core 35,662 to 35,677 um2 | die 241.056 x 151.470 um (36,513 um2), core 238.896 x 149.310 um (35,670 um2); 52.3% starting, 58.3% placed |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps at SS, +148.4 ps at TT, +209.1 ps at FF |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps at SS, +137.9 ps at TT, +192.9 ps at FF, over every endpoint |
 | hold at SS and FF, 10 ps | slack >= 0 | +22.9 ps at SS, +12.3 ps at TT, +5.3 ps at FF, in both modes |
 | `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | `shift` setup +671.5 ps at SS; removal +9.7 ps at FF |
 | insertion delay | <= 350 ps | 333.0 ps at SS, 236.8 ps at FF |
@@ -63,21 +69,24 @@ Closed:
   `iommu_command.sv` 146 and `iommu_walker.sv` 434 are proved to change no output (`make mutant-proof`);
 - the flow from synthesis to GDS and the hand-off views, each stage a script of the project's that saves its
   database; the outline fixed at RTL freeze; supply vias checked at the power grid and final stages;
-- sign-off of the base revision (run r6).
+- sign-off of the base revision (runs r6 and r7) and its committed views (`views/base/`);
+- the ECO revision's patches, trace match and bench on the RTL, and its netlist change with every cut point proved
+  (`equiv` passes on r6's placed ECO database).
 
 Open:
 
-- the ECO revision `key_wb_skip`: its RTL, testbench and model patches pass their trace match and bench on the RTL,
-  and `flow/eco.tcl` copies the change into the database, but its equivalence check fails on five registers and its
-  route of the changed nets has not converged (tried on r5e only); no ECO database is signed off;
-- the hand-off views of r6 and the release;
-- the repair stage routes the whole block again (61 minutes, about 30 GB on r6): routing only the touched nets failed
-  in three attempts with this build of the router (`runs/r6_run.rst`);
+- sign-off of the ECO revision `key_wb_skip` (its route of the whole block was clean on r6's database; its views,
+  own checks and sign-off have not run on a kept database), and its views under `views/eco/`;
+- release 1.0: one uninterrupted `make signoff` from an empty build folder, then `make release` and the tag;
+- the ECO routes the whole block again: routing only its touched nets did not converge in three attempts
+  (`runs/eco_r6_run.rst`), and the base's repair stage likewise routes the whole block again (61 minutes, about
+  30 GB on r6; `runs/r6_run.rst`);
+- OpenSTA warns (STA-1650) about two renamed spare flops' names while reading the ECO's SPEF; cause not found;
 - the mutant of `iommu_walker.sv` 430 is neither caught nor proved: it shows only when a read response arrives for a
   walker whose read was not yet issued, which AXI4 forbids;
 - four points of the `rtl` check (a 24-input population count) rest on its random runs, not on a proof;
 - 70 flops whose outputs nothing reads are kept at module ports by the hierarchical synthesis;
-- a single uninterrupted `make signoff` from an empty build folder at one commit.
+- CI takes about 27 minutes under load, over the 20 minutes aimed at.
 
 ## Building and testing
 
