@@ -112,6 +112,7 @@ cells, detailed placement, the floorplan and scan check and the SLVT share), the
 | `make views` | the hand-off views of both revisions: GDS, abstract LEF, a Liberty timing model for each corner (each written in a session of its own, from the `func` SDC without its driving cell), netlist, SPEF and the SDC of each mode, in `build/flow/views/` (base) and `build/flow/eco/views/` (ECO); `views-base` and `views-eco` write one |
 | `make own-checks` | insertion delay, SLVT share and floorplan check of the final database, scan shift, four-state and netlist trace simulations |
 | `make signoff` | both revisions: the base to GDS, then side by side the base's views, own checks and sign-off (`make signoff-base`) and the ECO revision's stages, views, own checks and sign-off (`make eco-signoff`); `FLOW_DIR` selects another build folder |
+| `make release` | after `make signoff`, the release bars of both revisions (`signoff run --release`), side by side, in `build/flow/release/` and `build/flow/eco/release/` |
 | `make scan-shift-check`, `four-state-check`, `trace-check` | the own checks on a broken input, which must fail |
 | `make picture` | the layout picture of the placed block |
 | `make bench-depths` | the testbench at `PENDING_DEPTH` 24 and 40 |
