@@ -86,7 +86,6 @@ Open:
   walker whose read was not yet issued, which AXI4 forbids;
 - four points of the `rtl` check (a 24-input population count) rest on its random runs, not on a proof;
 - 70 flops whose outputs nothing reads are kept at module ports by the hierarchical synthesis;
-- CI takes about 27 minutes under load, over the 20 minutes aimed at.
 
 ## Building and testing
 
@@ -102,7 +101,7 @@ It runs `signoff run signoff/lahore_iommu.toml --only lock,design,bench,mutants,
 mutants that change no output), `make ci-flow`
 (synthesis, floorplan, power grid, scan swap, global placement, scan stitching and the scan enable root buffer, spare
 cells, detailed placement, the floorplan and scan check and the SLVT share), then
-`signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist.
+`signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist. On a clean clone of commit c744d4a, with an empty HOME and the base flow running beside it, `.ci/run` passed its 5 steps in 812 s.
 
 | target | what it does |
 |---|---|
