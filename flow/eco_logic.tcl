@@ -1423,6 +1423,7 @@ proc eco::realize_register {key} {
     dict set created $name [list $x $y]
     [$inst findITerm CLK] connect [[$sibling findITerm CLK] getNet]
   }
+  module_path $name
   set neighbour [nearest_register $root $x $y]
   if {$neighbour eq ""} {
     error "eco: no scan flop on $root near new register $name"
@@ -1433,6 +1434,32 @@ proc eco::realize_register {key} {
   dict set new_registers $key [list $inst [$neighbour getName] $spare]
   [$inst findITerm D] connect [realize [dict get $pins D] $x $y]
   return $inst
+}
+
+# The database keeps the module instances of the synthesized netlist (empty modules; every cell is in the top
+# module, under its full name). OpenSTA finds a cell by a name with dividers, as in a SPEF name map, by walking those
+# module instances: a new register under a module instance that the base does not have (the new synchronizer) is
+# not found, and the SPEF reader drops its parasitics (warning STA-1650). So the module instances along a new
+# register's name are created where missing, with an empty module named as the database names its own
+# ("eco$<top>.<path>", where the synthesized netlist has "<type>$<top>.<path>").
+proc eco::module_path {name} {
+  set block [ord::get_db_block]
+  set module [$block getTopModule]
+  set path [$module getName]
+  set parts [split $name /]
+  foreach part [lrange $parts 0 end-1] {
+    append path . $part
+    set child [$module findModInst $part]
+    if {$child eq "NULL" || $child eq ""} {
+      set master [odb::dbModule_create $block "eco\$$path"]
+      if {$master eq "NULL" || $master eq ""} {
+        error "eco: module eco\$$path for new register $name could not be created"
+      }
+      set child [odb::dbModInst_create $module $master $part]
+      puts "eco: module instance [$child getHierarchicalName] created for new register $name"
+    }
+    set module [$child getMaster]
+  }
 }
 
 # Connects iterm to net, and keeps the net it leaves for the sweep.
