@@ -138,8 +138,8 @@ $(ECO_DIR)/eco_scratch_routed.def: $(ECO_DIR)/eco_route.stamp
 	done; echo "eco_route: no round left"; rm -f $@; exit 1
 
 # The whole block routed again, as the base's repair stage does, at the routers' thread count.
-$(ECO_DIR)/eco_route_block.stamp: $(ECO_DIR)/6_eco_placed.odb flow/eco_route_block.tcl flow/corners.tcl \
-  flow/wire_rc.tcl $(FUNC_SDC) FORCE
+$(ECO_DIR)/eco_route_block.stamp: $(ECO_DIR)/6_eco_placed.odb flow/eco_route_block.tcl flow/eco_wires.tcl \
+  flow/corners.tcl flow/wire_rc.tcl $(FUNC_SDC) FORCE
 	$(eco_stamp)
 
 $(ECO_DIR)/6_eco_routed.odb: $(ECO_DIR)/eco_route_block.stamp
@@ -150,7 +150,7 @@ $(ECO_DIR)/6_eco_routed.odb: $(ECO_DIR)/eco_route_block.stamp
 ECO_ROUTE ?= block
 ECO_ROUTED := $(if $(filter block,$(ECO_ROUTE)),$(ECO_DIR)/6_eco_routed.odb,$(ECO_DIR)/eco_scratch_routed.def)
 
-$(ECO_DIR)/eco_final.stamp: $(ECO_ROUTED) flow/eco_final.tcl flow/eco_route.tcl \
+$(ECO_DIR)/eco_final.stamp: $(ECO_ROUTED) flow/eco_final.tcl flow/eco_route.tcl flow/eco_wires.tcl \
   flow/supply_vias.tcl flow/corners.tcl $(FUNC_SDC) FORCE
 	$(eco_stamp)
 
@@ -188,6 +188,11 @@ eco-insertion-delay: $(ECO_DIR)/6_final.odb
 
 eco-vt-share: $(ECO_DIR)/6_final.odb
 	VT_ODB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/vt_share.tcl
+
+# the wire check of flow/eco_wires.tcl on the final database with one net's wires taken away, where it must fail
+.PHONY: eco-wires-check
+eco-wires-check: $(ECO_DIR)/6_final.odb
+	ECO_WIRES_ODB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/eco_wires_bad.tcl
 
 eco-floorplan: $(ECO_DIR)/6_final.odb
 	CHECK_ODB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl

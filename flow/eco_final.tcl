@@ -89,6 +89,10 @@ lappend summary "fillers_added [expr {$fillers_after - $fillers_before}]"
 global_connect
 check_placement -verbose
 
+# every signal net with two or more pins has wires
+source flow/eco_wires.tcl
+eco_wires::check $block
+
 # final database and hand-off files, written before extraction, which drops the router's patches
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def

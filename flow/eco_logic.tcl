@@ -1187,7 +1187,31 @@ proc eco::nearest_net {ids x y} {
       set best_cost $cost
     }
   }
-  return $best
+  return [behind_port_buffer $best]
+}
+
+# An input port's net feeds only its port buffer, which the flow puts between every input and the logic. A new cell
+# that needs the port's value takes the buffer's output, which carries the same value, and never the port's net.
+proc eco::behind_port_buffer {net} {
+  set input 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set input 1
+    }
+  }
+  if {!$input} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        return $output
+      }
+    }
+  }
+  error "eco: input port net [$net getName] has no port buffer to take its value from"
 }
 
 # A new cell of master type near x y: a spare cell of the same function within reach, or a new instance.

@@ -1,7 +1,11 @@
 # Route session of the ECO stage, whole block: reads $ECO_DIR/6_eco_placed.odb, whose changed nets have no wires,
-# and routes the block again as the repair stage of the base does (flow/route_repair.tcl): the incremental global
-# route with pin access computed again takes up every net, and the detailed router routes the whole block. It writes
-# $ECO_DIR/6_eco_routed.odb.
+# and routes the block again: pin access, a global route of every net with the layers and capacities of
+# flow/global_route.tcl, and the detailed route of the whole block. It writes $ECO_DIR/6_eco_routed.odb, and fails if
+# a signal net with two or more pins is left without wires.
+#
+# An incremental global route (as the base's repair stage uses, which starts it before it changes the netlist) gave
+# no guides to the 106 nets that flow/eco.tcl had created in an earlier session: the detailed router left them
+# unrouted and still reported no violation, and the sign-off's lvs and parasitics checks found them open (run r9).
 #
 # This is the ECO's route while routing only the changed nets in a scratch copy of the block does not converge (see
 # flow/eco_route_nets.tcl): the clock tree keeps its cells, sinks and connections, but its wires, like every other
@@ -24,27 +28,20 @@ set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
 
-global_route -start_incremental
-# Each changed net leaves one pin and joins it again, so that the incremental global route takes it as changed.
 set changed 0
 set file [open $eco_dir/reports/eco_changes.txt]
 while {[gets $file line] >= 0} {
   if {![regexp {^net (\S+)$} $line -> name]} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {[$block findNet $name] eq "NULL"} {
     error "eco route: changed net $name is not in the database"
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
   }
   incr changed
 }
 close $file
 puts "eco route: $changed changed nets"
 pin_access
-global_route -end_incremental -congestion_report_file $eco_dir/reports/eco_congestion.rpt
+global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $eco_dir/reports/eco_congestion.rpt \
+  -verbose
 
 set route_arguments [list -verbose 1 -output_drc $eco_dir/reports/eco_route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_arguments
@@ -60,3 +57,5 @@ write_db $eco_dir/6_eco_routed.odb
 if {$violations > 0} {
   error "eco route: $violations routing violations left"
 }
+source flow/eco_wires.tcl
+eco_wires::check $block
