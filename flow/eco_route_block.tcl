@@ -1,11 +1,13 @@
-# Route session of the ECO stage, whole block: reads $ECO_DIR/6_eco_placed.odb, whose changed nets have no wires,
-# and routes the block again: pin access, a global route of every net with the layers and capacities of
-# flow/global_route.tcl, and the detailed route of the whole block. It writes $ECO_DIR/6_eco_routed.odb, and fails if
-# a signal net with two or more pins is left without wires.
+# Route session of the ECO stage, whole block: reads $ECO_DIR/6_eco_placed.odb and routes the block again as the
+# base's route stages do: every signal net's wires are taken up, pin access, a global route of every net with the
+# layers and capacities of flow/global_route.tcl, and the detailed route of the whole block. It writes
+# $ECO_DIR/6_eco_routed.odb, and fails if a signal net with two or more pins is left without wires.
 #
-# An incremental global route (as the base's repair stage uses, which starts it before it changes the netlist) gave
-# no guides to the 106 nets that flow/eco.tcl had created in an earlier session: the detailed router left them
-# unrouted and still reported no violation, and the sign-off's lvs and parasitics checks found them open (run r9).
+# Two other forms failed on run r9's base (runs/r9_run.rst). An incremental global route (as the base's repair stage
+# uses, which starts it before it changes the netlist) gave no guides to the 106 nets that flow/eco.tcl had created
+# in an earlier session: the detailed router left them unrouted and still reported no violation. A global route
+# with the other nets' wires kept routed only the changed nets, and the detailed router then stopped in its second
+# iteration (DRT-1231: a pin of a kept net without an access point).
 #
 # This is the ECO's route while routing only the changed nets in a scratch copy of the block does not converge (see
 # flow/eco_route_nets.tcl): the clock tree keeps its cells, sinks and connections, but its wires, like every other
@@ -39,6 +41,16 @@ while {[gets $file line] >= 0} {
 }
 close $file
 puts "eco route: $changed changed nets"
+set taken 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken
+  }
+}
+puts "eco route: wires of $taken nets taken up"
 pin_access
 global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $eco_dir/reports/eco_congestion.rpt \
   -verbose
