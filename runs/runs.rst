@@ -30,6 +30,8 @@ r5    b00d6d8 (24)   GDS, make signoff         +8.0         0.0          +4.1   
 r5e   b00d6d8 (24)   r5, final stage again     +8.0         0.0          +4.1     0              0     20,830 um2, 59%
 r6    9dc3fa1 (24)   GDS, make signoff         +3.0         0.0          +5.3     0              0     20,804 um2, 58%
 r7    9dc3fa1 (24)   GDS, make signoff-base    +3.0         0.0          +5.3     0              0     20,804 um2, 58%
+r8    9dc3fa1 (24)   repair stage, lost        --           --           --       0              --    --
+r9    9dc3fa1 (24)   GDS, base views           +3.0 (final) 0.0          +5.3     0              --    20,804 um2, 58%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -51,4 +53,8 @@ DRC counts the cuts of its marker group. Run r6 (``r6_run.rst``, paths in ``r6_p
 build folder in a clean worktree, stage by stage as its fixes landed (synthesis to detailed route of commit 9dc3fa1,
 the repair stage of f7c65ca, final stage and ``make signoff`` of d55eaef), with the RTL of 9dc3fa1 (walker
 ``level`` reset and the walk cache's compare tag). Run r7 (``r7_run.rst``) is ``make gds`` from an empty build folder at commit e31eddf,
-which pins the thread counts, and ``make signoff-base`` at e87fa9a; every database equals r6's byte for byte.
+which pins the thread counts, and ``make signoff-base`` at e87fa9a; every database equals r6's byte for byte. Run r8 was ``make gds`` from an empty build folder at commit d27c06d on a new machine; the machine was
+replaced while its repair stage ran, and nothing of it was kept. Run r9 (``r9_run.rst``) is ``make gds`` from an
+empty build folder at commit c744d4a on the machine after that: its base views equal r6's byte for byte, and its
+figures are its final stage's own; its base sign-off was stopped, so its DRC column is empty. r9 also holds the ECO
+revision's passes on that base, with their sign-off runs.
