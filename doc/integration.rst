@@ -379,21 +379,25 @@ Facts that do not depend on a run:
 * Firmware that sets ``CONTROL.key_wb_skip`` must clear reference and change bits only through key-change notices
   (see `Firmware`_).
 
-Figures of the ECO revision that come from its own run:
+Figures of the ECO revision from its own run (run r9, fourth ECO pass, commit 999f06a). The revision is not signed
+off: its sign-off fails on setup and slew, both at SS (Runs, record of run r9).
 
-================================================== ====================
-figure                                             ECO revision
-================================================== ====================
-sign-off verdict                                   to be measured
-cells added or moved (at most 300)                 to be measured
-nets rerouted                                      to be measured
-setup slack at SS, hold slack at FF                to be measured
-port margins                                       to be measured
-insertion delay, mean arrival at port registers    to be measured
-scan chain lengths and inversions                  to be measured
-power (workload, TT)                               to be measured
-static IR drop, VDD and VSS                        to be measured
-================================================== ====================
+================================================== ==========================================================
+figure                                             ECO revision (run r9, fourth pass)
+================================================== ==========================================================
+sign-off verdict                                   FAIL: 27 passed; setup -4.5 ps at SS on one endpoint, and
+                                                   15 pins over the 0.32 ns slew limit at SS
+cells added or moved (at most 300)                 129 added (3 of them renamed spare flops), 0 moved, 0 resized
+nets rerouted                                      35,541 (the whole block is routed again)
+setup slack at SS, hold slack at FF                -4.5 ps, +2.0 ps
+port margins                                       not measured for the revision
+insertion delay, mean arrival at port registers    ``core_clk`` 333.7 ps at SS and 237.8 ps at FF (latest sink);
+                                                   mean arrival at port registers not measured for the revision
+scan chain lengths and inversions                  2 chains of 594 flops, 12 of 595, 1 of 597, 1 of 733; the
+                                                   two of 594 shift without inversion, the other 14 inverted
+power (workload, TT)                               120.70 mW
+static IR drop, VDD and VSS                        1.93%, 1.58%
+================================================== ==========================================================
 
 Firmware
 --------

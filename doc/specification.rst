@@ -438,13 +438,17 @@ into the database down to nets that the database already has. Such a cut point i
 simulation words and then proved equal (or complementary) over the shared sources by Yosys's SAT solver; a refuted
 pair sends the copy one level further down. New gates take a spare cell of the same function within 30 um, else a new
 cell in the nearest run of filler cells; the new registers take spare flops on their clock root, so the clock tree
-gains no cell and no sink, and each joins the scan chain of its nearest neighbour. Every other cell keeps its place.
-The second session routes the block again, as the base's repair stage does: pin access, an incremental global
-route that takes up every net, and the detailed router over the whole block (``flow/eco_route_block.tcl``). Routing
-only the changed nets, in a scratch copy of the block in which every other signal net is held as fixed wiring and a
-held net that blocks a changed one is released into the next round (``flow/eco_route_nets.tcl``, ``make eco
-ECO_ROUTE=nets``), left violations in every form tried on run r6's revision (Runs, record of the ECO on r6). The
-third session adds filler, extraction and the final files.
+gains no cell and no sink, and each joins the scan chain of its nearest neighbour. A copied gate that needs an input
+port's value takes the port buffer's output, never the port's net. Every other cell keeps its place. The second
+session routes the block again, as the base's route stages do: every signal net's wires are taken up, then pin
+access, a global route of every net and the detailed router over the whole block (``flow/eco_route_block.tcl``); it
+fails if a signal net with two or more pins is left without wires. Routing only the changed nets failed in every
+form tried: in a scratch copy of the block in which every other signal net is held as fixed wiring and a held net
+that blocks a changed one is released into the next round (``flow/eco_route_nets.tcl``, ``make eco
+ECO_ROUTE=nets``), violations were left (Runs, record of the ECO on r6); in the block itself, with the other nets'
+wires kept, the router stopped on a kept pin without access points (Runs, record of run r9). The third session adds
+filler, checks the wires again, and writes the final files and the extraction. The ECO has no repair of timing or
+slew after its route.
 
 The revision's RTL, testbench and reference-model changes are the patches ``eco/key_wb_skip.rtl.patch``,
 ``eco/key_wb_skip.tb.patch`` and ``eco/key_wb_skip.model.patch``; ``make eco-src`` applies them to a copy of the

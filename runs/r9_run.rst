@@ -103,4 +103,51 @@ route, so that the router routes the whole block from new guides, as the base's 
 ECO revision, pass 4 (commit 999f06a)
 -------------------------------------
 
-RESULTS_PASS_4
+The ECO stage's result was pass 3's. The block route took up the wires of 63,965 nets, routed all 64,309 signal
+nets in the global route (695,653 um of guides, no overflow) and in the detailed route from 18,504 violations after
+its first iteration to none (1,861 s); the wire check found every signal net with two or more pins wired, in the
+route and in the final stage (168 filler cells added, 436 taken out by the ECO stage). ``make eco-signoff`` (1,218
+s, own checks beside it)::
+
+    SIGNOFF FAIL lahore_iommu_eco (not signed off): 27 passed; failed: slack, electrical; not applicable: lock,
+    antenna, levels, faults, record
+
+        fail setup/func/SS: -0.004519 ns (at least 0), u_command/inval_page[6]$_DFF_P_/QN to
+             u_miss/walkers/key_fill_valid$_SDFFE_PN0P_/D; 1 of 21145 endpoints miss, by 0.004519 ns in all
+        fail slew/func/SS: 15 pins over; worst eco_cell_206/B 0.3411 ns (at most 0.32), u_regs/_3119_/A2 0.3374 ns
+             (at most 0.32)
+
+(and the same slew item in ``shift``). ``routing`` (6 of 6, no open net, no router violation), ``lvs`` (7 of 7),
+``parasitics`` (3 of 3), ``electrical`` port buffers, ``equiv``, ``frozen``, ``goals``, ``drc``, ``rtl``, ``gatesim``,
+``ir``, ``power`` and ``rebuilt`` pass, and every own check of the revision passed.
+
+================================== =====================================================================
+figure (sign-off, pass 4)          value
+================================== =====================================================================
+cells added, moved, resized        129 added (126 new cells and 3 spare flops renamed), 0 moved, 0 resized;
+                                   26 removed (23 dead cells and the 3 spare flops' old names)
+goal: cells added or moved         129 (at most 300)
+nets rerouted                      35,541 (the whole block was routed again)
+setup slack                        -4.5 ps at SS, +132.9 ps at TT, +195.5 ps at FF
+hold slack                         +27.6 ps at SS, +2.0 ps at FF
+wire, vias                         578,938 um; no router violation, no DRC violation in the sampled windows
+power (workload, TT)               120.70 mW
+static IR drop                     1.93% VDD, 1.58% VSS
+insertion delay (own check)        ``core_clk`` 333.7 ps at SS, 237.8 ps at FF; ``apb_pclk`` 180.6 / 126.9 ps
+scan chains (own check)            16 chains: 2 of 594, 12 of 595, 1 of 597 (chain 3, with the two synchronizer
+                                   flops), 1 of 733 (chain 15, with the ``CONTROL`` bit); shift simulation passes
+================================== =====================================================================
+
+The failing path is a path of the base (the walker's key fill from the invalidation page compare), whose slack was
++3.0 ps in the base; the new route made its wires 7.5 ps slower. The slew misses are on nets that the route made
+longer, one of them at a new cell's input. The ECO has no repair after its route: the base gets its last
+picoseconds from its repair stage (slew, setup and hold repair on the routed database, then the whole block routed
+again), and the same step after the ECO's route, within the goal of 300 cells, is what is left to sign the revision
+off.
+
+What was not run
+----------------
+
+The base's sign-off on r9 (stopped, see above), ``make release``, and an uninterrupted ``make signoff`` from an
+empty build folder. A second build from an empty folder (at commit 10ec187, in a clean clone) was started and
+stopped in its detailed route, when the ECO's route had to run instead (memory).

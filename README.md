@@ -22,11 +22,15 @@ passed` (with `lock` 2 of 2 and the committed base views `rebuilt` 3 of 3) and e
 below are r7's sign-off figures, which are r6's; the runs are recorded in `runs/r6_run.rst` and `runs/r7_run.rst`,
 the worst paths in `runs/r6_paths.rst`, and `runs/signoff.csv` was written by r7's sign-off run.
 
-The ECO revision `key_wb_skip` is not signed off. Its patches pass their trace match and bench on the RTL; on r6's
-database its stages copied the change in with every cut point proved (`equiv` passes, 6 of 6, on the placed ECO
-database), placed 126 new cells beside their logic with no base cell moved, and routed the block with no router
-violation; that build folder was lost with its machine before the revision's views, own checks and sign-off ran
-(`runs/eco_r6_run.rst`). Its views are not yet committed under `views/eco/`, and release 1.0 has not been made.
+The ECO revision `key_wb_skip` is not signed off. Run r9 rebuilt the base from an empty build folder on this
+machine at commit c744d4a (its base views equal the committed ones byte for byte) and took the ECO through four
+passes (`runs/r9_run.rst`). In the fourth (commit 999f06a) the ECO copied the change in with every cut point proved,
+added 129 cells (3 of them renamed spare flops) with no base cell moved or resized, and routed the whole block again with no router violation
+and no open net; its sign-off gives `SIGNOFF FAIL lahore_iommu_eco: 27 passed; failed: slack, electrical`, with `equiv`, `frozen`, `goals` (129 cells added or moved, at most 300), `routing`, `lvs` and every own check passing. The two failures are setup at SS (-4.5 ps on the base's path from
+`u_command/inval_page[6]` to `u_miss/walkers/key_fill_valid`, which the new route lengthened) and slew at SS (15 pins
+over 0.32 ns, worst 0.341 ns on a new cell's input): the ECO has no repair step after its route, and one (repair of
+slew, setup and hold as the base's repair stage does, then the whole block routed again) is the next step. The
+revision's views under `views/eco/` are that pass's. Release 1.0 has not been made.
 
 The RTL was frozen at commit b00d6d8 with its outline (die 241.056 x 151.470 um, core 238.896 x 149.310 um). Two
 RTL changes followed, each with a failing check as its reason: the walker's `level` got a reset (four-state
@@ -70,22 +74,21 @@ Closed:
 - the flow from synthesis to GDS and the hand-off views, each stage a script of the project's that saves its
   database; the outline fixed at RTL freeze; supply vias checked at the power grid and final stages;
 - sign-off of the base revision (runs r6 and r7) and its committed views (`views/base/`);
-- the ECO revision's patches, trace match and bench on the RTL, and its netlist change with every cut point proved
-  (`equiv` passes on r6's placed ECO database).
+- the ECO revision's patches, trace match and bench on the RTL, its netlist change with every cut point proved
+  (`equiv` passes), and its route with every net wired (`routing`, `lvs` and `parasitics` pass on r9's fourth pass).
 
 Open:
 
-- sign-off of the ECO revision `key_wb_skip` (its route of the whole block was clean on r6's database; its views,
-  own checks and sign-off have not run on a kept database), and its views under `views/eco/`;
+- sign-off of the ECO revision `key_wb_skip`: setup (-4.5 ps at SS) and slew (15 pins at SS) fail after its route,
+  which has no repair step yet (run r9, fourth pass);
 - release 1.0: one uninterrupted `make signoff` from an empty build folder, then `make release` and the tag;
-- the ECO routes the whole block again: routing only its touched nets did not converge in three attempts
-  (`runs/eco_r6_run.rst`), and the base's repair stage likewise routes the whole block again (61 minutes, about
-  30 GB on r6; `runs/r6_run.rst`);
-- OpenSTA warns (STA-1650) about two renamed spare flops' names while reading the ECO's SPEF; cause not found;
+- the ECO routes the whole block again: routing only its touched nets failed in four forms (three in
+  `runs/eco_r6_run.rst`, the fourth in `runs/r9_run.rst`), and the base's repair stage likewise routes the whole
+  block again (61 minutes, about 30 GB on r6; `runs/r6_run.rst`);
 - the mutant of `iommu_walker.sv` 430 is neither caught nor proved: it shows only when a read response arrives for a
   walker whose read was not yet issued, which AXI4 forbids;
 - four points of the `rtl` check (a 24-input population count) rest on its random runs, not on a proof;
-- 70 flops whose outputs nothing reads are kept at module ports by the hierarchical synthesis;
+- 70 flops whose outputs nothing reads are kept at module ports by the hierarchical synthesis.
 
 ## Building and testing
 
@@ -112,7 +115,7 @@ cells, detailed placement, the floorplan and scan check and the SLVT share), the
 | `make own-checks` | insertion delay, SLVT share and floorplan check of the final database, scan shift, four-state and netlist trace simulations |
 | `make signoff` | both revisions: the base to GDS, then side by side the base's views, own checks and sign-off (`make signoff-base`) and the ECO revision's stages, views, own checks and sign-off (`make eco-signoff`); `FLOW_DIR` selects another build folder |
 | `make release` | after `make signoff`, the release bars of both revisions (`signoff run --release`), side by side, in `build/flow/release/` and `build/flow/eco/release/` |
-| `make scan-shift-check`, `four-state-check`, `trace-check` | the own checks on a broken input, which must fail |
+| `make scan-shift-check`, `four-state-check`, `trace-check`, `eco-wires-check` | the own checks on a broken input, which must fail (`eco-wires-check`: the ECO route's wire check on its final database with one net's wires taken away) |
 | `make picture` | the layout picture of the placed block |
 | `make bench-depths` | the testbench at `PENDING_DEPTH` 24 and 40 |
 | `make mutant-proof` | the proofs that surviving mutants change no output of their module |
