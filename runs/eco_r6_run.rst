@@ -77,5 +77,6 @@ What was not run
 
 That build folder was lost with its machine before the revision's views, own checks and sign-off ran, so no ECO
 database has a sign-off verdict from this record. While reading the ECO's SPEF, OpenSTA warned (STA-1650) about the
-names of the two renamed spare flops of ``u_regs/key_wb_skip_synchronizer``; the cause was not found before the
-folder was lost.
+names of the two renamed spare flops of ``u_regs/key_wb_skip_synchronizer``; its cause was found in run r9
+(``r9_run.rst``), and commit 10ec187 removes it. The block route of this record also left the 106 nets that the ECO
+stage had created without wires, which its router did not count as violations; r9's sign-off found them.
