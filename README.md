@@ -104,7 +104,7 @@ It runs `signoff run signoff/lahore_iommu.toml --only lock,design,bench,mutants,
 mutants that change no output), `make ci-flow`
 (synthesis, floorplan, power grid, scan swap, global placement, scan stitching and the scan enable root buffer, spare
 cells, detailed placement, the floorplan and scan check and the SLVT share), then
-`signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist. On a clean clone of commit c744d4a, with an empty HOME and the base flow running beside it, `.ci/run` passed its 5 steps in 812 s.
+`signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist. On a clean clone of commit 9de8ef5, with an empty HOME, `.ci/run` passed its 5 steps in 940 s (812 s at c744d4a).
 
 | target | what it does |
 |---|---|
