@@ -146,9 +146,20 @@ $(ECO_DIR)/6_eco_routed.odb: $(ECO_DIR)/eco_route_block.stamp
 	$(call timed,eco_route_block,ECO_DIR=$(ECO_DIR) \
 	  FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route_block.tcl)
 
-# ECO_ROUTE selects the route: nets (the changed nets alone, in a scratch copy) or block (the whole block).
+# The repair after the block's route (slew, setup and hold on the routed wires, then the block routed again), as the
+# base's repair stage, at the routers' thread count.
+$(ECO_DIR)/eco_repair.stamp: $(ECO_DIR)/6_eco_routed.odb flow/eco_repair.tcl flow/eco_wires.tcl flow/corners.tcl \
+  flow/wire_rc.tcl $(FUNC_SDC) FORCE
+	$(eco_stamp)
+
+$(ECO_DIR)/6_eco_repaired.odb: $(ECO_DIR)/eco_repair.stamp
+	$(call timed,eco_repair,ECO_DIR=$(ECO_DIR) \
+	  FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_repair.tcl)
+
+# ECO_ROUTE selects the route: nets (the changed nets alone, in a scratch copy) or block (the whole block, then the
+# repair).
 ECO_ROUTE ?= block
-ECO_ROUTED := $(if $(filter block,$(ECO_ROUTE)),$(ECO_DIR)/6_eco_routed.odb,$(ECO_DIR)/eco_scratch_routed.def)
+ECO_ROUTED := $(if $(filter block,$(ECO_ROUTE)),$(ECO_DIR)/6_eco_repaired.odb,$(ECO_DIR)/eco_scratch_routed.def)
 
 $(ECO_DIR)/eco_final.stamp: $(ECO_ROUTED) flow/eco_final.tcl flow/eco_route.tcl flow/eco_wires.tcl \
   flow/supply_vias.tcl flow/corners.tcl $(FUNC_SDC) FORCE

@@ -1,7 +1,7 @@
 # Final session of the ECO stage. With ECO_ROUTE=nets, the wiring of the changed nets from the scratch route
 # ($ECO_DIR/eco_scratch_routed.def) goes into the patched database ($ECO_DIR/6_eco_placed.odb); with ECO_ROUTE=block it
-# reads the block routed again ($ECO_DIR/6_eco_routed.odb). Then filler, checks, the final files, extraction and
-# timing at both corners, as flow/final.tcl does for the base.
+# reads the block routed again and repaired ($ECO_DIR/6_eco_repaired.odb, flow/eco_repair.tcl). Then filler,
+# checks, the final files, extraction and timing at both corners, as flow/final.tcl does for the base.
 
 source flow/corners.tcl
 source flow/eco_route.tcl
@@ -24,7 +24,15 @@ close $changes
 lappend summary "route $route_mode"
 
 if {$route_mode eq "block"} {
-  read_db $eco_dir/6_eco_routed.odb
+  # the block routed again and repaired (flow/eco_repair.tcl), whose changes join the summary
+  set file [open $eco_dir/reports/eco_repair_changes.txt]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(repair_cells_\S+|cells_added_or_moved_with_eco) (\d+)$} $line -> kind count]} {
+      lappend summary "$kind $count"
+    }
+  }
+  close $file
+  read_db $eco_dir/6_eco_repaired.odb
   set block [ord::get_db_block]
   set ::clock_tree_built 1
   read_sdc constraints/lahore_iommu.func.sdc
