@@ -57,8 +57,8 @@ compares them with the rebuilt ones.
 Selection rule. A chip build selects a revision by choosing its views folder: ``views/base/`` with
 ``$(FLOW_DIR)/views/`` for the base revision, or ``views/eco/`` with ``$(FLOW_DIR)/eco/views/`` for the ECO revision.
 Every view of one chip build (GDS, LEF, Liberty, netlist, SPEF and SDC) comes from the one revision so chosen, and
-none from the other. The base revision is the one signed off. The ECO revision is ready for selection only when its
-own sign-off run passes.
+none from the other. Both revisions have passed their own sign-off runs: the base in run r7, the ECO revision in run
+r9's fifth ECO pass (Runs).
 
 The SRAM macros have typical views only, so every timing and power figure that rests on them, in the views as here,
 is an estimate.
@@ -379,24 +379,25 @@ Facts that do not depend on a run:
 * Firmware that sets ``CONTROL.key_wb_skip`` must clear reference and change bits only through key-change notices
   (see `Firmware`_).
 
-Figures of the ECO revision from its own run (run r9, fourth ECO pass, commit 999f06a). The revision is not signed
-off: its sign-off fails on setup and slew, both at SS (Runs, record of run r9).
+Figures of the ECO revision from its own run (run r9, fifth ECO pass, commit 337b2cc): ``make eco-signoff`` gave
+``SIGNOFF PASS lahore_iommu_eco`` (Runs, record of run r9).
 
 ================================================== ==========================================================
-figure                                             ECO revision (run r9, fourth pass)
+figure                                             ECO revision (run r9, fifth pass)
 ================================================== ==========================================================
-sign-off verdict                                   FAIL: 27 passed; setup -4.5 ps at SS on one endpoint, and
-                                                   15 pins over the 0.32 ns slew limit at SS
-cells added or moved (at most 300)                 129 added (3 of them renamed spare flops), 0 moved, 0 resized
-nets rerouted                                      35,541 (the whole block is routed again)
-setup slack at SS, hold slack at FF                -4.5 ps, +2.0 ps
+sign-off verdict                                   PASS: 29 passed (lock, antenna, levels, faults and record
+                                                   not applicable)
+cells added, moved, resized (goal: at most 300)    136 added (3 of them renamed spare flops, 7 repair
+                                                   buffers), 1 moved, 2 resized; 137 added or moved
+nets rerouted                                      35,496 (the whole block is routed again)
+setup slack at SS, hold slack at FF                +14.9 ps, +4.8 ps
 port margins                                       not measured for the revision
-insertion delay, mean arrival at port registers    ``core_clk`` 333.7 ps at SS and 237.8 ps at FF (latest sink);
+insertion delay, mean arrival at port registers    ``core_clk`` 333.5 ps at SS and 237.7 ps at FF (latest sink);
                                                    mean arrival at port registers not measured for the revision
 scan chain lengths and inversions                  2 chains of 594 flops, 12 of 595, 1 of 597, 1 of 733; the
                                                    two of 594 shift without inversion, the other 14 inverted
 power (workload, TT)                               120.70 mW
-static IR drop, VDD and VSS                        1.93%, 1.58%
+static IR drop, VDD and VSS                        1.93%, 1.57%
 ================================================== ==========================================================
 
 Firmware

@@ -6,7 +6,7 @@ What ran
 
 r9 is ``make gds`` and ``make eco-synth`` from an empty build folder, in the checkout at commit c744d4a, on a machine
 of the same kind as before (15 cores, 48 GB) that had replaced the earlier one; then ``make views-base``, and the ECO
-stages, views and sign-off of the ECO revision three times, at the commits named below. Thread counts are the
+stages, views and sign-off of the ECO revision in five passes, at the commits named below. Thread counts are the
 Makefile's pinned ones (8 from synthesis to global route, 14 for detailed route, the repair stage and the final
 stage; 8 for every ECO session but the block route, at 14).
 
@@ -145,9 +145,57 @@ picoseconds from its repair stage (slew, setup and hold repair on the routed dat
 again), and the same step after the ECO's route, within the goal of 300 cells, is what is left to sign the revision
 off.
 
+ECO revision, pass 5 (commit 337b2cc)
+-------------------------------------
+
+Commit 337b2cc adds the ECO's repair session (``flow/eco_repair.tcl``) between the block route and the final stage,
+which now reads its database. The ECO stage and the block route stood as in pass 4 (their inputs did not change);
+``make eco`` ran the repair and the final stage. On a fresh extraction of pass 4's routed wires the repair read what
+the sign-off had read (setup -4.5 ps at SS on one endpoint, 15 pins over the slew limit, worst slack -21.1 ps), and
+made these changes:
+
+* slew (to 10% under the limit, the scan enable's case analysis lifted): 1 cell resized, 3 buffers on 3 nets;
+* setup (5 ps margin): 1 cell swapped to a faster threshold voltage, which took the endpoint from -4.5 to +7.7 ps;
+* hold (5 ps margin, the resets' hold exceptions lifted): 4 hold buffers on 8 endpoints between +2.0 and +5 ps at FF.
+
+Legalization with every other cell held moved the 9 cells by 3.0 um at most, and then pin access and the
+incremental global route routed the whole block again, as in the base's repair stage: 18,798 violations after the
+first iteration, 0 at the end (2,555 s for the session, peak 30.4 GB). On its own fresh extraction: setup +14.9 ps at
+SS and +188.6 ps at FF, hold +23.1 ps at SS and +4.3 ps at FF, no pin over the slew limit (worst slack 36.9 ps), and
+every signal net with two or more pins wired. The final stage took 146 s, GDS and the revision's views 272 s.
+``make eco-signoff`` (1,303 s, own checks beside it, 686 s)::
+
+    SIGNOFF PASS lahore_iommu_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+``lock`` is not applicable because the sign-off runs from the patched copy in the build folder, where no lock is
+found; the base's sign-off compares the lock from the checkout. ``record`` wrote the revision's 17 figures to
+``runs/signoff.csv``. Every own check of the revision passed: insertion delay (113 s), SLVT share, floorplan, scan
+shift (16 chains, 989 shift cycles), four-state and the netlist trace of the revision's stimuli.
+
+================================== =====================================================================
+figure (sign-off, pass 5)          value
+================================== =====================================================================
+cells added, moved, resized        136 added (126 new cells, 3 spare flops renamed, 7 repair buffers), 1 moved,
+                                   2 resized; 26 removed (23 dead cells and the 3 spare flops' old names)
+goal: cells added or moved         137 (at most 300)
+nets rerouted                      35,496 (the whole block was routed again)
+setup slack                        +14.9 ps at SS, +134.6 ps at TT, +194.0 ps at FF; ``shift`` +682.6 ps at SS
+hold slack                         +30.1 ps at SS, +13.8 ps at TT, +4.8 ps at FF
+slew                               no pin over 0.32 ns; worst 0.283 ns at SS
+wire, vias                         578,865 um, 690,882 vias; no router violation, no DRC violation in the
+                                   sampled windows
+power (workload, TT)               120.70 mW
+static IR drop                     1.93% VDD, 1.57% VSS
+insertion delay (own check)        ``core_clk`` 333.5 ps at SS, 237.7 ps at FF; ``apb_pclk`` 179.8 / 125.5 ps
+scan chains (own check)            16 chains: 2 of 594, 12 of 595, 1 of 597, 1 of 733; shift simulation passes
+================================== =====================================================================
+
+The committed views under ``views/eco/`` are this pass's (commit 337b2cc), and the sign-off's ``rebuilt`` passed 3
+of 3 on them.
+
 What was not run
 ----------------
 
-The base's sign-off on r9 (stopped, see above), ``make release``, and an uninterrupted ``make signoff`` from an
-empty build folder. A second build from an empty folder (at commit 10ec187, in a clean clone) was started and
+The base's sign-off on r9 (stopped, see above) and ``make release``. The uninterrupted ``make signoff`` from an
+empty build folder is run r10. A second build from an empty folder (at commit 10ec187, in a clean clone) was started and
 stopped in its detailed route, when the ECO's route had to run instead (memory).

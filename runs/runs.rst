@@ -32,6 +32,7 @@ r6    9dc3fa1 (24)   GDS, make signoff         +3.0         0.0          +5.3   
 r7    9dc3fa1 (24)   GDS, make signoff-base    +3.0         0.0          +5.3     0              0     20,804 um2, 58%
 r8    9dc3fa1 (24)   repair stage, lost        --           --           --       0              --    --
 r9    9dc3fa1 (24)   GDS, base views           +3.0 (final) 0.0          +5.3     0              --    20,804 um2, 58%
+r9e   9dc3fa1+ECO    ECO, make eco-signoff     +14.9        0.0          +4.8     0              0     20,643 um2, 58%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -57,4 +58,6 @@ which pins the thread counts, and ``make signoff-base`` at e87fa9a; every databa
 replaced while its repair stage ran, and nothing of it was kept. Run r9 (``r9_run.rst``) is ``make gds`` from an
 empty build folder at commit c744d4a on the machine after that: its base views equal r6's byte for byte, and its
 figures are its final stage's own; its base sign-off was stopped, so its DRC column is empty. r9 also holds the ECO
-revision's passes on that base, with their sign-off runs.
+revision's passes on that base, with their sign-off runs; row r9e is the ECO revision's fifth pass (commit 337b2cc,
+with the repair after its route), whose figures are its sign-off's (RTL: the frozen RTL with the revision's patch,
+area: cells and macros as the sign-off counts them).

@@ -22,15 +22,17 @@ passed` (with `lock` 2 of 2 and the committed base views `rebuilt` 3 of 3) and e
 below are r7's sign-off figures, which are r6's; the runs are recorded in `runs/r6_run.rst` and `runs/r7_run.rst`,
 the worst paths in `runs/r6_paths.rst`, and `runs/signoff.csv` was written by r7's sign-off run.
 
-The ECO revision `key_wb_skip` is not signed off. Run r9 rebuilt the base from an empty build folder on this
-machine at commit c744d4a (its base views equal the committed ones byte for byte) and took the ECO through four
-passes (`runs/r9_run.rst`). In the fourth (commit 999f06a) the ECO copied the change in with every cut point proved,
-added 129 cells (3 of them renamed spare flops) with no base cell moved or resized, and routed the whole block again with no router violation
-and no open net; its sign-off gives `SIGNOFF FAIL lahore_iommu_eco: 27 passed; failed: slack, electrical`, with `equiv`, `frozen`, `goals` (129 cells added or moved, at most 300), `routing`, `lvs` and every own check passing. The two failures are setup at SS (-4.5 ps on the base's path from
-`u_command/inval_page[6]` to `u_miss/walkers/key_fill_valid`, which the new route lengthened) and slew at SS (15 pins
-over 0.32 ns, worst 0.341 ns on a new cell's input): the ECO has no repair step after its route, and one (repair of
-slew, setup and hold as the base's repair stage does, then the whole block routed again) is the next step. The
-revision's views under `views/eco/` are that pass's. Release 1.0 has not been made.
+The ECO revision `key_wb_skip` is signed off. Run r9 rebuilt the base from an empty build folder on this machine at
+commit c744d4a (its base views equal the committed ones byte for byte) and took the ECO through five passes
+(`runs/r9_run.rst`). In the fifth (commit 337b2cc) the ECO copied the change in with every cut point proved, routed
+the whole block again, and then repaired it as the base's repair stage does (slew, setup and hold on the extracted
+wires, then the block routed again): `make eco-signoff` gave `SIGNOFF PASS lahore_iommu_eco: 29 passed` (lock,
+antenna, levels, faults and record not applicable), and every own check of the revision passed. It added 136 cells
+(3 of them renamed spare flops, 7 of them the repair's buffers), moved 1 and resized 2: 137 added or moved, of at
+most 300. The revision's views under `views/eco/` are that pass's. The sign-off's `lock` check is not applicable
+for the revision, because it runs from the patched copy in the build folder, where it finds no lock; the base's
+sign-off compares it. Release 1.0 has not been made: run r10, one `make signoff` and `make release` from an empty
+build folder in a clean clone of commit 337b2cc, is the release run.
 
 The RTL was frozen at commit b00d6d8 with its outline (die 241.056 x 151.470 um, core 238.896 x 149.310 um). Two
 RTL changes followed, each with a failing check as its reason: the walker's `level` got a reset (four-state
@@ -38,29 +40,29 @@ simulation), and the walk cache registers only the variable bits of its compare 
 
 ## Targets and results
 
-| target (specification) | limit | result (runs r6 and r7, sign-off at commit e87fa9a) |
-|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks passed (r7) |
-| cells after synthesis | about 50,000 (100,000 planned) | 53,179 with the 17 macros; 49,164 cells without buffers and ties on the final database |
-| `PENDING_DEPTH` | 24 to 40 | 24 |
-| outline (frozen) | 1.6:1, 52% at freeze; die 36,505 to 36,520 um2, core 35,662 to 35,677 um2 | die 241.056 x 151.470 um (36,513 um2), core 238.896 x 149.310 um (35,670 um2); 52.3% starting, 58.3% placed |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps at SS, +137.9 ps at TT, +192.9 ps at FF, over every endpoint |
-| hold at SS and FF, 10 ps | slack >= 0 | +22.9 ps at SS, +12.3 ps at TT, +5.3 ps at FF, in both modes |
-| `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | `shift` setup +671.5 ps at SS; removal +9.7 ps at FF |
-| insertion delay | <= 350 ps | 333.0 ps at SS, 236.8 ps at FF |
-| full scan | every flop on a chain | 16 chains of 594, 595 and 732 flops, ordered by clock leaf; shift simulation passes |
-| hold buffers | reported | 7,376 at the clock tree stage (r5: 10,832), 3,136 of them on scan inputs only |
-| SLVT share | <= 25% of cells | 16.8% of 63,159 cells |
-| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7, no overflow; 575,523 um; no router violation |
-| slew, capacitance | 0.32 ns, library limits | no pin over; worst slew 0.288 ns at SS |
-| static IR drop | <= 3% per rail | 1.93% VDD, 1.57% VSS |
-| DRC, LVS, antenna | clean | no DRC marker in 80 windows; LVS (metal traced to pins) passes; ASAP7 has no antenna rules |
-| equivalence, netlist against RTL | proved | `equiv` passes; `rtl` passes with 4 of 30,658 points resting on the check's random runs |
-| power (workload, TT) | reported | 120.63 mW, most of it in the macros as their Liberty views give it (the specification budgets 45 mW for them) |
-| hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 cycles | 1000, 6 |
-| mutants, coverage | 85% all and 70% control; 90% | 28 of 30 and 19 of 20; 99.93% of lines |
-| four-state simulation | no control output unknown after reset | passes (70,741 checks), and fails with the core reset tied |
-| trace match | identical port traces | 19 of 19 stimuli on the RTL and on the final netlist |
+| target (specification) | limit | result (runs r6 and r7, sign-off at commit e87fa9a) | ECO revision (run r9, fifth ECO pass, sign-off at commit 337b2cc) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks passed (r7) | `SIGNOFF PASS`, 29 checks passed |
+| cells after synthesis | about 50,000 (100,000 planned) | 53,179 with the 17 macros; 49,164 cells without buffers and ties on the final database | 53,517 with the 17 macros; 136 cells added, 1 moved, 2 resized, 26 removed on the base's final database (137 added or moved, at most 300) |
+| `PENDING_DEPTH` | 24 to 40 | 24 | 24 |
+| outline (frozen) | 1.6:1, 52% at freeze; die 36,505 to 36,520 um2, core 35,662 to 35,677 um2 | die 241.056 x 151.470 um (36,513 um2), core 238.896 x 149.310 um (35,670 um2); 52.3% starting, 58.3% placed | the base's (frozen); 58.4% placed |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps at SS, +137.9 ps at TT, +192.9 ps at FF, over every endpoint | +14.9 ps at SS, +134.6 ps at TT, +194.0 ps at FF |
+| hold at SS and FF, 10 ps | slack >= 0 | +22.9 ps at SS, +12.3 ps at TT, +5.3 ps at FF, in both modes | +30.1 ps at SS, +13.8 ps at TT, +4.8 ps at FF, in both modes |
+| `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | `shift` setup +671.5 ps at SS; removal +9.7 ps at FF | `shift` setup +682.6 ps at SS |
+| insertion delay | <= 350 ps | 333.0 ps at SS, 236.8 ps at FF | 333.5 ps at SS, 237.7 ps at FF |
+| full scan | every flop on a chain | 16 chains of 594, 595 and 732 flops, ordered by clock leaf; shift simulation passes | 16 chains of 594, 595, 597 and 733 flops; shift simulation passes |
+| hold buffers | reported | 7,376 at the clock tree stage (r5: 10,832), 3,136 of them on scan inputs only | the base's, and 4 more from the ECO's repair |
+| SLVT share | <= 25% of cells | 16.8% of 63,159 cells | 16.8% of 63,269 cells |
+| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7, no overflow; 575,523 um; no router violation | M2 to M7, the whole block routed again; 578,865 um; no router violation |
+| slew, capacitance | 0.32 ns, library limits | no pin over; worst slew 0.288 ns at SS | no pin over; worst slew 0.283 ns at SS |
+| static IR drop | <= 3% per rail | 1.93% VDD, 1.57% VSS | 1.93% VDD, 1.57% VSS |
+| DRC, LVS, antenna | clean | no DRC marker in 80 windows; LVS (metal traced to pins) passes; ASAP7 has no antenna rules | no DRC marker in the sampled windows; LVS passes; no antenna rules |
+| equivalence, netlist against RTL | proved | `equiv` passes; `rtl` passes with 4 of 30,658 points resting on the check's random runs | `equiv` passes; `rtl` passes with the same 4 points on random runs |
+| power (workload, TT) | reported | 120.63 mW, most of it in the macros as their Liberty views give it (the specification budgets 45 mW for them) | 120.70 mW |
+| hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 cycles | 1000, 6 | 1000, 6 |
+| mutants, coverage | 85% all and 70% control; 90% | 28 of 30 and 19 of 20; 99.93% of lines | 28 of 30 and 19 of 20; 99.93% of lines |
+| four-state simulation | no control output unknown after reset | passes (70,741 checks), and fails with the core reset tied | passes |
+| trace match | identical port traces | 19 of 19 stimuli on the RTL and on the final netlist | every stimulus of the revision on the RTL and on the final netlist; with the bit clear, the base's traces |
 
 ## Closed and open
 
@@ -74,14 +76,15 @@ Closed:
 - the flow from synthesis to GDS and the hand-off views, each stage a script of the project's that saves its
   database; the outline fixed at RTL freeze; supply vias checked at the power grid and final stages;
 - sign-off of the base revision (runs r6 and r7) and its committed views (`views/base/`);
-- the ECO revision's patches, trace match and bench on the RTL, its netlist change with every cut point proved
-  (`equiv` passes), and its route with every net wired (`routing`, `lvs` and `parasitics` pass on r9's fourth pass).
+- the ECO revision's patches, trace match and bench on the RTL, its netlist change with every cut point proved,
+  its route and repair, and its sign-off (`SIGNOFF PASS lahore_iommu_eco`, run r9's fifth pass at commit 337b2cc)
+  with its committed views (`views/eco/`).
 
 Open:
 
-- sign-off of the ECO revision `key_wb_skip`: setup (-4.5 ps at SS) and slew (15 pins at SS) fail after its route,
-  which has no repair step yet (run r9, fourth pass);
-- release 1.0: one uninterrupted `make signoff` from an empty build folder, then `make release` and the tag;
+- release 1.0: one uninterrupted `make signoff` from an empty build folder, then `make release` and the tag (run
+  r10);
+- the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy;
 - the ECO routes the whole block again: routing only its touched nets failed in four forms (three in
   `runs/eco_r6_run.rst`, the fourth in `runs/r9_run.rst`), and the base's repair stage likewise routes the whole
   block again (61 minutes, about 30 GB on r6; `runs/r6_run.rst`);
