@@ -256,3 +256,12 @@ eco-ci: $(ECO_DIR)/1_synth.v
 	cd $(ECO_SRC) && signoff run signoff/lahore_iommu_eco.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(abspath $(ECO_DIR))/signoff_ci
 	cd $(ECO_SRC) && signoff run signoff/lahore_iommu_eco.toml --early $(abspath $(ECO_DIR))/1_synth.v
+
+# layout picture of the revision's final database, with the cells that the ECO and its repair added or resized
+# marked (black squares) over the other cells in lighter colours
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/6_final.odb
+	PICTURE_ODB=$(ECO_DIR)/6_final.odb PICTURE_CSV=$(ECO_DIR)/picture.csv \
+	  PICTURE_MARKS='$(ECO_DIR)/reports/eco_changes.txt $(ECO_DIR)/reports/eco_repair_changes.txt' \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py $(ECO_DIR)/picture.csv $(ECO_DIR)/eco_final.png

@@ -193,6 +193,10 @@ scan chains (own check)            16 chains: 2 of 594, 12 of 595, 1 of 597, 1 o
 The committed views under ``views/eco/`` are this pass's (commit 337b2cc), and the sign-off's ``rebuilt`` passed 3
 of 3 on them.
 
+``r9_eco_final.png`` (``make eco-picture``) shows this pass's final database, with the 135 cells that the ECO stage
+and the repair added or resized marked: 72 of them sit among the key cache's cells (by the unit of the nearest
+cells), and most others on the left among the register block's and the context unit's.
+
 What was not run
 ----------------
 

@@ -5,6 +5,8 @@ import zlib
 
 csv_path = sys.argv[1]
 png_path = sys.argv[2]
+# Rows of kind 'mark' (cells that an ECO added or resized) are drawn last, as black squares with a white frame, over
+# the other cells in lighter colours.
 width = 960
 
 palette = {
@@ -37,13 +39,20 @@ def to_pixel(x, y):
     return column, row
 
 
+marked = any(row[0] == "mark" for row in rows[1:])
+
+
+def lighter(colour):
+    return tuple(value + (255 - value) * 3 // 5 for value in colour) if marked else colour
+
+
 # standard cells as points in their unit's colour
 for kind, unit, *box in rows[1:]:
     if kind != "cell":
         continue
     x0, y0, x1, y1 = (float(value) for value in box)
     column, row = to_pixel((x0 + x1) / 2, (y0 + y1) / 2)
-    pixels[row][column] = palette.get(unit, other)
+    pixels[row][column] = lighter(palette.get(unit, other))
 
 # macros as dark boxes with a light frame
 for kind, unit, *box in rows[1:]:
@@ -56,6 +65,19 @@ for kind, unit, *box in rows[1:]:
         for column in range(left, right + 1):
             edge = row in (top, bottom) or column in (left, right)
             pixels[row][column] = (230, 230, 230) if edge else (60, 60, 70)
+
+# marked cells
+for kind, unit, *box in rows[1:]:
+    if kind != "mark":
+        continue
+    x0, y0, x1, y1 = (float(value) for value in box)
+    column, row = to_pixel((x0 + x1) / 2, (y0 + y1) / 2)
+    for dr in range(-3, 4):
+        for dc in range(-3, 4):
+            r, c = row + dr, column + dc
+            if 0 <= r < height and 0 <= c < width:
+                edge = abs(dr) == 3 or abs(dc) == 3
+                pixels[r][c] = (255, 255, 255) if edge else (0, 0, 0)
 
 raw = b"".join(b"\x00" + bytes(value for pixel in line for value in pixel) for line in pixels)
 

@@ -1,5 +1,22 @@
+# PICTURE_MARKS (optional): a file whose lines 'added NAME ...' and 'resized NAME ...' name cells to mark, as the
+# ECO's change lists write them.
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
+set marks {}
+if {[info exists ::env(PICTURE_MARKS)] && $::env(PICTURE_MARKS) ne ""} {
+  foreach path $::env(PICTURE_MARKS) {
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^(added|resized) (\S+)} $line -> kind name]} {
+        dict set marks $name 1
+      }
+    }
+    close $file
+  }
+  if {[dict size $marks] == 0} {
+    error "layout picture: no cell to mark in $::env(PICTURE_MARKS)"
+  }
+}
 set units [$block getDbUnitsPerMicron]
 set out [open $::env(PICTURE_CSV) w]
 
@@ -16,8 +33,13 @@ foreach inst [$block getInsts] {
   if {$unit eq "u_miss" && [llength $parts] > 2} {
     set unit [lindex $parts 1]
   }
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  } elseif {[$master isBlock]} {
     set kind macro
+  } elseif {[dict exists $marks $name]} {
+    set kind mark
+    dict unset marks $name
   } elseif {[$master isCore]} {
     set kind cell
   } else {
@@ -26,3 +48,6 @@ foreach inst [$block getInsts] {
   puts $out "$kind,$unit,[expr {[$box xMin] / double($units)}],[expr {[$box yMin] / double($units)}],[expr {[$box xMax] / double($units)}],[expr {[$box yMax] / double($units)}]"
 }
 close $out
+if {[dict size $marks] > 0} {
+  error "layout picture: [dict size $marks] cells to mark are not in the database: [lrange [dict keys $marks] 0 9]"
+}

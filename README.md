@@ -34,6 +34,12 @@ for the revision, because it runs from the patched copy in the build folder, whe
 sign-off compares it. Release 1.0 has not been made: run r10, one `make signoff` and `make release` from an empty
 build folder in a clean clone of commit 337b2cc, is the release run.
 
+![ECO revision](runs/r9_eco_final.png)
+
+Final database of the ECO revision (run r9, fifth pass; `make eco-picture`): the 135 cells that the ECO and its
+repair added or resized as black squares, 72 of them among the key cache's cells (green, centre) and most others on
+the left among the register block's and the context unit's; other cells lighter, in their units' colours.
+
 The RTL was frozen at commit b00d6d8 with its outline (die 241.056 x 151.470 um, core 238.896 x 149.310 um). Two
 RTL changes followed, each with a failing check as its reason: the walker's `level` got a reset (four-state
 simulation), and the walk cache registers only the variable bits of its compare tag (the `rtl` check).
@@ -124,6 +130,7 @@ cells, detailed placement, the floorplan and scan check and the SLVT share), the
 | `make mutant-proof` | the proofs that surviving mutants change no output of their module |
 | `make eco-src`, `eco-trace`, `eco-trace-same`, `eco-bench` | the ECO revision `key_wb_skip`: its patches applied to a copy of the sources, its trace match, the base revision's traces with the bit clear, and its testbench |
 | `make eco-synth`, `eco`, `eco-gds` | the ECO on the base's final database: the patched RTL synthesized, the changed logic copied into the database with every cut point proved, placement beside its logic, scan stitching, the route (`ECO_ROUTE=block`, the default, or `nets`), filler, extraction and GDS, in `build/flow/eco/` |
+| `make eco-picture` | the layout picture of the revision's final database, with the cells that the ECO and its repair added or resized marked |
 | `make eco-own-checks`, `eco-signoff`, `eco-ci` | the revision's own checks, its sign-off from the patched copy with `signoff/lahore_iommu_eco.toml`, and what CI runs on it (lock, design and bench, and `--early` on its synthesized netlist) |
 | `make trace` | the reference model and the RTL on every stimulus in `tests/cases/`, traces compared cycle by cycle; `TRACE_DESIGN=netlist NETLIST=...` runs a gate netlist |
 | `make model` | both Murphi models (outside CI, about five minutes) |
