@@ -57,8 +57,9 @@ compares them with the rebuilt ones.
 Selection rule. A chip build selects a revision by choosing its views folder: ``views/base/`` with
 ``$(FLOW_DIR)/views/`` for the base revision, or ``views/eco/`` with ``$(FLOW_DIR)/eco/views/`` for the ECO revision.
 Every view of one chip build (GDS, LEF, Liberty, netlist, SPEF and SDC) comes from the one revision so chosen, and
-none from the other. Both revisions have passed their own sign-off runs: the base in run r7, the ECO revision in run
-r9's fifth ECO pass (Runs).
+none from the other. Both revisions have passed their own sign-off runs (the base in runs r7 and r10, the ECO
+revision in run r9's fifth ECO pass and run r10), and in run r10, the release run of release 1.0, the release bars
+as well (Runs).
 
 The SRAM macros have typical views only, so every timing and power figure that rests on them, in the views as here,
 is an estimate.
@@ -380,7 +381,8 @@ Facts that do not depend on a run:
   (see `Firmware`_).
 
 Figures of the ECO revision from its own run (run r9, fifth ECO pass, commit 337b2cc): ``make eco-signoff`` gave
-``SIGNOFF PASS lahore_iommu_eco`` (Runs, record of run r9).
+``SIGNOFF PASS lahore_iommu_eco`` (Runs, record of run r9). The release run r10 rebuilt it from an empty build folder
+with the same figures (Runs, record of run r10).
 
 ================================================== ==========================================================
 figure                                             ECO revision (run r9, fifth pass)
@@ -391,9 +393,13 @@ cells added, moved, resized (goal: at most 300)    136 added (3 of them renamed 
                                                    buffers), 1 moved, 2 resized; 137 added or moved
 nets rerouted                                      35,496 (the whole block is routed again)
 setup slack at SS, hold slack at FF                +14.9 ps, +4.8 ps
-port margins                                       not measured for the revision
+port margins                                       worst output setup +35.0 ps at SS (``out_valid``), worst
+                                                   output hold +31.5 ps at FF (``out_data[70]``); input margins
+                                                   by port group not measured for the revision
 insertion delay, mean arrival at port registers    ``core_clk`` 333.5 ps at SS and 237.7 ps at FF (latest sink);
-                                                   mean arrival at port registers not measured for the revision
+                                                   mean at port registers 269.7 / 212.5 / 183.7 ps at SS / TT /
+                                                   FF, port register skew 31.7 ps at SS; ``apb_pclk`` mean 157.0
+                                                   / 122.9 / 105.7 ps
 scan chain lengths and inversions                  2 chains of 594 flops, 12 of 595, 1 of 597, 1 of 733; the
                                                    two of 594 shift without inversion, the other 14 inverted
 power (workload, TT)                               120.70 mW

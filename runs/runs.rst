@@ -33,6 +33,8 @@ r7    9dc3fa1 (24)   GDS, make signoff-base    +3.0         0.0          +5.3   
 r8    9dc3fa1 (24)   repair stage, lost        --           --           --       0              --    --
 r9    9dc3fa1 (24)   GDS, base views           +3.0 (final) 0.0          +5.3     0              --    20,804 um2, 58%
 r9e   9dc3fa1+ECO    ECO, make eco-signoff     +14.9        0.0          +4.8     0              0     20,643 um2, 58%
+r10   9dc3fa1 (24)   release, make signoff     +3.0         0.0          +5.3     0              0     20,634 um2, 58%
+r10e  9dc3fa1+ECO    release, ECO revision     +14.9        0.0          +4.8     0              0     20,643 um2, 58%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -60,4 +62,6 @@ empty build folder at commit c744d4a on the machine after that: its base views e
 figures are its final stage's own; its base sign-off was stopped, so its DRC column is empty. r9 also holds the ECO
 revision's passes on that base, with their sign-off runs; row r9e is the ECO revision's fifth pass (commit 337b2cc,
 with the repair after its route), whose figures are its sign-off's (RTL: the frozen RTL with the revision's patch,
-area: cells and macros as the sign-off counts them).
+area: cells and macros as the sign-off counts them). Run r10 (``r10_run.rst``) is the release run: ``make signoff``
+and ``make release`` from an empty build folder in a clean clone of commit 337b2cc; its rows (r10 the base, r10e the
+ECO revision) are its sign-off's figures, and equal r7's and r9e's.

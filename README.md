@@ -14,25 +14,31 @@ green, IOTLB light blue, registers grey).
 
 ## Status
 
-The base revision is signed off. Run r6 gave `SIGNOFF PASS lahore_iommu` with every one of the project's own checks
-passing (insertion delay, SLVT share, floorplan and scan check, scan shift, four-state simulation, netlist trace).
-Run r7 rebuilt it from an empty build folder at commit e31eddf, which pins the thread counts, and every database
-equals r6's byte for byte; `make signoff-base` at commit e87fa9a on that folder gave `SIGNOFF PASS lahore_iommu: 29
-passed` (with `lock` 2 of 2 and the committed base views `rebuilt` 3 of 3) and every own check passed. The figures
-below are r7's sign-off figures, which are r6's; the runs are recorded in `runs/r6_run.rst` and `runs/r7_run.rst`,
-the worst paths in `runs/r6_paths.rst`, and `runs/signoff.csv` was written by r7's sign-off run.
+Release 1.0 is made, and both revisions are signed off. Run r10 is `make signoff` and then `make release` from an
+empty build folder in a clean clone of commit 337b2cc (`runs/r10_run.rst`): `make signoff` (2 h 47 min) rebuilt the
+base and the ECO revision to GDS and gave
 
-The ECO revision `key_wb_skip` is signed off. Run r9 rebuilt the base from an empty build folder on this machine at
-commit c744d4a (its base views equal the committed ones byte for byte) and took the ECO through five passes
-(`runs/r9_run.rst`). In the fifth (commit 337b2cc) the ECO copied the change in with every cut point proved, routed
-the whole block again, and then repaired it as the base's repair stage does (slew, setup and hold on the extracted
-wires, then the block routed again): `make eco-signoff` gave `SIGNOFF PASS lahore_iommu_eco: 29 passed` (lock,
-antenna, levels, faults and record not applicable), and every own check of the revision passed. It added 136 cells
-(3 of them renamed spare flops, 7 of them the repair's buffers), moved 1 and resized 2: 137 added or moved, of at
-most 300. The revision's views under `views/eco/` are that pass's. The sign-off's `lock` check is not applicable
-for the revision, because it runs from the patched copy in the build folder, where it finds no lock; the base's
-sign-off compares it. Release 1.0 has not been made: run r10, one `make signoff` and `make release` from an empty
-build folder in a clean clone of commit 337b2cc, is the release run.
+    SIGNOFF PASS lahore_iommu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS lahore_iommu_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+with every own check of both revisions passing (insertion delay, SLVT share, floorplan and scan check, scan shift,
+four-state simulation, and the trace match on both final netlists), and `make release` (`signoff run --release` on
+both) gave `SIGNOFF PASS lahore_iommu: 30 passed` and `SIGNOFF PASS lahore_iommu_eco: 30 passed`. The tag `v1.0`
+marks the commit that records the run; it differs from 337b2cc only in documents, run records and the layout
+picture's script. r10 repeats the runs before it: its databases from placement to the final stage, base and ECO,
+equal r9's byte for byte (the GDS files differ only in their time stamps, and the ECO's synthesized netlist only in
+the build folder's name in its source attributes), its views equal the committed ones under `views/base/` (from run
+r6) and `views/eco/` (from run r9's fifth ECO pass) byte for byte, and both sign-offs gave r7's and r9's figures
+again.
+
+The base revision was first signed off by runs r6 and r7 (r7 at commit e87fa9a: `SIGNOFF PASS lahore_iommu`, 29
+passed; `runs/r6_run.rst`, `runs/r7_run.rst`, worst paths in `runs/r6_paths.rst`). The ECO revision `key_wb_skip`
+took five passes on run r9's base (`runs/r9_run.rst`); the fifth (commit 337b2cc) copied the change in with every
+cut point proved, routed the whole block again, and then repaired it as the base's repair stage does (slew, setup
+and hold on the extracted wires, then the block routed again). It added 136 cells (3 of them renamed spare flops, 7
+of them the repair's buffers), moved 1 and resized 2: 137 added or moved, of at most 300. The ECO revision's `lock`
+check is not applicable, because its sign-off runs from the patched copy in the build folder, where it finds no lock;
+the base's sign-off compares the lock.
 
 ![ECO revision](runs/r9_eco_final.png)
 
@@ -46,9 +52,9 @@ simulation), and the walk cache registers only the variable bits of its compare 
 
 ## Targets and results
 
-| target (specification) | limit | result (runs r6 and r7, sign-off at commit e87fa9a) | ECO revision (run r9, fifth ECO pass, sign-off at commit 337b2cc) |
+| target (specification) | limit | base revision (release run r10 at commit 337b2cc; equal to runs r6 and r7) | ECO revision `key_wb_skip` (release run r10 at commit 337b2cc; equal to run r9's fifth ECO pass) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks passed (r7) | `SIGNOFF PASS`, 29 checks passed |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks passed; release 30 passed | `SIGNOFF PASS`, 29 checks passed; release 30 passed |
 | cells after synthesis | about 50,000 (100,000 planned) | 53,179 with the 17 macros; 49,164 cells without buffers and ties on the final database | 53,517 with the 17 macros; 136 cells added, 1 moved, 2 resized, 26 removed on the base's final database (137 added or moved, at most 300) |
 | `PENDING_DEPTH` | 24 to 40 | 24 | 24 |
 | outline (frozen) | 1.6:1, 52% at freeze; die 36,505 to 36,520 um2, core 35,662 to 35,677 um2 | die 241.056 x 151.470 um (36,513 um2), core 238.896 x 149.310 um (35,670 um2); 52.3% starting, 58.3% placed | the base's (frozen); 58.4% placed |
@@ -81,16 +87,21 @@ Closed:
   `iommu_command.sv` 146 and `iommu_walker.sv` 434 are proved to change no output (`make mutant-proof`);
 - the flow from synthesis to GDS and the hand-off views, each stage a script of the project's that saves its
   database; the outline fixed at RTL freeze; supply vias checked at the power grid and final stages;
-- sign-off of the base revision (runs r6 and r7) and its committed views (`views/base/`);
+- sign-off of the base revision (runs r6, r7 and r10) and its committed views (`views/base/`);
 - the ECO revision's patches, trace match and bench on the RTL, its netlist change with every cut point proved,
-  its route and repair, and its sign-off (`SIGNOFF PASS lahore_iommu_eco`, run r9's fifth pass at commit 337b2cc)
-  with its committed views (`views/eco/`).
+  its route and repair, and its sign-off (`SIGNOFF PASS lahore_iommu_eco`, run r9's fifth pass and run r10) with
+  its committed views (`views/eco/`);
+- release 1.0: run r10, `make signoff` and `make release` from an empty build folder at commit 337b2cc, both
+  revisions `SIGNOFF PASS`, tag `v1.0`.
 
 Open:
 
-- release 1.0: one uninterrupted `make signoff` from an empty build folder, then `make release` and the tag (run
-  r10);
-- the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy;
+- the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy in the build
+  folder; the locked files that it includes are the base's, which the base's sign-off compares;
+- hold at FF is thin in both revisions (+5.3 ps base, +4.8 ps ECO, with the 10 ps hold uncertainty on top); a top
+  level that reads the block flat may see a few picoseconds less;
+- the ECO revision's input margins by port group were not measured (its worst output margins are in
+  `doc/integration.rst`);
 - the ECO routes the whole block again: routing only its touched nets failed in four forms (three in
   `runs/eco_r6_run.rst`, the fourth in `runs/r9_run.rst`), and the base's repair stage likewise routes the whole
   block again (61 minutes, about 30 GB on r6; `runs/r6_run.rst`);
@@ -113,7 +124,8 @@ It runs `signoff run signoff/lahore_iommu.toml --only lock,design,bench,mutants,
 mutants that change no output), `make ci-flow`
 (synthesis, floorplan, power grid, scan swap, global placement, scan stitching and the scan enable root buffer, spare
 cells, detailed placement, the floorplan and scan check and the SLVT share), then
-`signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist. On a clean clone of commit 9de8ef5, with an empty HOME, `.ci/run` passed its 5 steps in 940 s (812 s at c744d4a).
+`signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist. On a clean clone of commit ca629d1, with an empty HOME, `.ci/run` passed its 5 steps in 1,059 s, beside the release
+run's detailed route (940 s at 9de8ef5).
 
 | target | what it does |
 |---|---|
@@ -129,7 +141,7 @@ cells, detailed placement, the floorplan and scan check and the SLVT share), the
 | `make bench-depths` | the testbench at `PENDING_DEPTH` 24 and 40 |
 | `make mutant-proof` | the proofs that surviving mutants change no output of their module |
 | `make eco-src`, `eco-trace`, `eco-trace-same`, `eco-bench` | the ECO revision `key_wb_skip`: its patches applied to a copy of the sources, its trace match, the base revision's traces with the bit clear, and its testbench |
-| `make eco-synth`, `eco`, `eco-gds` | the ECO on the base's final database: the patched RTL synthesized, the changed logic copied into the database with every cut point proved, placement beside its logic, scan stitching, the route (`ECO_ROUTE=block`, the default, or `nets`), filler, extraction and GDS, in `build/flow/eco/` |
+| `make eco-synth`, `eco`, `eco-gds` | the ECO on the base's final database: the patched RTL synthesized, the changed logic copied into the database with every cut point proved, placement beside its logic, scan stitching, the route (`ECO_ROUTE=block`, the default, or `nets`), with `block` the repair after it (slew, setup and hold, then the block routed again), filler, extraction and GDS, in `build/flow/eco/` |
 | `make eco-picture` | the layout picture of the revision's final database, with the cells that the ECO and its repair added or resized marked |
 | `make eco-own-checks`, `eco-signoff`, `eco-ci` | the revision's own checks, its sign-off from the patched copy with `signoff/lahore_iommu_eco.toml`, and what CI runs on it (lock, design and bench, and `--early` on its synthesized netlist) |
 | `make trace` | the reference model and the RTL on every stimulus in `tests/cases/`, traces compared cycle by cycle; `TRACE_DESIGN=netlist NETLIST=...` runs a gate netlist |
