@@ -12,7 +12,7 @@ FUNC_SDC := constraints/lahore_iommu.func.sdc
 SIGNOFF_CONFIG := signoff/lahore_iommu.toml
 
 PHONY_EXTRA := mutant-proof
-.PHONY: $(PHONY_EXTRA) all synth floorplan pdn place cts global_route detail_route route_repair final gds views ci-flow own-checks $(OWN_CHECKS) picture model bench-depths signoff signoff-base clean FORCE
+.PHONY: $(PHONY_EXTRA) all synth floorplan pdn place cts global_route detail_route route_repair final gds views ci-flow unread-flops unread-flops-check own-checks $(OWN_CHECKS) picture model bench-depths signoff signoff-base clean FORCE
 all: place
 
 # synthesis
@@ -142,10 +142,33 @@ gds: $(FLOW_DIR)/6_final.gds
 include flow/views.mk
 
 # the part of the flow that every landing runs
-ci-flow: $(FLOW_DIR)/4_place.odb
+# The unread flop check runs as soon as synthesis is done, before the placement that takes most of the time.
+ci-flow: $(FLOW_DIR)/1_synth.odb
+	$(call timed,unread_flops,UNREAD_ODB=$(FLOW_DIR)/1_synth.odb $(OPENROAD) scripts/unread_flops.tcl)
+	@tail -2 $(FLOW_DIR)/logs/unread_flops.log
+	$(MAKE) --no-print-directory $(FLOW_DIR)/4_place.odb
 	$(call timed,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
 	$(call timed,vt_share,VT_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) scripts/vt_share.tcl)
 	@tail -2 $(FLOW_DIR)/logs/vt_share.log
+
+# flops whose outputs reach no output port, memory pin or read flop
+unread-flops: $(FLOW_DIR)/1_synth.odb
+	UNREAD_ODB=$(FLOW_DIR)/1_synth.odb $(OPENROAD) scripts/unread_flops.tcl
+
+# the unread flop check must fail on the synthesized database with two flops added, one whose output drives nothing
+# and one that reads only itself
+UNREAD_CHECK_DIR := $(FLOW_DIR)/unread_flops_check
+
+unread-flops-check: $(FLOW_DIR)/1_synth.odb
+	mkdir -p $(UNREAD_CHECK_DIR)
+	PLANT_ODB=$(FLOW_DIR)/1_synth.odb PLANTED_ODB=$(UNREAD_CHECK_DIR)/planted.odb $(OPENROAD) scripts/unread_flops_plant.tcl
+	@if UNREAD_ODB=$(UNREAD_CHECK_DIR)/planted.odb $(OPENROAD) scripts/unread_flops.tcl > $(UNREAD_CHECK_DIR)/check.log 2>&1; \
+	  then cat $(UNREAD_CHECK_DIR)/check.log; echo "unread-flops-check: FAIL, the planted flops passed"; exit 1; fi
+	@grep -qx 'unread planted_open_flop' $(UNREAD_CHECK_DIR)/check.log && \
+	  grep -qx 'unread planted_loop_flop' $(UNREAD_CHECK_DIR)/check.log && \
+	  grep -qx 'unread_flops: FAIL' $(UNREAD_CHECK_DIR)/check.log || \
+	  (cat $(UNREAD_CHECK_DIR)/check.log; echo "unread-flops-check: FAIL, the planted flops are not both reported"; exit 1)
+	@echo "unread-flops-check: PASS, both planted flops are reported"
 
 # layout picture of the placed block
 picture: $(FLOW_DIR)/4_place.odb

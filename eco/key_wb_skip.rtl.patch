@@ -11,7 +11,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
    output logic [45:0]  key_base,
    output logic         cmd_valid,
    output logic [3:0]   cmd_opcode,
-@@ -47,6 +48,7 @@
+@@ -44,6 +45,7 @@
    // apb side state
    logic                    control_translate;
    logic                    control_key_check;
@@ -19,7 +19,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
    logic [ABSOLUTE_W-1:3]   key_base_staging;
    logic                    key_base_dirty;
    logic [CONTEXT_W-1:0]    ctx_data;
-@@ -138,7 +140,7 @@
+@@ -135,7 +137,7 @@
    assign select_fault_clear = apb_paddr == REG_FAULT_CLEAR;
  
    // write data merged with the byte strobes
@@ -28,7 +28,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
    logic [31:3] merged_key_base_lo;
    logic [13:0] merged_key_base_hi;
    logic [31:0] merged_ctx_data0;
-@@ -150,7 +152,7 @@
+@@ -147,7 +149,7 @@
    logic [31:0] merged_cmd_addr_lo;
    logic [31:0] merged_cmd_addr_hi;
  
@@ -37,7 +37,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
    assign merged_key_base_lo = (key_base_staging[31:3] & ~strobe_mask[31:3]) | (apb_pwdata[31:3] & strobe_mask[31:3]);
    assign merged_key_base_hi = (key_base_staging[45:32] & ~strobe_mask[13:0]) | (apb_pwdata[13:0] & strobe_mask[13:0]);
    assign merged_ctx_data0 = (ctx_data[31:0] & ~strobe_mask) | (apb_pwdata & strobe_mask);
-@@ -176,7 +178,7 @@
+@@ -173,7 +175,7 @@
    assign command_accept = command_write && !command_error;
  
    // read mux
@@ -46,7 +46,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
                      | ({32{select_status}} & {28'd0, log_overflow, log_valid, command_busy, core_ready_sync})
                      | ({32{select_key_base_lo}} & {key_base_staging[31:3], 3'd0})
                      | ({32{select_key_base_hi}} & {18'd0, key_base_staging[45:32]})
-@@ -211,12 +213,14 @@
+@@ -208,12 +210,14 @@
      if (!apb_rst_n) begin
        control_translate <= 1'b0;
        control_key_check <= 1'b0;
@@ -61,7 +61,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
        end
        if (write_access && select_key_base_lo) begin
          key_base_staging[31:3] <= merged_key_base_lo;
-@@ -398,6 +402,13 @@
+@@ -395,6 +399,13 @@
      .data_out(key_check_enable)
    );
  
@@ -130,7 +130,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
    logic [ABSOLUTE_W-1:0]  key_base;
    logic                   cmd_valid;
    logic [3:0]             cmd_opcode;
-@@ -207,6 +208,7 @@
+@@ -205,6 +206,7 @@
    logic                   kc_protection;
    logic [FAULT_W-1:0]     kc_fault;
    logic [KEY_W-1:0]       kc_key;
@@ -138,7 +138,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
  
    // output buffers
    logic                   out_valid_reg;
-@@ -290,6 +292,7 @@
+@@ -288,6 +290,7 @@
      .apb_pslverr     (apb_pslverr),
      .translate_enable(translate_enable),
      .key_check_enable(key_check_enable),
@@ -146,7 +146,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
      .key_base        (key_base),
      .cmd_valid       (cmd_valid),
      .cmd_opcode      (cmd_opcode),
-@@ -505,6 +508,7 @@
+@@ -503,6 +506,7 @@
      .replay_key       (replay_key),
      .replay_fault     (replay_fault),
      .key_check_enable (key_check_enable),
@@ -154,7 +154,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
      .kwb_count        (kwb_count),
      .kr_request_valid (kr_request_valid),
      .kr_alloc         (kr_alloc),
-@@ -518,7 +522,8 @@
+@@ -516,7 +520,8 @@
      .kc_frame         (kc_frame),
      .kc_protection    (kc_protection),
      .kc_fault         (kc_fault),
@@ -164,7 +164,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
    );
  
    // key-change notices
-@@ -615,7 +620,7 @@
+@@ -613,7 +618,7 @@
      .inval_function     (inval_function),
      .inval_page         (inval_page),
      .inval_busy         (inval_busy),

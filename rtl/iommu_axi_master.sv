@@ -33,7 +33,10 @@ module iommu_axi_master
   input  logic axi_rvalid,
   output logic axi_rready,
   input  logic [3:0] axi_rid,
+  // a walker reads only some bits of a table entry or key word
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] axi_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   // exclusive okay counts as okay
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0] axi_rresp,
@@ -200,9 +203,15 @@ module iommu_axi_master
   end
 
   // read data, always accepted, captured and then decoded by ID for the walkers
+  // Only the bits that a walker reads are held: valid, protection or large frame, and frame of a table entry, and
+  // access, reference and change of either key in a key word. The others reach the walkers as 0.
+  localparam logic [63:0] READ_BITS = 64'h0001_3fff_ffff_f1fb;
+
   logic capture_valid;
   logic [3:0] capture_id;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] capture_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic capture_error;
 
   always_ff @(posedge clk) begin
@@ -222,15 +231,32 @@ module iommu_axi_master
   always_ff @(posedge clk) begin
     if (axi_rvalid) begin
       capture_id <= axi_rid;
-      capture_data <= axi_rdata;
       capture_error <= axi_rresp[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
-      read_response_data <= capture_data;
       read_response_error <= capture_error;
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_read_bit
+    if (READ_BITS[bit_index]) begin : g_held
+      always_ff @(posedge clk) begin
+        if (axi_rvalid) begin
+          capture_data[bit_index] <= axi_rdata[bit_index];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (capture_valid) begin
+          read_response_data[bit_index] <= capture_data[bit_index];
+        end
+      end
+    end else begin : g_unread
+      assign capture_data[bit_index] = 1'b0;
+      assign read_response_data[bit_index] = 1'b0;
     end
   end
 

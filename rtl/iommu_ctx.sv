@@ -21,7 +21,7 @@ module iommu_ctx
   input  logic [WALKER_ID_W-1:0] ctx_read_walker,
   output logic                   ctx_resp_valid,
   output logic [WALKER_ID_W-1:0] ctx_resp_walker,
-  output logic [127:0]           ctx_resp_data,
+  output logic [CTX_LIMIT_LSB+BOUND_W-1:0] ctx_resp_data,
 
   // register command
   input  logic                   command_grant,
@@ -39,12 +39,15 @@ module iommu_ctx
   logic [63:0]            write_word0;
   logic [63:0]            write_word1;
   logic [63:0]            read_word0;
+  // bits 63:61 of word 1 are written as zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]            read_word1;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                   walker_read;
   logic                   command_read;
   logic                   response_load;
   logic [WALKER_ID_W-1:0] walker_read_id;
-  logic [127:0]           context_view;
+  logic [CTX_LIMIT_LSB+BOUND_W-1:0] context_view;
   logic                   context_valid;
   logic [1:0]             table_type;
   logic [BOUND_W-1:0]     base;
@@ -98,7 +101,7 @@ module iommu_ctx
     .read_data   (read_word1)
   );
 
-  assign context_view = {read_word1[63:44], read_word0[63:37], read_word1[43:0], read_word0[36:0]};
+  assign context_view = {read_word1[60:44], read_word0[63:37], read_word1[43:0], read_word0[36:0]};
 
   // context checks for the request at lk
   assign context_valid = read_word0[CTX_VALID_BIT];

@@ -1,6 +1,7 @@
 module iommu_handshake_rx #(
   parameter int WIDTH = 32,
-  parameter int SETTLE_CYCLES = 2
+  parameter int SETTLE_CYCLES = 2,
+  parameter bit ARRIVAL_PULSE = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -45,11 +46,9 @@ module iommu_handshake_rx #(
       settle_count <= SETTLE_LOAD;
       ack <= 1'b0;
       ready <= 1'b0;
-      arrived <= 1'b0;
       holding <= 1'b0;
       finished <= 1'b0;
     end else begin
-      arrived <= capture;
       case (state)
         SETTLE: begin
           if (req_sync) begin
@@ -84,6 +83,19 @@ module iommu_handshake_rx #(
         end
       endcase
     end
+  end
+
+  // arrival pulse, one cycle after the word is taken
+  if (ARRIVAL_PULSE) begin : g_arrival
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrived <= 1'b0;
+      end else begin
+        arrived <= capture;
+      end
+    end
+  end else begin : g_no_arrival
+    assign arrived = 1'b0;
   end
 
   // held data, taken once per request

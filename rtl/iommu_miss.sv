@@ -38,7 +38,7 @@ module iommu_miss
   input  logic [WALKER_ID_W-1:0] ctx_resp_walker,
   // base and limit are checked at cmp, a walk uses valid, table type and origin
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0] ctx_resp_data,
+  input  logic [CTX_LIMIT_LSB+BOUND_W-1:0] ctx_resp_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // fills

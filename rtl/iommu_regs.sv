@@ -22,13 +22,10 @@ module iommu_regs
   output logic         cmd_valid,
   output logic [3:0]   cmd_opcode,
   output logic [7:0]   cmd_function,
-  output logic [63:0]  cmd_address,
-  output logic [127:0] cmd_ctx_data,
+  output logic [51:0]  cmd_page,
+  output logic [124:0] cmd_ctx_data,
   input  logic         cmd_done,
-  // bits 127:125 of a context are always zero
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0] cmd_ctx_rdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [124:0] cmd_ctx_rdata,
   input  logic         core_ready,
   input  logic         fault_valid,
   input  logic [7:0]   fault_function,
@@ -40,7 +37,7 @@ module iommu_regs
 
   localparam int CONTEXT_W = 125;
   localparam int KEY_BASE_W = ABSOLUTE_W - 3;
-  localparam int COMMAND_W = 4 + FUNCTION_W + ADDRESS_W + CONTEXT_W;
+  localparam int COMMAND_W = 4 + FUNCTION_W + PAGE_W + CONTEXT_W;
   localparam int RECORD_W = FUNCTION_W + TAG_W + FAULT_W + 1 + ADDRESS_W;
   localparam int FAULT_WORD_W = RECORD_W + 2;
 
@@ -288,7 +285,7 @@ module iommu_regs
     .clk      (apb_pclk),
     .rst_n    (apb_rst_n),
     .send     (command_accept),
-    .send_data({merged_opcode, merged_function, command_address, ctx_data}),
+    .send_data({merged_opcode, merged_function, command_address[ADDRESS_W-1:12], ctx_data}),
     .cancel   (!core_ready_sync),
     .ready    (command_tx_ready),
     .done     (command_tx_done),
@@ -403,7 +400,8 @@ module iommu_regs
 
   iommu_handshake_rx #(
     .WIDTH        (KEY_BASE_W),
-    .SETTLE_CYCLES(2)
+    .SETTLE_CYCLES(2),
+    .ARRIVAL_PULSE(1'b0)
   ) key_rx (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
@@ -438,13 +436,13 @@ module iommu_regs
 
   assign cmd_opcode = command_word[COMMAND_W-1 -: 4];
   assign cmd_function = command_word[COMMAND_W-5 -: FUNCTION_W];
-  assign cmd_address = command_word[CONTEXT_W +: ADDRESS_W];
-  assign cmd_ctx_data = {3'd0, command_word[CONTEXT_W-1:0]};
+  assign cmd_page = command_word[CONTEXT_W +: PAGE_W];
+  assign cmd_ctx_data = command_word[CONTEXT_W-1:0];
 
   // command response, held until the next command arrives
   always_ff @(posedge core_clk) begin
     if (cmd_valid && cmd_done) begin
-      core_response <= cmd_ctx_rdata[CONTEXT_W-1:0];
+      core_response <= cmd_ctx_rdata;
     end
   end
 

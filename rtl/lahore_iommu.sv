@@ -133,10 +133,8 @@ module lahore_iommu
   logic                   cmd_valid;
   logic [3:0]             cmd_opcode;
   logic [FUNCTION_W-1:0]  cmd_function;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [ADDRESS_W-1:0]   cmd_address;
-  logic [127:0]           cmd_ctx_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PAGE_W-1:0]      cmd_page;
+  logic [CTX_LIMIT_LSB+BOUND_W-1:0] cmd_ctx_data;
   logic                   cmd_done;
   logic                   core_ready;
   logic                   fault_valid;
@@ -237,7 +235,7 @@ module lahore_iommu
   logic                   ctx_read_ready;
   logic                   ctx_resp_valid;
   logic [WALKER_ID_W-1:0] ctx_resp_walker;
-  logic [127:0]           ctx_resp_data;
+  logic [CTX_LIMIT_LSB+BOUND_W-1:0] ctx_resp_data;
   logic                   tlb_fill_valid;
   logic [FUNCTION_W-1:0]  tlb_fill_function;
   logic [PAGE_W-1:0]      tlb_fill_page;
@@ -294,7 +292,7 @@ module lahore_iommu
     .cmd_valid       (cmd_valid),
     .cmd_opcode      (cmd_opcode),
     .cmd_function    (cmd_function),
-    .cmd_address     (cmd_address),
+    .cmd_page        (cmd_page),
     .cmd_ctx_data    (cmd_ctx_data),
     .cmd_done        (cmd_done),
     .cmd_ctx_rdata   (ctx_resp_data),
@@ -395,7 +393,7 @@ module lahore_iommu
     .cmd_valid       (cmd_valid),
     .cmd_opcode      (cmd_opcode),
     .cmd_function    (cmd_function),
-    .cmd_page        (cmd_address[ADDRESS_W-1:12]),
+    .cmd_page        (cmd_page),
     .cmd_done        (cmd_done),
     .command_valid   (command_valid),
     .command_write   (command_write),
@@ -443,7 +441,7 @@ module lahore_iommu
     .command_grant    (command_grant),
     .command_write    (command_write),
     .command_function (cmd_function),
-    .command_data     (cmd_ctx_data[CTX_LIMIT_LSB+BOUND_W-1:0]),
+    .command_data     (cmd_ctx_data),
     .cmp_ctx_fault    (cmp_ctx_fault)
   );
 

@@ -145,6 +145,12 @@ reason = "EXOKAY counts as OKAY, so bit 1 alone tells an error response"
 
 [[allow]]
 what = "unread_input"
+names = ["axi_rdata[2]", "axi_rdata[9]", "axi_rdata[10]", "axi_rdata[11]", "axi_rdata[46]", "axi_rdata[47]", "axi_rdata[49]", "axi_rdata[50]", "axi_rdata[51]", "axi_rdata[52]", "axi_rdata[53]",
+  "axi_rdata[54]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]", "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]"]
+reason = "these bits hold no field of a table entry nor of the key record in either half of a key word, so they are ignored"
+
+[[allow]]
+what = "unread_input"
 names = ["axi_bid", "axi_bresp"]
 reason = "write responses are only counted, and neither their ID nor their response code is used"
 

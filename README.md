@@ -46,9 +46,12 @@ Final database of the ECO revision (run r9, fifth pass; `make eco-picture`): the
 repair added or resized as black squares, 72 of them among the key cache's cells (green, centre) and most others on
 the left among the register block's and the context unit's; other cells lighter, in their units' colours.
 
-The RTL was frozen at commit b00d6d8 with its outline (die 241.056 x 151.470 um, core 238.896 x 149.310 um). Two
+The RTL was frozen at commit b00d6d8 with its outline (die 241.056 x 151.470 um, core 238.896 x 149.310 um). Three
 RTL changes followed, each with a failing check as its reason: the walker's `level` got a reset (four-state
-simulation), and the walk cache registers only the variable bits of its compare tag (the `rtl` check).
+simulation), the walk cache registers only the variable bits of its compare tag (the `rtl` check), and, after
+release 1.0, the 70 flops whose outputs nothing read are gone (`scripts/unread_flops.tcl`): the AXI4 master holds only
+the read data bits that a walker reads, the command crossing carries the page instead of the whole address, the
+context response is 125 bits wide, and the key base crossing has no arrival pulse.
 
 ## Targets and results
 
@@ -108,7 +111,9 @@ Open:
 - the mutant of `iommu_walker.sv` 430 is neither caught nor proved: it shows only when a read response arrives for a
   walker whose read was not yet issued, which AXI4 forbids;
 - four points of the `rtl` check (a 24-input population count) rest on its random runs, not on a proof;
-- 70 flops whose outputs nothing reads are kept at module ports by the hierarchical synthesis.
+- the 70 flops whose outputs nothing read (run r6's record) are gone from the RTL since release 1.0, with the same
+  port traces on every stimulus, and `scripts/unread_flops.tcl` fails a synthesized database that has such a flop; the
+  block has not been built to GDS from that RTL, so the figures above are still release 1.0's.
 
 ## Building and testing
 
@@ -122,7 +127,7 @@ The test command, which CI runs from a clean checkout, is
 
 It runs `signoff run signoff/lahore_iommu.toml --only lock,design,bench,mutants,coverage`, then `make mutant-proof` (the proofs of
 mutants that change no output), `make ci-flow`
-(synthesis, floorplan, power grid, scan swap, global placement, scan stitching and the scan enable root buffer, spare
+(synthesis and the unread flop check, floorplan, power grid, scan swap, global placement, scan stitching and the scan enable root buffer, spare
 cells, detailed placement, the floorplan and scan check and the SLVT share), then
 `signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist. On a clean clone of the release commit `v1.0` (e74a203), with an empty HOME, `.ci/run` passed its 5 steps in 638 s
 (1,059 s at ca629d1, beside the release run's detailed route).
@@ -131,12 +136,13 @@ cells, detailed placement, the floorplan and scan check and the SLVT share), the
 |---|---|
 | `make place` | synthesis to detailed placement; each stage saves a database under `build/flow/` and reruns only when its inputs' content changes |
 | `make cts`, `global_route`, `detail_route`, `route_repair`, `final`, `gds` | the clock gate clones, the scan enable tree, the clock tree and the scan order by clock leaf, routing, the repair stage on the routed database (extraction, slew, tie nets, setup, hold and removal repair, routing again, slew check), filler and extraction, and the GDS |
-| `make ci-flow` | placement, then `scripts/check_floorplan.tcl` and `scripts/vt_share.tcl` |
+| `make ci-flow` | synthesis and `scripts/unread_flops.tcl`, then placement, `scripts/check_floorplan.tcl` and `scripts/vt_share.tcl` |
+| `make unread-flops` | the synthesized database's flops whose outputs reach no output port, memory pin or read flop; any such flop fails |
 | `make views` | the hand-off views of both revisions: GDS, abstract LEF, a Liberty timing model for each corner (each written in a session of its own, from the `func` SDC without its driving cell), netlist, SPEF and the SDC of each mode, in `build/flow/views/` (base) and `build/flow/eco/views/` (ECO); `views-base` and `views-eco` write one |
 | `make own-checks` | insertion delay, SLVT share and floorplan check of the final database, scan shift, four-state and netlist trace simulations |
 | `make signoff` | both revisions: the base to GDS, then side by side the base's views, own checks and sign-off (`make signoff-base`) and the ECO revision's stages, views, own checks and sign-off (`make eco-signoff`); `FLOW_DIR` selects another build folder |
 | `make release` | after `make signoff`, the release bars of both revisions (`signoff run --release`), side by side, in `build/flow/release/` and `build/flow/eco/release/` |
-| `make scan-shift-check`, `four-state-check`, `trace-check`, `eco-wires-check` | the own checks on a broken input, which must fail (`eco-wires-check`: the ECO route's wire check on its final database with one net's wires taken away) |
+| `make scan-shift-check`, `four-state-check`, `trace-check`, `eco-wires-check`, `unread-flops-check` | the own checks on a broken input, which must fail (`eco-wires-check`: the ECO route's wire check on its final database with one net's wires taken away; `unread-flops-check`: the synthesized database with a flop that drives nothing and one that reads only itself) |
 | `make picture` | the layout picture of the placed block |
 | `make bench-depths` | the testbench at `PENDING_DEPTH` 24 and 40 |
 | `make mutant-proof` | the proofs that surviving mutants change no output of their module |
