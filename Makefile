@@ -170,6 +170,33 @@ unread-flops-check: $(FLOW_DIR)/1_synth.odb
 	  (cat $(UNREAD_CHECK_DIR)/check.log; echo "unread-flops-check: FAIL, the planted flops are not both reported"; exit 1)
 	@echo "unread-flops-check: PASS, both planted flops are reported"
 
+# census of the final database by cell role (count, area, leakage at SS and TT, power at the workload from the
+# sign-off's power table), and each memory's clock arrival against the registers on its paths
+CENSUS_POWER ?= build/signoff/lahore_iommu/power/instances.tsv
+.PHONY: census census-check memory-clocks
+
+census: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	CENSUS_ODB=$(FLOW_DIR)/6_final.odb CENSUS_SPEF=$(FLOW_DIR)/6_final.spef CENSUS_POWER=$(CENSUS_POWER) \
+	  CENSUS_OUT=$(FLOW_DIR)/reports/census.txt $(OPENROAD) scripts/census.tcl
+
+# the census must fail on a power table that lacks one instance's row
+census-check: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/census_check
+	head -n -1 $(CENSUS_POWER) > $(FLOW_DIR)/census_check/instances.tsv
+	@if CENSUS_ODB=$(FLOW_DIR)/6_final.odb CENSUS_SPEF=$(FLOW_DIR)/6_final.spef \
+	  CENSUS_POWER=$(FLOW_DIR)/census_check/instances.tsv CENSUS_OUT=$(FLOW_DIR)/census_check/census.txt \
+	  $(OPENROAD) scripts/census.tcl > $(FLOW_DIR)/census_check/census.log 2>&1; then \
+	  echo "census-check: FAIL, the census read a table with a row missing"; exit 1; fi
+	@grep -q "have no row in" $(FLOW_DIR)/census_check/census.log || \
+	  (tail -5 $(FLOW_DIR)/census_check/census.log; echo "census-check: FAIL, the census stopped for another reason"; exit 1)
+	@echo "census-check: PASS, $$(grep -o '[0-9]* instances of the database have no row' $(FLOW_DIR)/census_check/census.log)"
+
+memory-clocks: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	MEMORY_ODB=$(FLOW_DIR)/6_final.odb MEMORY_SPEF=$(FLOW_DIR)/6_final.spef \
+	  MEMORY_OUT=$(FLOW_DIR)/reports/memory_clocks.txt $(OPENROAD) scripts/memory_clocks.tcl
+
 # layout picture of the placed block
 picture: $(FLOW_DIR)/4_place.odb
 	PICTURE_ODB=$(FLOW_DIR)/4_place.odb PICTURE_CSV=$(FLOW_DIR)/picture.csv $(OPENROAD) scripts/layout_picture.tcl
