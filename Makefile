@@ -180,10 +180,10 @@ census: $(FLOW_DIR)/6_final.odb
 	CENSUS_ODB=$(FLOW_DIR)/6_final.odb CENSUS_SPEF=$(FLOW_DIR)/6_final.spef CENSUS_POWER=$(CENSUS_POWER) \
 	  CENSUS_OUT=$(FLOW_DIR)/reports/census.txt $(OPENROAD) scripts/census.tcl
 
-# the census must fail on a power table that lacks one instance's row
+# the census must fail on a power table that lacks one cell's row
 census-check: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(FLOW_DIR)/census_check
-	head -n -1 $(CENSUS_POWER) > $(FLOW_DIR)/census_check/instances.tsv
+	sed 2d $(CENSUS_POWER) > $(FLOW_DIR)/census_check/instances.tsv
 	@if CENSUS_ODB=$(FLOW_DIR)/6_final.odb CENSUS_SPEF=$(FLOW_DIR)/6_final.spef \
 	  CENSUS_POWER=$(FLOW_DIR)/census_check/instances.tsv CENSUS_OUT=$(FLOW_DIR)/census_check/census.txt \
 	  $(OPENROAD) scripts/census.tcl > $(FLOW_DIR)/census_check/census.log 2>&1; then \

@@ -133,13 +133,21 @@ global_connect
 # Each gate and clone drives its registers directly, with no tree below it: an ICGx1 driving a tree of two BUFx24
 # levels took about 90 ps at SS, where an SLVT ICGx4 on 16 registers takes about 25. On the placed database of the
 # first trial of this stage, the latest register fell from 375.6 to 325.6 ps and the hold misses before repair from
-# 2,503 to 1,857 (runs/c2_gate_drive.rst).
+# 2,503 to 1,857 (runs/c2_gate_drive.rst). The gates are LVT: an SLVT ICGx4 leaks 6.4 times as much at SS, and
+# the 785 gates of release 1.0 leaked 174 uW there, 15% of the standard cells' leakage. On release 1.0's placed
+# database the LVT gates took the latest register from 292 to 313 ps at this stage's estimate.
+# The net names go to get_nets without their escapes: with them, the 100 gated nets inside the walkers
+# (g_walker\[N\]) were not found, and the tree builder gave each its own tree under a BUFx24 root, 228 BUFx24
+# in all on release 1.0.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    lappend gated_nets [string map {\\ {}} [[[$inst findITerm GCLK] getNet] getName]]
   }
+}
+if {[llength [get_nets $gated_nets]] != [llength $gated_nets]} {
+  error "gated clock nets: [llength [get_nets $gated_nets]] of [llength $gated_nets] found"
 }
 set_cts_config -skip_nets $gated_nets
 
@@ -237,15 +245,20 @@ detailed_placement
 
 # clock tree
 # core_clk enters at the middle of the north edge. Large SLVT buffers, clusters of up to 30 registers and a tree
-# that runs over the memories, not round them, keep the insertion delay within 350 ps.
+# that runs over the memories, not round them, keep the insertion delay within 350 ps. The leaf buffers are
+# BUFx12f: a leaf drives 12 sinks on average once the gated nets are skipped, and on release 1.0's placed database
+# they took the clock network's power with only the clocks running from 5.22 to 4.35 mW, at 3 ps more latency.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -balance_levels \
+  -sink_clustering_enable -sink_clustering_buffer BUFx12f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 50 -balance_levels \
   -no_obstruction_aware -repair_clock_nets
 
 # memory clock pins onto the register tree
-# Each memory gets a leaf buffer of its own beside its clock pin, driven from the net above the ungated register
-# leaf with a register nearest that pin. The memory is then clocked one leaf buffer below the same branch as the
-# registers beside it, and no leaf net is stretched to reach it.
+# Each memory gets a leaf buffer of its own beside its clock pin, driven from the tree two levels above the ungated
+# register leaf with a register nearest that pin, so that no leaf net is stretched to reach it and the memory is
+# clocked one branch level ahead of the registers beside it. A memory input needs 50 ps of hold (55 ps derated), and
+# on release 1.0, where each memory hung one leaf buffer below its neighbours' branch, 2,145 hold buffers stood on
+# memory inputs. The branch level is 50 to 70 ps at SS and 35 to 50 ps at FF there, which covers most of the hold
+# time, and the setup into the memories had 7.5 to 350 ps of slack besides the hold buffers' own delay.
 proc register_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -300,7 +313,8 @@ dict for {key pin_names} $memory_pins {
     error "no clock leaf found for memory $name under $root"
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
+  set branch_buffer [[[[$leaf_buffer findITerm A] getNet] getFirstOutput] getInst]
+  set parent [[$branch_buffer findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_memory_[$inst getId]"]
   set net [odb::dbNet_create $block "clknet_memory_[$inst getId]"]
   $net setSigType CLOCK
@@ -328,11 +342,30 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 
 # timing repair at both corners
-# Repair runs at the slow and the fast corner together, with margins for the routed parasitics. On the routed
-# wires of run r2 hold was up to 45 ps worse than here at a margin of 5 ps; a margin of 15 ps takes the bulk of
-# that before routing, and the repair stage on the routed database takes the rest.
+# Repair runs at the slow and the fast corner together, with margins for the routed parasitics, and the repair
+# stage on the routed database takes the rest with a hold margin of 10 ps.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+
+# hold, scan inputs apart
+# On release 1.0 the extracted hold slack of a scan input differed from this stage's estimate by -5.2 ps at the 1st
+# percentile, -1.6 ps at the 5th and -0.2 ps at the median (9,655 SI pins), because a scan path runs from one flop
+# to the next on the same leaf. A functional data pin differed by -12.0 ps at the 5th percentile (9,247 pins), and
+# up to 45 ps on run r2's routed wires. Scan inputs are therefore repaired to 12 ps, the repair stage's 10 ps plus
+# the 5th percentile, and every other endpoint to 15 ps. The blanket 15 ps had given 3,157 hold buffers that feed
+# scan inputs only. The hold delay cells stand for a chain of buffers, and are freed for this repair only.
+set scan_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend scan_inputs [sta::find_pin "[$inst getName]/SI"]
+  }
+}
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin 12 -max_buffer_percent 20
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -85,16 +85,20 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # electrical repair, setup and hold, as in flow/route_repair.tcl: the scan enable's case analysis is lifted for the
-# slew repair, slew is repaired to 10% under the limit, setup and hold with 5 ps of margin, and the resets' hold
-# exceptions are lifted for the hold repair so that their removal checks are repaired too.
+# slew repair, slew is repaired to 10% under the limit, setup with 5 ps and hold with 10 ps of margin, the hold delay
+# cells are freed for the hold repair, and the resets' hold exceptions are lifted for it so that their removal
+# checks are repaired too.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 report_slew "eco repair, after slew repair, on the extracted wires of unchanged nets"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
 unset_path_exceptions -hold -from [get_ports {core_rst_n apb_presetn}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+set_dont_use $hold_cells
 report_slack "eco repair, after repair, on the extracted wires of unchanged nets"
 
 # legal placement, moving only new and resized cells

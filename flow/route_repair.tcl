@@ -68,9 +68,15 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 # hold and removal
 # The resets' hold exceptions are lifted for this repair, so that their removal checks at the synchronizers' first
 # stages are repaired too: in shift mode the resets have no hold exception, and these checks are timed there.
+# The margin is 10 ps, so that a top level that times the block flat keeps its hold: flat timing read hold inside a
+# block 4 to 6 ps worse than the block alone. On release 1.0's final database, repaired to 5 ps, only 32 register
+# and memory inputs were under 10 ps. The hold delay cells are freed for this repair only, as in the tree stage.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
 unset_path_exceptions -hold -from [get_ports {core_rst_n apb_presetn}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+set_dont_use $hold_cells
 report_slack "after repair, on the extracted wires of unchanged nets"
 
 # constant nets

@@ -399,6 +399,21 @@ foreach inst [$block getInsts] {
 if {$workload_missing > 0} {
   error "census: $workload_missing instances of the database have no row in $power_file"
 }
+if {$power_file ne ""} {
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [plain [$inst getName]] 1
+  }
+  set strangers 0
+  foreach name [dict keys $workload] {
+    if {![dict exists $names $name]} {
+      incr strangers
+    }
+  }
+  if {$strangers > 0} {
+    error "census: $strangers rows of $power_file name no instance of the database"
+  }
+}
 
 # clock network power
 # Every data pin is held still and only the clocks toggle, so that the flops' internal power is that of their
