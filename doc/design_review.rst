@@ -6,7 +6,7 @@ plan. They worked concrete cases through it and recomputed its budgets, and each
 failed. Findings R1 to R17 come from that review. Findings S1 to S6 are cases found later by reading the plan against
 the requirements. Findings M1 to M9 are counterexamples of the protocol models that changed the design
 after both reviews. Findings F1 to F6 are faults of the implementation that the sign-off or the project's own
-checks found after RTL freeze. Every fix is part of the specification. Runs named ``test=NAME`` are runs of the testbench
+checks found after RTL freeze, and F7 to F10 are faults that the census of release 1.0's final database found. Every fix is part of the specification. Runs named ``test=NAME`` are runs of the testbench
 (``tb/lahore_iommu_tb.sv``), the message model's runs are ``translation`` and ``keys``, the key pipeline model's are
 ``notices`` and ``writes``, and checks marked as planned do not exist yet.
 
@@ -289,3 +289,37 @@ checks found after RTL freeze. Every fix is part of the specification. Runs name
        at global route and in the repair stage, and a slew check on a fresh extraction after the repair stage's
        routing.
      - run r6 (repair stage check, sign-off ``electrical``)
+   * - F7
+     - low
+     - Release 1.0's synthesized netlist holds 70 flops whose outputs reach no port, memory or read flop: bits of the
+       AXI4 master's ``capture_data`` and ``read_response_data`` that no walker reads, bits 125 to 136 of the command
+       crossing's word on both sides, ``ctx_resp_data[127:125]`` and the key base crossing's ``arrived``. The
+       hierarchical synthesis keeps them at module ports.
+     - The RTL holds only the bits that are read. ``scripts/unread_flops.tcl`` fails a synthesized database with
+       such a flop, and ``make ci-flow`` runs it after synthesis.
+     - ``make unread-flops`` in CI (fails on release 1.0's netlist with the 70), ``make trace`` with port traces
+       identical to release 1.0's, run r11
+   * - F8
+     - medium
+     - Every macro is clocked by a leaf buffer one level below the branch of the registers beside it, and the
+       buffer's net reaches the macro's clock pin, so on release 1.0's final database 13 of the 17 macros are clocked
+       12 to 45 ps after the registers on their paths at SS, while each macro input needs 55 ps of hold. 2,147 hold buffers end on macro
+       inputs.
+     - The macro's leaf buffer is driven from the branch net two levels above the register leaf.
+     - run r11 (census and ``make memory-clocks`` at the clock tree stage and on the final database)
+   * - F9
+     - medium
+     - The clock tree stage repairs hold to a blanket 15 ps on estimated wires. On release 1.0, 3,157 hold buffers
+       feed scan inputs only, mostly on scan paths inside one leaf that start at 10 to 15 ps, although a scan
+       input's extracted hold slack differs from the estimate by only -1.6 ps at the 5th percentile.
+     - Scan inputs are repaired to 12 ps and functional endpoints to 15 ps at the tree stage, with the hold delay
+       cells, and the repair stage repairs what remains on the extracted wires to 10 ps.
+     - run r11 (census at the clock tree stage and on the final database, sign-off ``timing``)
+   * - F10
+     - medium
+     - The clock tree stage passes the gated clock nets to the tree builder by their escaped names, and the 100
+       gated nets inside the walkers are not found. Each gets a tree of its own under a ``BUFx24`` root: 449
+       ``BUFx24`` in the clock network of release 1.0, whose clock network takes 12.14 mW of the standard cells'
+       19.5 mW at the workload.
+     - The names are passed without escapes, and the stage stops if a gated net is not found.
+     - run r11 (census at the clock tree stage and on the final database, sign-off ``power``)

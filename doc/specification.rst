@@ -553,16 +553,36 @@ The tree is built in the clock tree stage as follows.
   registers sit behind 114 gates, some of which clock 200 registers spread over the block. Every gate with more
   than 16 registers, or with registers spread over more than 36 um (width plus height of their box), is cloned, by
   bisecting its registers' locations, and each copy is placed at the centre of its registers, so that no gate drives
-  a net long enough to break the 60 ps clock slew limit at TT. Every gate and copy then becomes an SLVT ``ICGx4`` and drives its registers directly, with no tree
-  below it, so that a gated register is clocked one gate below its leaf and the tree builder needs fewer delay
-  buffers to balance the gates against the ungated registers.
-* The tree uses SLVT ``BUFx24`` at the root and ``BUFx16f`` and ``BUFx12f`` below it, with clusters of at most 30
-  registers within 50 um. Branches may run over the macros, because routing round them added about 45 ps. Clock
-  nets are routed on M4 to M7, where their resistance is near the M5 estimate that the tree is built against.
+  a net long enough to break the 60 ps clock slew limit at TT. Every gate and copy then becomes an LVT ``ICGx4`` and
+  drives its registers directly, with no tree below it, so that a gated register is clocked one gate below its leaf
+  and the tree builder needs fewer delay buffers to balance the gates against the ungated registers. The gates are
+  LVT because an SLVT ``ICGx4`` leaks 6.4 times as much at SS, and the 785 SLVT gates of release 1.0 leaked 174 uW
+  there, 15% of the standard cells' leakage.
+* The gated nets are kept out of the tree builder by name. Until release 1.0 the 100 gated nets inside the walkers
+  were missed because of the escaped brackets in their names, and each got a tree of its own under a ``BUFx24``
+  root. The stage now stops if any gated net is not found.
+* The tree uses SLVT ``BUFx24`` at the root, ``BUFx16f`` and ``BUFx12f`` in its branches and ``BUFx12f`` at the
+  leaves, with clusters of at most 30 registers within 50 um. A leaf drives 12 sinks on average. Branches may run
+  over the macros, because routing round them added about 45 ps. Clock nets are routed on M4 to M7, where their
+  resistance is near the M5 estimate that the tree is built against.
 * The macro clock pins are disconnected before the tree is built. Each macro then gets a leaf buffer of its own,
-  beside its clock pin, driven from the net above the ungated register leaf with a register nearest that pin.
+  beside its clock pin, driven from the branch net two levels above the ungated register leaf with a register
+  nearest that pin. A macro input needs 50 ps of hold (55 ps derated) and a register's clock-to-output delay at FF
+  is about 20 ps, so a macro clocked with its neighbours needs about 45 ps of delay on every input. The branch
+  level saved (about 50 to 70 ps at SS and 35 to 50 ps at FF on release 1.0's tree) covers most of it, and the
+  setup into the macros, which are fed from registers, had 7.5 to 350 ps of slack besides the hold buffers' own
+  delay. The macros' read paths gain the same amount. ``make memory-clocks`` reports each macro's clock arrival
+  against the registers on its paths, the hold buffers in its inputs' fan-in and its worst setup and hold slack.
 * The SDC is read again after the tree, so that the port delays count from the registers' mean clock arrival, and
   setup and hold are repaired at the slow and fast corners together.
+* Hold is repaired to 15 ps on functional endpoints and to 12 ps on scan inputs. On release 1.0 the extracted hold
+  slack of a scan input differed from the tree stage's estimate by -5.2 ps at the 1st percentile, -1.6 ps at the
+  5th and -0.2 ps at the median (9,655 scan inputs), because a scan path runs between neighbouring flops of one
+  leaf, while a functional endpoint differed by -12.0 ps at the 5th percentile (9,247 data pins). 12 ps is the
+  repair stage's 10 ps plus the scan inputs' 5th percentile. Hold repair uses the RVT hold delay cells
+  ``HB1xp67`` to ``HB4xp67``, which the flow bars everywhere else, because one delay cell stands for a chain of
+  buffers. The repair stage repairs what remains on the extracted wires to 10 ps, so that a top level that times
+  the block flat, where hold inside a block reads 4 to 6 ps worse, keeps its hold.
 * ``scan_en`` reaches every scan flop and clock gate, about 10,000 SE pins. The placement stage puts one buffer at
   its port; once the gate copies exist, the clock tree stage builds the tree below it by bisecting the SE pins'
   locations: leaves of at most 20 pins within 30 um on ``BUFx6f``, then branches of at most 12 within 60 and 120 um

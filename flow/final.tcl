@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $::env(FLOW_DIR)/5_3_repair.odb
+read_db $::env(FLOW_DIR)/5_4_recover.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

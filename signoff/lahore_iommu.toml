@@ -180,6 +180,16 @@ sources.VSS = [
   ["M9", 195.78, 150.0], ["M9", 202.18, 142.0], ["M9", 202.18, 150.0],
 ]
 
+# area and power recovery against release 1.0 (8,995.6 um2 of standard cells, 120.63 mW at the workload, of which
+# 19.5 mW in standard cells)
+[[goal]]
+figure = "cell_area_um2"
+max = 8725.0
+
+[[goal]]
+figure = "power_mw"
+max = 118.7
+
 # coverage exclusions
 [[coverage.exclude]]
 module = "iommu_command"
