@@ -156,10 +156,18 @@ $(ECO_DIR)/6_eco_repaired.odb: $(ECO_DIR)/eco_repair.stamp
 	$(call timed,eco_repair,ECO_DIR=$(ECO_DIR) \
 	  FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_repair.tcl)
 
+# Setup closure on the repaired block by faster Vt twins, which keep each cell's footprint and pins, so that no wire
+# changes.
+$(ECO_DIR)/eco_timing.stamp: $(ECO_DIR)/6_eco_repaired.odb flow/eco_timing.tcl flow/corners.tcl $(FUNC_SDC) FORCE
+	$(eco_stamp)
+
+$(ECO_DIR)/6_eco_timed.odb: $(ECO_DIR)/eco_timing.stamp
+	$(call timed,eco_timing,ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_timing.tcl)
+
 # ECO_ROUTE selects the route: nets (the changed nets alone, in a scratch copy) or block (the whole block, then the
-# repair).
+# repair and the setup closure).
 ECO_ROUTE ?= block
-ECO_ROUTED := $(if $(filter block,$(ECO_ROUTE)),$(ECO_DIR)/6_eco_repaired.odb,$(ECO_DIR)/eco_scratch_routed.def)
+ECO_ROUTED := $(if $(filter block,$(ECO_ROUTE)),$(ECO_DIR)/6_eco_timed.odb,$(ECO_DIR)/eco_scratch_routed.def)
 
 $(ECO_DIR)/eco_final.stamp: $(ECO_ROUTED) flow/eco_final.tcl flow/eco_route.tcl flow/eco_wires.tcl \
   flow/supply_vias.tcl flow/corners.tcl $(FUNC_SDC) FORCE

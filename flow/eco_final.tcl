@@ -1,6 +1,7 @@
 # Final session of the ECO stage. With ECO_ROUTE=nets, the wiring of the changed nets from the scratch route
 # ($ECO_DIR/eco_scratch_routed.def) goes into the patched database ($ECO_DIR/6_eco_placed.odb); with ECO_ROUTE=block it
-# reads the block routed again and repaired ($ECO_DIR/6_eco_repaired.odb, flow/eco_repair.tcl). Then filler,
+# reads the block routed again, repaired and closed on faster Vt twins ($ECO_DIR/6_eco_timed.odb, flow/eco_repair.tcl
+# and flow/eco_timing.tcl). Then filler,
 # checks, the final files, extraction and timing at both corners, as flow/final.tcl does for the base.
 
 source flow/corners.tcl
@@ -24,7 +25,8 @@ close $changes
 lappend summary "route $route_mode"
 
 if {$route_mode eq "block"} {
-  # the block routed again and repaired (flow/eco_repair.tcl), whose changes join the summary
+  # the block routed again, repaired and closed (flow/eco_repair.tcl, flow/eco_timing.tcl); the repair's changes
+  # join the summary
   set file [open $eco_dir/reports/eco_repair_changes.txt]
   while {[gets $file line] >= 0} {
     if {[regexp {^(repair_cells_\S+|cells_added_or_moved_with_eco) (\d+)$} $line -> kind count]} {
@@ -32,7 +34,7 @@ if {$route_mode eq "block"} {
     }
   }
   close $file
-  read_db $eco_dir/6_eco_repaired.odb
+  read_db $eco_dir/6_eco_timed.odb
   set block [ord::get_db_block]
   set ::clock_tree_built 1
   read_sdc constraints/lahore_iommu.func.sdc

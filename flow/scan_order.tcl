@@ -44,30 +44,30 @@ proc trace_chain {chain} {
   if {[llength $flops] == 0} {
     error "scan chain $chain has no flops"
   }
-  # the load on the last QN net that leads to scan_out
+  # The pin that moves with the end of the chain is found from scan_out upwards: the input of the highest buffer on
+  # the path whose net feeds nothing else, or the port itself. A buffer between the last QN and scan_out can also
+  # drive functional loads, which must stay on the old last flop: on run r11's first tree stage the whole buffer
+  # moved, and a walk cache gate that had read the old last flop read the new one (sign-off equiv and gatesim).
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set tail ""
-  if {$net eq $out_net} {
-    set tail [$block findBTerm "scan_out\[$chain\]"]
-  } else {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set below [[$inst findITerm Y] getNet]
-        while {$below ne $out_net && $below ne "NULL"} {
-          set found "NULL"
-          foreach load [$below getITerms] {
-            if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
-              set found [[[$load getInst] findITerm Y] getNet]
-            }
-          }
-          set below $found
-        }
-        if {$below eq $out_net} {
-          set tail $iterm
-        }
+  set tail [$block findBTerm "scan_out\[$chain\]"]
+  set below $out_net
+  while {$below ne $net} {
+    set driver [$below getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set tail ""
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set above [$input getNet]
+    set loads [llength [$above getBTerms]]
+    foreach iterm [$above getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
     }
+    set tail $input
+    if {$loads > 1} break
+    set below $above
   }
   if {$tail eq ""} {
     error "scan chain $chain: the last flop [[lindex $flops end] getName] does not reach scan_out"
