@@ -6,8 +6,9 @@ plan. They worked concrete cases through it and recomputed its budgets, and each
 failed. Findings R1 to R17 come from that review. Findings S1 to S6 are cases found later by reading the plan against
 the requirements. Findings M1 to M9 are counterexamples of the protocol models that changed the design
 after both reviews. Findings F1 to F6 are faults of the implementation that the sign-off or the project's own
-checks found after RTL freeze, and F7 to F10 are faults that the census of release 1.0's final database found. Every fix is part of the specification. Runs named ``test=NAME`` are runs of the testbench
-(``tb/lahore_iommu_tb.sv``), the message model's runs are ``translation`` and ``keys``, the key pipeline model's are
+checks found after RTL freeze. F7 to F10 are faults that the census of release 1.0's final database showed, and F11 is
+a fault of the scan reorder that the sign-off found on run r11's first routed database. Every fix is part of the
+specification. Runs named ``test=NAME`` are runs of the testbench (``tb/lahore_iommu_tb.sv``), the message model's runs are ``translation`` and ``keys``, the key pipeline model's are
 ``notices`` and ``writes``, and checks marked as planned do not exist yet.
 
 .. list-table::
@@ -323,3 +324,11 @@ checks found after RTL freeze, and F7 to F10 are faults that the census of relea
        19.5 mW at the workload.
      - The names are passed without escapes, and the stage stops if a gated net is not found.
      - run r11 (census at the clock tree stage and on the final database, sign-off ``power``)
+   * - F11
+     - high
+     - On run r11's first clock tree stage, the last flop of a scan chain drove a placement buffer that fed both
+       the path to ``scan_out`` and a walk cache gate. The scan reorder moved that buffer's input to the chain's
+       new last flop, so the gate read another register: sign-off ``equiv`` found 41 registers whose next states
+       differ from the synthesized netlist, and gate-level simulation failed ``test=walkers``.
+     - The end of a chain moves from the highest buffer towards ``scan_out`` whose net feeds nothing else.
+     - run r11 (sign-off ``equiv`` and ``gatesim`` on the final database)

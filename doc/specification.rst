@@ -383,7 +383,9 @@ scanned. The placement stage stitches the chains in stripes of the core: chains 
 chain 15 the register bus flops, so no chain crosses between clocks. Once the clock tree is built, the clock tree
 stage reorders every chain by clock leaf, so that the flops of one clock gate or leaf buffer follow one another and
 shift paths rarely cross between leaves, whose skew at FF would otherwise call for hold buffers. Each chain keeps its
-ports, its stripe and its length (594 or 595 flops in chains 0 to 14, 732 in chain 15, run r6). The order is written
+ports, its stripe and its length (594 or 595 flops in chains 0 to 14, 732 in chain 15, run r6). Only the SI pins
+and the input of the highest buffer towards ``scan_out`` whose net feeds nothing else are moved, because a buffer
+between a chain's last flop and ``scan_out`` may also drive functional loads. The order is written
 to ``reports/scan_chains.txt`` in the flow folder, where the ECO finds the chain and position of a new flop's
 neighbour.
 
@@ -763,6 +765,27 @@ The testbench has these known weaknesses:
   a read response for a read not yet issued, which AXI4 does not allow and which the block does not reject.
 
 The limits of the directed tests of the protocol rules are given under `Protocol models`_.
+
+The sign-off command judges the netlists, layout and timing. The project's own checks cover the rest:
+
+======================================= ==========================================================================
+check (make target)                     fails when
+======================================= ==========================================================================
+``unread-flops`` (CI, after synthesis)  a flop's output reaches no output port, memory pin or flop that is read
+``insertion-delay``                     the latest ``core_clk`` register or memory clock pin is over 350 ps
+``final-vt-share``                      SLVT cells are over 25% of the cells
+``final-floorplan``                     the outline, keep-outs, pin sides, macro orientation, chains or routing
+                                        layers differ from the floorplan
+``scan-shift``                          a pattern shifted through any chain comes out wrong
+``four-state``                          a control output is unknown after reset
+``netlist-trace``                       the final netlist's port trace differs from the reference model's
+======================================= ==========================================================================
+
+Each is seen to fail on a broken input (``make unread-flops-check``, ``scan-shift-check``, ``four-state-check``,
+``trace-check``). ``make census`` is no check: it sorts the final database's cells by role (logic, flops, clock
+buffers and gates, taps and ties, and hold buffers by what they feed), with their area, leakage at SS and TT, and
+power at the workload from the sign-off's power table, and it stops on a database or table that it cannot read in
+full (``make census-check``).
 
 Protocol models
 ---------------

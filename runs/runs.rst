@@ -35,6 +35,8 @@ r9    9dc3fa1 (24)   GDS, base views           +3.0 (final) 0.0          +5.3   
 r9e   9dc3fa1+ECO    ECO, make eco-signoff     +14.9        0.0          +4.8     0              0     20,643 um2, 58%
 r10   9dc3fa1 (24)   release, make signoff     +3.0         0.0          +5.3     0              0     20,634 um2, 58%
 r10e  9dc3fa1+ECO    release, ECO revision     +14.9        0.0          +4.8     0              0     20,643 um2, 58%
+r11a  44ae7ad (24)   GDS, both sign-offs       --           --           --       0              0     equiv, gatesim failed
+r11   44ae7ad (24)   GDS, both sign-offs       -2.1         -0.005       +3.7     0              0     20,037 um2, 57%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -65,3 +67,7 @@ with the repair after its route), whose figures are its sign-off's (RTL: the fro
 area: cells and macros as the sign-off counts them). Run r10 (``r10_run.rst``) is the release run: ``make signoff``
 and ``make release`` from an empty build folder in a clean clone of commit 337b2cc; its rows (r10 the base, r10e the
 ECO revision) are its sign-off's figures, and equal r7's and r9e's.
+
+Run r11 (``r11_run.rst``, with ``c3_hold_and_clock_power.rst`` and the census tables in ``census/``) is the area and
+power recovery at commits 5ca1da6 to b48200c in the project's build folder; r11a is its first pass, whose scan
+reorder fault (F11) the sign-off found. Its WNS, TNS and hold are the sign-off's.

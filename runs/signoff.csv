@@ -1,33 +1,33 @@
 name,figure,value
 lahore_iommu,bench_hit_latency_max_cycles,6
 lahore_iommu,bench_hit_translations_per_kcycle,1000
-lahore_iommu,cell_area_um2,8995.61
+lahore_iommu,cell_area_um2,8398.4
 lahore_iommu,core_area_um2,35669.6
 lahore_iommu,die_area_um2,36512.8
-lahore_iommu,excepted_endpoints,1900
+lahore_iommu,excepted_endpoints,1852
 lahore_iommu,exceptions,14
-lahore_iommu,hold_slack_ns,0.005282
+lahore_iommu,hold_slack_ns,0.003688
 lahore_iommu,max_delays_ns,1
 lahore_iommu,period_ns,1
-lahore_iommu,power_mw,120.633
-lahore_iommu,setup_slack_ns,0.002974
-lahore_iommu,synth_cells,53179
-lahore_iommu,timed_endpoints,42944
-lahore_iommu,wire_length_um,575523
+lahore_iommu,power_mw,115.296
+lahore_iommu,setup_slack_ns,-0.002077
+lahore_iommu,synth_cells,53235
+lahore_iommu,timed_endpoints,42714
+lahore_iommu,wire_length_um,568152
 lahore_iommu_eco,bench_hit_latency_max_cycles,6
 lahore_iommu_eco,bench_hit_translations_per_kcycle,1000
-lahore_iommu_eco,cell_area_um2,9004.96
+lahore_iommu_eco,cell_area_um2,8404.47
 lahore_iommu_eco,core_area_um2,35669.6
 lahore_iommu_eco,die_area_um2,36512.8
-lahore_iommu_eco,eco_cells_added_or_moved,137
-lahore_iommu_eco,eco_nets_rerouted,35496
-lahore_iommu_eco,excepted_endpoints,1904
+lahore_iommu_eco,eco_cells_added_or_moved,97
+lahore_iommu_eco,eco_nets_rerouted,32949
+lahore_iommu_eco,excepted_endpoints,1856
 lahore_iommu_eco,exceptions,14
-lahore_iommu_eco,hold_slack_ns,0.004806
+lahore_iommu_eco,hold_slack_ns,0.010015
 lahore_iommu_eco,max_delays_ns,1
 lahore_iommu_eco,period_ns,1
-lahore_iommu_eco,power_mw,120.702
-lahore_iommu_eco,setup_slack_ns,0.014898
-lahore_iommu_eco,synth_cells,53517
-lahore_iommu_eco,timed_endpoints,42956
-lahore_iommu_eco,wire_length_um,578865
+lahore_iommu_eco,power_mw,115.324
+lahore_iommu_eco,setup_slack_ns,-0.001739
+lahore_iommu_eco,synth_cells,53171
+lahore_iommu_eco,timed_endpoints,42726
+lahore_iommu_eco,wire_length_um,570686

@@ -276,7 +276,7 @@ proc buffered {net} {
   for {set i 0} {$i < [llength $nets]} {incr i} {
     foreach iterm [[lindex $nets $i] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output

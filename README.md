@@ -7,113 +7,76 @@ records reference and change. It is one flat block, `lahore_iommu`, in ASAP7 at 
 and 17 SRAM macros. The specification is in [doc/specification.rst](doc/specification.rst), and everything seen at
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed block](runs/r6_routed.png)
+![routed block](runs/r11_routed.png)
 
-Final database of run r6: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key cache
+Final database of run r11's first pass: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key cache
 green, IOTLB light blue, registers grey).
 
-## Status
+## Releases
 
-Release 1.0 is made, and both revisions are signed off. Run r10 is `make signoff` and then `make release` from an
-empty build folder in a clean clone of commit 337b2cc (`runs/r10_run.rst`): `make signoff` (2 h 47 min) rebuilt the
-base and the ECO revision to GDS and gave
+| release | commit | run | base revision | ECO revision `key_wb_skip` |
+|---|---|---|---|---|
+| 1.0 | e74a203 (tag `v1.0`, at the run's commit 337b2cc) | r10, `make signoff` and `make release` from an empty build folder | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| 1.1 | not made yet | -- | -- | -- |
 
-    SIGNOFF PASS lahore_iommu: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS lahore_iommu_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
-
-with every own check of both revisions passing (insertion delay, SLVT share, floorplan and scan check, scan shift,
-four-state simulation, and the trace match on both final netlists), and `make release` (`signoff run --release` on
-both) gave `SIGNOFF PASS lahore_iommu: 30 passed` and `SIGNOFF PASS lahore_iommu_eco: 30 passed`. The tag `v1.0`
-marks the commit that records the run; it differs from 337b2cc only in documents, run records and the layout
-picture's script. r10 repeats the runs before it: its databases from placement to the final stage, base and ECO,
-equal r9's byte for byte (the GDS files differ only in their time stamps, and the ECO's synthesized netlist only in
-the build folder's name in its source attributes), its views equal the committed ones under `views/base/` (from run
-r6) and `views/eco/` (from run r9's fifth ECO pass) byte for byte, and both sign-offs gave r7's and r9's figures
-again.
-
-The base revision was first signed off by runs r6 and r7 (r7 at commit e87fa9a: `SIGNOFF PASS lahore_iommu`, 29
-passed; `runs/r6_run.rst`, `runs/r7_run.rst`, worst paths in `runs/r6_paths.rst`). The ECO revision `key_wb_skip`
-took five passes on run r9's base (`runs/r9_run.rst`); the fifth (commit 337b2cc) copied the change in with every
-cut point proved, routed the whole block again, and then repaired it as the base's repair stage does (slew, setup
-and hold on the extracted wires, then the block routed again). It added 136 cells (3 of them renamed spare flops, 7
-of them the repair's buffers), moved 1 and resized 2: 137 added or moved, of at most 300. The ECO revision's `lock`
-check is not applicable, because its sign-off runs from the patched copy in the build folder, where it finds no lock;
-the base's sign-off compares the lock.
-
-![ECO revision](runs/r9_eco_final.png)
-
-Final database of the ECO revision (run r9, fifth pass; `make eco-picture`): the 135 cells that the ECO and its
-repair added or resized as black squares, 72 of them among the key cache's cells (green, centre) and most others on
-the left among the register block's and the context unit's; other cells lighter, in their units' colours.
-
-The RTL was frozen at commit b00d6d8 with its outline (die 241.056 x 151.470 um, core 238.896 x 149.310 um). Three
-RTL changes followed, each with a failing check as its reason: the walker's `level` got a reset (four-state
-simulation), the walk cache registers only the variable bits of its compare tag (the `rtl` check), and, after
-release 1.0, the 70 flops whose outputs nothing read are gone (`scripts/unread_flops.tcl`): the AXI4 master holds only
-the read data bits that a walker reads, the command crossing carries the page instead of the whole address, the
-context response is 125 bits wide, and the key base crossing has no arrival pulse.
+Release 1.1 recovers area and power. Its flow was run once in this repository's build folder as run r11 at commit
+b48200c (`runs/r11_run.rst`), which gave `SIGNOFF FAIL lahore_iommu` (setup -2.1 ps at SS on 6 endpoints; every other check passed) and `SIGNOFF FAIL lahore_iommu_eco` (setup -1.7 ps at SS on 5 endpoints, clock slew 60.6 ps at TT on 3 pins). The release run itself,
+`make signoff` and `make release` from an empty build folder, is still to be made, and release 1.0 stays the released
+revision until then.
 
 ## Targets and results
 
-| target (specification) | limit | base revision (release run r10 at commit 337b2cc; equal to runs r6 and r7) | ECO revision `key_wb_skip` (release run r10 at commit 337b2cc; equal to run r9's fifth ECO pass) |
+Figures of run r11 (commit b48200c), sign-off's unless marked as the flow's or the census's
+(`make census`). Release 1.0's are run r10's.
+
+| target (specification or this job) | limit | release 1.0 (r10) | base, run r11 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks passed; release 30 passed | `SIGNOFF PASS`, 29 checks passed; release 30 passed |
-| cells after synthesis | about 50,000 (100,000 planned) | 53,179 with the 17 macros; 49,164 cells without buffers and ties on the final database | 53,517 with the 17 macros; 136 cells added, 1 moved, 2 resized, 26 removed on the base's final database (137 added or moved, at most 300) |
-| `PENDING_DEPTH` | 24 to 40 | 24 | 24 |
-| outline (frozen) | 1.6:1, 52% at freeze; die 36,505 to 36,520 um2, core 35,662 to 35,677 um2 | die 241.056 x 151.470 um (36,513 um2), core 238.896 x 149.310 um (35,670 um2); 52.3% starting, 58.3% placed | the base's (frozen); 58.4% placed |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps at SS, +137.9 ps at TT, +192.9 ps at FF, over every endpoint | +14.9 ps at SS, +134.6 ps at TT, +194.0 ps at FF |
-| hold at SS and FF, 10 ps | slack >= 0 | +22.9 ps at SS, +12.3 ps at TT, +5.3 ps at FF, in both modes | +30.1 ps at SS, +13.8 ps at TT, +4.8 ps at FF, in both modes |
-| `apb_pclk` 100 MHz, `shift` mode at 100 MHz | met | `shift` setup +671.5 ps at SS; removal +9.7 ps at FF | `shift` setup +682.6 ps at SS |
-| insertion delay | <= 350 ps | 333.0 ps at SS, 236.8 ps at FF | 333.5 ps at SS, 237.7 ps at FF |
-| full scan | every flop on a chain | 16 chains of 594, 595 and 732 flops, ordered by clock leaf; shift simulation passes | 16 chains of 594, 595, 597 and 733 flops; shift simulation passes |
-| hold buffers | reported | 7,376 at the clock tree stage (r5: 10,832), 3,136 of them on scan inputs only | the base's, and 4 more from the ECO's repair |
-| SLVT share | <= 25% of cells | 16.8% of 63,159 cells | 16.8% of 63,269 cells |
-| routing layers | signals M1 to M7, M8 and M9 power | M2 to M7, no overflow; 575,523 um; no router violation | M2 to M7, the whole block routed again; 578,865 um; no router violation |
-| slew, capacitance | 0.32 ns, library limits | no pin over; worst slew 0.288 ns at SS | no pin over; worst slew 0.283 ns at SS |
-| static IR drop | <= 3% per rail | 1.93% VDD, 1.57% VSS | 1.93% VDD, 1.57% VSS |
-| DRC, LVS, antenna | clean | no DRC marker in 80 windows; LVS (metal traced to pins) passes; ASAP7 has no antenna rules | no DRC marker in the sampled windows; LVS passes; no antenna rules |
-| equivalence, netlist against RTL | proved | `equiv` passes; `rtl` passes with 4 of 30,658 points resting on the check's random runs | `equiv` passes; `rtl` passes with the same 4 points on random runs |
-| power (workload, TT) | reported | 120.63 mW, most of it in the macros as their Liberty views give it (the specification budgets 45 mW for them) | 120.70 mW |
-| hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 cycles | 1000, 6 | 1000, 6 |
-| mutants, coverage | 85% all and 70% control; 90% | 28 of 30 and 19 of 20; 99.93% of lines | 28 of 30 and 19 of 20; 99.93% of lines |
-| four-state simulation | no control output unknown after reset | passes (70,741 checks), and fails with the core reset tied | passes |
-| trace match | identical port traces | 19 of 19 stimuli on the RTL and on the final netlist | every stimulus of the revision on the RTL and on the final netlist; with the bit clear, the base's traces |
+| sign-off | SIGNOFF PASS | PASS, both revisions | FAIL (slack); ECO revision FAIL (slack, clocks) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | -2.1 ps (6 endpoints); +134.6 ps TT, +191.6 ps FF |
+| hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's) | +22.9 / +12.3 / +5.3 ps | +14.7 / +12.1 / +3.7 ps, both modes |
+| standard cells, final database | <= 60,000 | 63,159 | 56,822 |
+| `cell_area_um2` | <= 8,725 | 8,995.6 | 8,398.4 |
+| `power_mw` at the workload | <= 118.7 | 120.63 (cells 19.51) | 115.30 (cells 14.17, clock group 7.37) |
+| leakage at SS, standard cells (census) | >= 25% below r10 | 1,162.2 uW | 240.6 uW |
+| hold buffers (census) | <= 3,700 | 7,396 | 1,553 |
+| SLVT share | <= 25% | 15.4% (census) | 1.0% (census) |
+| insertion delay | <= 350 ps | 333.0 ps at SS | 282.9 ps at SS (first pass r11a) |
+| static IR drop | <= 3% | 1.93% | 1.91% |
+| DRC, LVS, equivalence, gate simulation | clean | pass | pass |
+| hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 | 1000, 6 | 1000, 6 |
+| mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.93% | the same |
+| trace match | identical port traces | 19 of 19, RTL and netlist | 19 of 19, RTL and final netlist |
+| outline | frozen | die 241.056 x 151.470 um | the same; 56.7% placed |
 
 ## Closed and open
 
 Closed:
 
-- the specification, interface, integration notes and design review table (`doc/`), with the faults found since
-  RTL freeze (F1 to F6) and their covering runs;
-- both Murphi models, the reference model and the trace match, the testbench, coverage and the mutant check; the
-  mutant of `iommu_round_robin.sv` 25 and of `iommu_key_cache.sv` 455 are caught by directed tests, and those of
-  `iommu_command.sv` 146 and `iommu_walker.sv` 434 are proved to change no output (`make mutant-proof`);
-- the flow from synthesis to GDS and the hand-off views, each stage a script of the project's that saves its
-  database; the outline fixed at RTL freeze; supply vias checked at the power grid and final stages;
-- sign-off of the base revision (runs r6, r7 and r10) and its committed views (`views/base/`);
-- the ECO revision's patches, trace match and bench on the RTL, its netlist change with every cut point proved,
-  its route and repair, and its sign-off (`SIGNOFF PASS lahore_iommu_eco`, run r9's fifth pass and run r10) with
-  its committed views (`views/eco/`);
-- release 1.0: run r10, `make signoff` and `make release` from an empty build folder at commit 337b2cc, both
-  revisions `SIGNOFF PASS`, tag `v1.0`.
+- release 1.0 (run r10) and everything it closed (`runs/r10_run.rst`);
+- the census of a final database by cell role (`make census`, `census-check`), run on release 1.0's databases
+  (`runs/census/`);
+- the 70 unread flops removed from the RTL, with `make unread-flops` in CI after synthesis (F7);
+- the clock tree stage's fixes: gated nets found by name (F10), LVT clock gates, `BUFx12f` leaves, each memory clocked
+  from two branch levels above its neighbours' leaf (F8), hold repaired to 15 ps functional and 12 ps on scan inputs
+  with the hold delay cells (F9), the scan reorder's chain end (F11) (`runs/c3_hold_and_clock_power.rst`);
+- the leakage recovery stage (`flow/recover.tcl`) and the ECO's setup closure by faster Vt twins
+  (`flow/eco_timing.tcl`);
+- the area, power, cell count, leakage and hold buffer targets of this job, on run r11.
 
 Open:
 
-- the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy in the build
-  folder; the locked files that it includes are the base's, which the base's sign-off compares;
-- hold at FF is thin in both revisions (+5.3 ps base, +4.8 ps ECO, with the 10 ps hold uncertainty on top); a top
-  level that reads the block flat may see a few picoseconds less;
-- the ECO revision's input margins by port group were not measured (its worst output margins are in
-  `doc/integration.rst`);
-- the ECO routes the whole block again: routing only its touched nets failed in four forms (three in
-  `runs/eco_r6_run.rst`, the fourth in `runs/r9_run.rst`), and the base's repair stage likewise routes the whole
-  block again (61 minutes, about 30 GB on r6; `runs/r6_run.rst`);
-- the mutant of `iommu_walker.sv` 430 is neither caught nor proved: it shows only when a read response arrives for a
-  walker whose read was not yet issued, which AXI4 forbids;
-- four points of the `rtl` check (a 24-input population count) rest on its random runs, not on a proof;
-- the 70 flops whose outputs nothing read (run r6's record) are gone from the RTL since release 1.0, with the same
-  port traces on every stimulus, and `scripts/unread_flops.tcl` fails a synthesized database that has such a flop; the
-  block has not been built to GDS from that RTL, so the figures above are still release 1.0's.
+- release 1.1 is not made: setup at SS misses by 2.1 ps (base) and 1.7 ps (ECO) on input ports into LVT clock
+  gates' enables, hold at FF is +3.7 ps against release 1.0's +5.3 ps, and the ECO revision has 3 clock pins at
+  60.6 ps of slew (limit 60) (`signoff/pending`, `runs/r11_run.rst`); the release run from an empty build folder has
+  not been made;
+- the committed views in `views/` are run r11's, which is not signed off;
+- the integration notes still give release 1.0's figures, and the memory clock report (`make memory-clocks`) was run
+  at r11's clock tree stage only; the memory tap is one rule for every memory, and six memories are still clocked 9 to
+  26 ps after their registers at FF;
+- the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy;
+- the ECO routes the whole block again (`runs/r9_run.rst`);
+- the mutant of `iommu_walker.sv` 430 is neither caught nor proved;
+- four points of the `rtl` check rest on its random runs.
 
 ## Building and testing
 
@@ -135,7 +98,7 @@ cells, detailed placement, the floorplan and scan check and the SLVT share), the
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement; each stage saves a database under `build/flow/` and reruns only when its inputs' content changes |
-| `make cts`, `global_route`, `detail_route`, `route_repair`, `final`, `gds` | the clock gate clones, the scan enable tree, the clock tree and the scan order by clock leaf, routing, the repair stage on the routed database (extraction, slew, tie nets, setup, hold and removal repair, routing again, slew check), filler and extraction, and the GDS |
+| `make cts`, `global_route`, `detail_route`, `route_repair`, `recover`, `final`, `gds` | the clock gate clones, the scan enable tree, the clock tree and the scan order by clock leaf, routing, the repair stage on the routed database (extraction, slew, tie nets, setup, hold and removal repair, routing again, slew check), the leakage recovery by Vt twins, filler and extraction, and the GDS |
 | `make ci-flow` | synthesis and `scripts/unread_flops.tcl`, then placement, `scripts/check_floorplan.tcl` and `scripts/vt_share.tcl` |
 | `make unread-flops` | the synthesized database's flops whose outputs reach no output port, memory pin or read flop; any such flop fails |
 | `make views` | the hand-off views of both revisions: GDS, abstract LEF, a Liberty timing model for each corner (each written in a session of its own, from the `func` SDC without its driving cell), netlist, SPEF and the SDC of each mode, in `build/flow/views/` (base) and `build/flow/eco/views/` (ECO); `views-base` and `views-eco` write one |
@@ -143,6 +106,7 @@ cells, detailed placement, the floorplan and scan check and the SLVT share), the
 | `make signoff` | both revisions: the base to GDS, then side by side the base's views, own checks and sign-off (`make signoff-base`) and the ECO revision's stages, views, own checks and sign-off (`make eco-signoff`); `FLOW_DIR` selects another build folder |
 | `make release` | after `make signoff`, the release bars of both revisions (`signoff run --release`), side by side, in `build/flow/release/` and `build/flow/eco/release/` |
 | `make scan-shift-check`, `four-state-check`, `trace-check`, `eco-wires-check`, `unread-flops-check` | the own checks on a broken input, which must fail (`eco-wires-check`: the ECO route's wire check on its final database with one net's wires taken away; `unread-flops-check`: the synthesized database with a flop that drives nothing and one that reads only itself) |
+| `make census`, `census-check`, `memory-clocks` | the final database's cells by role with area, leakage and workload power, the census on a table with a row missing (must fail), and each memory's clock arrival against its registers |
 | `make picture` | the layout picture of the placed block |
 | `make bench-depths` | the testbench at `PENDING_DEPTH` 24 and 40 |
 | `make mutant-proof` | the proofs that surviving mutants change no output of their module |
