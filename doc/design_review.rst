@@ -7,7 +7,8 @@ failed. Findings R1 to R17 come from that review. Findings S1 to S6 are cases fo
 the requirements. Findings M1 to M9 are counterexamples of the protocol models that changed the design
 after both reviews. Findings F1 to F6 are faults of the implementation that the sign-off or the project's own
 checks found after RTL freeze. F7 to F10 are faults that the census of release 1.0's final database showed, and F11 is
-a fault of the scan reorder that the sign-off found on run r11's first routed database. Every fix is part of the
+a fault of the scan reorder that the sign-off found on run r11's first routed database. F12 and F13 are faults of the stages after routing that
+run r11's sign-off found. Every fix is part of the
 specification. Runs named ``test=NAME`` are runs of the testbench (``tb/lahore_iommu_tb.sv``), the message model's runs are ``translation`` and ``keys``, the key pipeline model's are
 ``notices`` and ``writes``, and checks marked as planned do not exist yet.
 
@@ -332,3 +333,25 @@ specification. Runs named ``test=NAME`` are runs of the testbench (``tb/lahore_i
        differ from the synthesized netlist, and gate-level simulation failed ``test=walkers``.
      - The end of a chain moves from the highest buffer towards ``scan_out`` whose net feeds nothing else.
      - run r11 (sign-off ``equiv`` and ``gatesim`` on the final database)
+   * - F12
+     - high
+     - The port delays count from the register nearest the mean clock arrival, which the constraints find as they
+       are read. The stages after routing read the constraints before the extracted wires, so the register was
+       picked on unloaded clock wires: on run r11's final database it arrived 9 ps before the register that
+       sign-off picks at SS. Those stages saw 7 ps more setup on paths from the input ports than sign-off: +5.0 ps
+       from ``kcn_valid`` into the clock gate ``u_kcn/_249_`` against sign-off's -2.1 ps, and the ECO revision's
+       ``out_ready`` path -1.7 ps at sign-off.
+     - Every stage after routing (repair, recovery, final, the ECO's repair, timing closure and final, and the
+       timing views) reads the constraints after the extracted wires. On r11's final database the flow then reads
+       -3.4 ps on that path, 1.3 ps under sign-off's figure.
+     - run r12 (sign-off ``timing`` on the base revision)
+   * - F13
+     - medium
+     - The repair stage repairs hold on the extracted wires and then routes the changed nets and their neighbours
+       again. On run r11 the new route took a scan path (``u_miss/walkers/context_data[11]`` QN straight to
+       ``u_ctx/ctx_resp_data[68]/SI``) from +10.1 ps to +3.7 ps at FF, which sign-off read too, under release
+       1.0's +5.3 ps. The recovery stage left cells under the hold margin as they were.
+     - The recovery stage first steps the cells of each endpoint's worst hold path under 10 ps (the launching flop
+       included) one Vt step slower, where the setup and slew margins stay: on r11's repaired database 4 flops
+       from LVT to RVT took the four endpoints under 10 ps to 13.3 to 18.9 ps.
+     - run r12 (sign-off ``timing`` at FF in both modes)

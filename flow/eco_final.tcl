@@ -36,14 +36,10 @@ if {$route_mode eq "block"} {
   close $file
   read_db $eco_dir/6_eco_timed.odb
   set block [ord::get_db_block]
-  set ::clock_tree_built 1
-  read_sdc constraints/lahore_iommu.func.sdc
   source $platform/setRC.tcl
 } elseif {$route_mode eq "nets"} {
   read_db $eco_dir/6_eco_placed.odb
   set block [ord::get_db_block]
-  set ::clock_tree_built 1
-  read_sdc constraints/lahore_iommu.func.sdc
   source $platform/setRC.tcl
   # held nets that the scratch route released, and routed again
   set file [open $eco_dir/reports/eco_released_nets.txt]
@@ -107,7 +103,6 @@ eco_wires::check $block
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
 write_verilog $eco_dir/6_final.v
-write_sdc -no_timestamp $eco_dir/6_final.sdc
 
 # extraction and timing at both corners
 define_process_corner -ext_model_index 0 X
@@ -115,6 +110,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/6_final.spef
 read_spef -corner slow $eco_dir/6_final.spef
 read_spef -corner fast $eco_dir/6_final.spef
+# The constraints come after the parasitics, as in flow/route_repair.tcl.
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
+write_sdc -no_timestamp $eco_dir/6_final.sdc
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
     > $eco_dir/reports/final_setup_$corner.rpt

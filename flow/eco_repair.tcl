@@ -19,8 +19,6 @@ read_db $eco_dir/6_eco_routed.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc constraints/lahore_iommu.func.sdc
 source $platform/setRC.tcl
 source flow/wire_rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -52,6 +50,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/reports/eco_repair.spef
 read_spef -corner slow $eco_dir/reports/eco_repair.spef
 read_spef -corner fast $eco_dir/reports/eco_repair.spef
+# The constraints come after the parasitics, as in flow/route_repair.tcl.
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
 
 proc report_slack {stage} {
   foreach corner {slow fast} {

@@ -8,10 +8,11 @@ foreach file [list $eco_dir/6_eco_repaired.odb $spef] {
 }
 read_db $eco_dir/6_eco_repaired.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/lahore_iommu.func.sdc
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+# The constraints come after the parasitics, as in flow/route_repair.tcl.
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
 
 # setup closure by faster Vt twins
 # The recovery stage left the base's paths with 5 ps of setup, and routing the whole block again moved them by up to

@@ -2,8 +2,6 @@ source flow/corners.tcl
 read_db $::env(FLOW_DIR)/5_4_recover.odb
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc constraints/lahore_iommu.func.sdc
 source $platform/setRC.tcl
 
 # supply vias inside their straps
@@ -22,7 +20,6 @@ check_placement -verbose
 write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def
 write_verilog $::env(FLOW_DIR)/6_final.v
-write_sdc -no_timestamp $::env(FLOW_DIR)/6_final.sdc
 
 # extraction at both corners
 # ASAP7 has one extraction rule set, so both corners get the same parasitics.
@@ -31,6 +28,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/6_final.spef
 read_spef -corner slow $::env(FLOW_DIR)/6_final.spef
 read_spef -corner fast $::env(FLOW_DIR)/6_final.spef
+# The constraints come after the parasitics, as in flow/route_repair.tcl.
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
+write_sdc -no_timestamp $::env(FLOW_DIR)/6_final.sdc
 
 # routed timing
 file mkdir $::env(FLOW_DIR)/reports

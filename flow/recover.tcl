@@ -11,10 +11,11 @@ foreach file [list $input $spef] {
 read_db $input
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc constraints/lahore_iommu.func.sdc
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+# The constraints come after the parasitics, as in flow/route_repair.tcl.
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
 
 # figures
 proc flavour_counts {} {
@@ -203,6 +204,67 @@ foreach delay {max min} {
   }
 }
 
+# hold closure by slower twins
+# The repair stage repairs hold on the extracted wires of the nets it leaves as they are, and then routes the nets
+# that it changed again. On run r11 that route took a scan path (u_miss/walkers/context_data[11], its QN straight to
+# u_ctx/ctx_resp_data[68]/SI) from 10.1 ps to 3.7 ps at FF, which sign-off read too. Each endpoint under the hold
+# margin here gets the cells of its worst hold path, the launching flop included and the capturing one left out, one
+# step slower (SLVT to LVT, LVT to RVT), with the same footprint and pins, so no wire changes. A step stays only if it
+# raises the endpoint's hold, every path through the cell keeps the setup margin, no pin passes 90% of the slew limit
+# and no other endpoint falls under a margin.
+set slew_limit [expr {0.9 * [sta::max_slew_check_limit]}]
+set candidate_names [dict create]
+foreach cell $candidates {
+  dict set candidate_names [get_full_name $cell] $cell
+}
+set flavour_of $start_flavour
+set hold_steps 0
+set slower {SL L L R}
+dict for {name slack} [dict get $baseline min] {
+  set end_pin [get_pins $name]
+  set end_cell [get_full_name [get_cells -of_objects $end_pin]]
+  set path_end [lindex [find_timing_paths -path_delay min -to $end_pin -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    error "recover: no hold path to $name"
+  }
+  set on_path {}
+  foreach pin [[$path_end path] pins] {
+    if {[sta::Pin_is_top_level_port $pin] || [sta::is_clock $pin]} continue
+    set cell_name [get_full_name [$pin instance]]
+    if {$cell_name eq $end_cell || ![dict exists $candidate_names $cell_name] || $cell_name in $on_path} continue
+    lappend on_path $cell_name
+  }
+  foreach cell_name $on_path {
+    set cell [dict get $candidate_names $cell_name]
+    set from [dict get $flavour_of $cell]
+    if {![dict exists $slower $from]} continue
+    set to [dict get $slower $from]
+    set before [get_property $end_pin slack_min]
+    swap [list $cell] $to
+    lassign [cell_timing $cell] setup hold slew
+    set after [get_property $end_pin slack_min]
+    if {$after <= $before || $setup < [dict get $margin max] || $slew > $slew_limit || ![timing_clear]} {
+      swap [list $cell] $from
+      puts [format "recover: hold at %s, %s %s to %s taken back (hold %.2f to %.2f ps, setup %.2f ps)" \
+        $name $cell_name $from $to $before $after $setup]
+      continue
+    }
+    dict set flavour_of $cell $to
+    incr hold_steps
+    puts [format "recover: hold at %s, %s %s to %s: hold %.2f to %.2f ps, setup through it %.2f ps" \
+      $name $cell_name $from $to $before $after $setup]
+  }
+}
+dict set baseline max [margin_endpoints max]
+dict set baseline min [margin_endpoints min]
+puts "recover: $hold_steps cells one step slower on hold paths under the margin"
+foreach delay {max min} {
+  dict for {name slack} [dict get $baseline $delay] {
+    puts [format "recover: %s slack under the margin after the hold steps: %.2f ps at %s" \
+      [dict get {max setup min hold} $delay] $slack $name]
+  }
+}
+
 # swaps
 # A cell goes back if a path through it falls under the margin or a pin of its nets breaks the slew limit. A batch
 # that then still fails the endpoint check is split in halves until the cells that cause it are found. A flop of
@@ -241,9 +303,7 @@ proc try_batch {cells from to} {
 # went back beside others on their paths: 552 SLVT and 1,551 LVT cells on a trial run.
 # A swap may not take a pin past 90% of the slew limit, the margin that the repair stage leaves. At the limit itself
 # a trial run kept 9 cells more for the same leakage and left the worst pin at 312 ps instead of 288 ps.
-set slew_limit [expr {0.9 * [sta::max_slew_check_limit]}]
 set scene [sta::find_scene slow]
-set flavour_of $start_flavour
 foreach {from to batch_size} {SL L 2000 SL L 100 L R 2000 L R 100} {
   set order {}
   set held 0

@@ -3,8 +3,6 @@ read_db $::env(FLOW_DIR)/5_2_route.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc constraints/lahore_iommu.func.sdc
 source $platform/setRC.tcl
 source flow/wire_rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -18,6 +16,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/5_2_route.spef
 read_spef -corner slow $::env(FLOW_DIR)/5_2_route.spef
 read_spef -corner fast $::env(FLOW_DIR)/5_2_route.spef
+# The constraints are read once the extracted wires are in: the port delays count from the register nearest the
+# mean clock arrival, which the SDC finds as it is read. Read before the parasitics, that register was picked on
+# unloaded clock wires, and on run r11's final database it arrived 9 ps before the one that sign-off picks at SS, so
+# every stage after routing saw 7 ps more setup on paths from the input ports than sign-off did (kcn_valid into a
+# clock gate's enable: +5.0 ps here, -2.1 ps at sign-off).
+set ::clock_tree_built 1
+read_sdc constraints/lahore_iommu.func.sdc
 
 proc report_slack {stage} {
   foreach corner {slow fast} {

@@ -129,10 +129,11 @@ switch $step {
     read_db [view_env VIEW_DB]
     set sdc $view_dir/model_$corner.sdc.tmp
     constraints_without_driver $sdc
+    read_spef [view_env VIEW_SPEF]
+    # The parasitics are read ahead of the constraints, as in the constraints step below.
     set ::clock_tree_built 1
     read_sdc $sdc
     file delete $sdc
-    read_spef [view_env VIEW_SPEF]
 
     set library $view_dir/lahore_iommu_$corner.lib.tmp
     write_timing_model -library_name lahore_iommu_$corner -cell_name lahore_iommu $library
