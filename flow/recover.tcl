@@ -239,20 +239,20 @@ dict for {name slack} [dict get $baseline min] {
     set from [dict get $flavour_of $cell]
     if {![dict exists $slower $from]} continue
     set to [dict get $slower $from]
-    set before [get_property $end_pin slack_min]
+    set hold_before [get_property $end_pin slack_min]
     swap [list $cell] $to
     lassign [cell_timing $cell] setup hold slew
-    set after [get_property $end_pin slack_min]
-    if {$after <= $before || $setup < [dict get $margin max] || $slew > $slew_limit || ![timing_clear]} {
+    set hold_after [get_property $end_pin slack_min]
+    if {$hold_after <= $hold_before || $setup < [dict get $margin max] || $slew > $slew_limit || ![timing_clear]} {
       swap [list $cell] $from
       puts [format "recover: hold at %s, %s %s to %s taken back (hold %.2f to %.2f ps, setup %.2f ps)" \
-        $name $cell_name $from $to $before $after $setup]
+        $name $cell_name $from $to $hold_before $hold_after $setup]
       continue
     }
     dict set flavour_of $cell $to
     incr hold_steps
     puts [format "recover: hold at %s, %s %s to %s: hold %.2f to %.2f ps, setup through it %.2f ps" \
-      $name $cell_name $from $to $before $after $setup]
+      $name $cell_name $from $to $hold_before $hold_after $setup]
   }
 }
 dict set baseline max [margin_endpoints max]
