@@ -37,6 +37,7 @@ r10   9dc3fa1 (24)   release, make signoff     +3.0         0.0          +5.3   
 r10e  9dc3fa1+ECO    release, ECO revision     +14.9        0.0          +4.8     0              0     20,643 um2, 58%
 r11a  44ae7ad (24)   GDS, both sign-offs       --           --           --       0              0     equiv, gatesim failed
 r11   44ae7ad (24)   GDS, both sign-offs       -2.1         -0.005       +3.7     0              0     20,037 um2, 57%
+r12   44ae7ad (24)   r11 route, base sign-off  +5.0         0.0          +10.9    0              0     20,036 um2, 57%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -71,3 +72,7 @@ ECO revision) are its sign-off's figures, and equal r7's and r9e's.
 Run r11 (``r11_run.rst``, with ``c3_hold_and_clock_power.rst`` and the census tables in ``census/``) is the area and
 power recovery at commits 5ca1da6 to b48200c in the project's build folder; r11a is its first pass, whose scan
 reorder fault (F11) the sign-off found. Its WNS, TNS and hold are the sign-off's.
+
+Run r12 (``r12_run.rst``) is commit 677689e's flow from r11's routed database: the stages after routing read the
+constraints after the extracted wires (F12), and the recovery stage steps hold paths under 10 ps one Vt step slower
+(F13). Its figures are the base revision's sign-off.

@@ -1,19 +1,19 @@
 name,figure,value
 lahore_iommu,bench_hit_latency_max_cycles,6
 lahore_iommu,bench_hit_translations_per_kcycle,1000
-lahore_iommu,cell_area_um2,8398.4
+lahore_iommu,cell_area_um2,8397.69
 lahore_iommu,core_area_um2,35669.6
 lahore_iommu,die_area_um2,36512.8
 lahore_iommu,excepted_endpoints,1852
 lahore_iommu,exceptions,14
-lahore_iommu,hold_slack_ns,0.003688
+lahore_iommu,hold_slack_ns,0.010809
 lahore_iommu,max_delays_ns,1
 lahore_iommu,period_ns,1
-lahore_iommu,power_mw,115.296
-lahore_iommu,setup_slack_ns,-0.002077
+lahore_iommu,power_mw,115.289
+lahore_iommu,setup_slack_ns,0.005029
 lahore_iommu,synth_cells,53235
 lahore_iommu,timed_endpoints,42714
-lahore_iommu,wire_length_um,568152
+lahore_iommu,wire_length_um,568173
 lahore_iommu_eco,bench_hit_latency_max_cycles,6
 lahore_iommu_eco,bench_hit_translations_per_kcycle,1000
 lahore_iommu_eco,cell_area_um2,8404.47

@@ -19,34 +19,37 @@ green, IOTLB light blue, registers grey).
 | 1.0 | e74a203 (tag `v1.0`, at the run's commit 337b2cc) | r10, `make signoff` and `make release` from an empty build folder | `SIGNOFF PASS` | `SIGNOFF PASS` |
 | 1.1 | not made yet | -- | -- | -- |
 
-Release 1.1 recovers area and power. Its flow was run once in this repository's build folder as run r11 at commit
-b48200c (`runs/r11_run.rst`), which gave `SIGNOFF FAIL lahore_iommu` (setup -2.1 ps at SS on 6 endpoints; every other check passed) and `SIGNOFF FAIL lahore_iommu_eco` (setup -1.7 ps at SS on 5 endpoints, clock slew 60.6 ps at TT on 3 pins). The release run itself,
-`make signoff` and `make release` from an empty build folder, is still to be made, and release 1.0 stays the released
-revision until then.
+Release 1.1 recovers area and power. Its flow was run as run r11 at commit b48200c (`runs/r11_run.rst`), which gave
+`SIGNOFF FAIL` on both revisions (setup at SS on input ports into clock gate enables, and the ECO revision's clock
+slew). Run r12 (`runs/r12_run.rst`) took r11's routed database through the fixed stages after routing (commit
+677689e): the base revision's sign-off first failed only on the pending row that it no longer needed, and without
+it gave `SIGNOFF PASS lahore_iommu`. The ECO revision has not been built on r12's base. The release run itself, `make signoff` and `make
+release` from an empty build folder, is still to be made, and release 1.0 stays the released revision until then.
 
 ## Targets and results
 
-Figures of run r11 (commit b48200c), sign-off's unless marked as the flow's or the census's
-(`make census`). Release 1.0's are run r10's.
+Figures of the base revision's sign-off of run r12 (commit 677689e, from run r11's routed database), unless marked
+as the flow's or the census's (`make census`). Release 1.0's are run r10's.
 
-| target (specification or this job) | limit | release 1.0 (r10) | base, run r11 |
+| target (specification or this job) | limit | release 1.0 (r10) | base, run r12 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, both revisions | FAIL (slack); ECO revision FAIL (slack, clocks) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | -2.1 ps (6 endpoints); +134.6 ps TT, +191.6 ps FF |
-| hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's) | +22.9 / +12.3 / +5.3 ps | +14.7 / +12.1 / +3.7 ps, both modes |
-| standard cells, final database | <= 60,000 | 63,159 | 56,822 |
-| `cell_area_um2` | <= 8,725 | 8,995.6 | 8,398.4 |
-| `power_mw` at the workload | <= 118.7 | 120.63 (cells 19.51) | 115.30 (cells 14.17, clock group 7.37) |
-| leakage at SS, standard cells (census) | >= 25% below r10 | 1,162.2 uW | 240.6 uW |
-| hold buffers (census) | <= 3,700 | 7,396 | 1,553 |
-| SLVT share | <= 25% | 15.4% (census) | 1.0% (census) |
-| insertion delay | <= 350 ps | 333.0 ps at SS | 282.9 ps at SS (first pass r11a) |
+| sign-off | SIGNOFF PASS | PASS, both revisions | PASS (base); ECO revision not built on r12 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | +5.0 ps; +135.9 ps TT, +192.7 ps FF |
+| hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's), aim +10 | +22.9 / +12.3 / +5.3 ps | +35.8 / +20.6 / +10.9 ps (shift at FF +10.8) |
+| standard cells, final database | <= 60,000 | 63,159 | 56,815 |
+| `cell_area_um2` | <= 8,725 | 8,995.6 | 8,397.7 |
+| `power_mw` at the workload | <= 118.7 | 120.63 (cells 19.51) | 115.29 (cells 14.16, clock group 7.37) |
+| leakage at SS, standard cells | >= 25% below r10 | 1,162.2 uW (census) | 240.6 uW on r11 (census); 267 uW on r12 (flow) |
+| hold buffers | <= 3,700 | 7,396 (census) | 1,546 (flow) |
+| SLVT share | <= 25% | 15.4% (census) | 1.1% (flow) |
+| insertion delay | <= 350 ps | 333.0 ps at SS | 282.9 ps at SS (r11a; r12 shares r11's tree) |
+| clock slew at TT | <= 60 ps | -- | 50.1 ps |
 | static IR drop | <= 3% | 1.93% | 1.91% |
 | DRC, LVS, equivalence, gate simulation | clean | pass | pass |
 | hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 | 1000, 6 | 1000, 6 |
 | mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.93% | the same |
 | trace match | identical port traces | 19 of 19, RTL and netlist | 19 of 19, RTL and final netlist |
-| outline | frozen | die 241.056 x 151.470 um | the same; 56.7% placed |
+| outline | frozen | die 241.056 x 151.470 um | the same; 56.6% placed |
 
 ## Closed and open
 
@@ -61,15 +64,18 @@ Closed:
   with the hold delay cells (F9), the scan reorder's chain end (F11) (`runs/c3_hold_and_clock_power.rst`);
 - the leakage recovery stage (`flow/recover.tcl`) and the ECO's setup closure by faster Vt twins
   (`flow/eco_timing.tcl`);
-- the area, power, cell count, leakage and hold buffer targets of this job, on run r11.
+- the area, power, cell count, leakage and hold buffer targets of this job, on runs r11 and r12;
+- setup at SS on the input ports (F12: the stages after routing read the constraints after the extracted wires)
+  and hold at FF at +10.9 ps (F13: the recovery stage steps hold paths under 10 ps one Vt step slower), on the base
+  revision's sign-off of run r12.
 
 Open:
 
-- release 1.1 is not made: setup at SS misses by 2.1 ps (base) and 1.7 ps (ECO) on input ports into LVT clock
-  gates' enables, hold at FF is +3.7 ps against release 1.0's +5.3 ps, and the ECO revision has 3 clock pins at
-  60.6 ps of slew (limit 60) (`signoff/pending`, `runs/r11_run.rst`); the release run from an empty build folder has
-  not been made;
-- the committed views in `views/` are run r11's, which is not signed off;
+- release 1.1 is not made: the release run from an empty build folder and `make release` have not been made;
+- the ECO revision on r12's base: on r11 it failed setup (F12, now fixed in its stages too) and clock slew at TT
+  (60.6 ps on 3 walker flops behind one clock gate copy, limit 60), since the ECO routes the whole block again and
+  that gate's net came out about 10 ps slower at its far flop; the base's 50.1 ps leaves 9.9 ps;
+- `views/base` is run r12's base revision; `views/eco` is still run r11's ECO revision, which is not signed off;
 - the integration notes still give release 1.0's figures, and the memory clock report (`make memory-clocks`) was run
   at r11's clock tree stage only; the memory tap is one rule for every memory, and six memories are still clocked 9 to
   26 ps after their registers at FF;
