@@ -38,6 +38,77 @@ proc twin {master_name flavour} {
 }
 
 set faster {R L L SL}
+
+# clock gate drive on the block's new wires
+# The clock-pin slew limit is 60 ps at TT. Routing the whole block again lengthens some gated clock nets: on run
+# r11's revision one LVT ICGx4 copy on 15 walker registers read 68 ps at SS on the base's wires and 77 ps on the
+# revision's, and sign-off read 60.6 ps at TT on 3 of its pins (a ratio of 0.79 from SS to TT). A driver of clock
+# pins (a gate or a clock buffer) whose worst clock pin reads over 66 ps at SS, about 52 ps at TT by that ratio,
+# steps to its next faster twin, which has the same footprint and pins, so no wire changes. The step is taken back
+# if it takes the worst hold at either corner under 10 ps, or under its value before where that was lower.
+set clock_slew_bound 66.0
+proc clock_pin_slew {driver} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects $driver -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      if {[sta::is_clock $load]} {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+      }
+    }
+  }
+  return $slew
+}
+proc worst_hold {} {
+  sta::find_timing -full_update
+  set hold 1e30
+  foreach corner {slow fast} {
+    set hold [expr {min($hold, 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+  }
+  return $hold
+}
+set clock_drivers {}
+foreach cell [get_cells -hierarchical *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(ICG|BUF|CKINV|INV)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master -> flavour]} continue
+  set slew [clock_pin_slew $cell]
+  if {$slew > $clock_slew_bound} {
+    lappend clock_drivers [list $cell $master $flavour $slew]
+  }
+}
+puts "eco timing: [llength $clock_drivers] clock drivers with a clock pin over $clock_slew_bound ps at SS"
+set clock_swapped {}
+foreach entry $clock_drivers {
+  lassign $entry cell master flavour slew
+  set name [get_full_name $cell]
+  set db_inst [sta::sta_to_db_inst $cell]
+  set new [twin $master [dict get $faster $flavour]]
+  if {$new eq "NULL" || [$new getWidth] != [[$db_inst getMaster] getWidth]} {
+    puts "eco timing: clock driver $name ($master) has no faster twin of its width"
+    continue
+  }
+  set hold_before [worst_hold]
+  $db_inst swapMaster $new
+  set hold_after [worst_hold]
+  set slew_after [clock_pin_slew $cell]
+  if {$hold_after < min($hold_margin, $hold_before)} {
+    $db_inst swapMaster [$db findMaster $master]
+    puts [format "eco timing: clock driver %s kept as %s, hold %.1f -> %.1f ps" $name $master $hold_before $hold_after]
+  } else {
+    dict set clock_swapped $name [$new getName]
+    puts [format "eco timing: clock driver %s %s -> %s, clock pin slew at SS %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+      $name $master [$new getName] $slew $slew_after $hold_before $hold_after]
+  }
+}
+sta::find_timing -full_update
+set clock_left 0
+foreach entry $clock_drivers {
+  set slew [clock_pin_slew [lindex $entry 0]]
+  if {$slew > $clock_slew_bound} {
+    incr clock_left
+    puts [format "eco timing: clock driver %s still reads %.1f ps at SS" [get_full_name [lindex $entry 0]] $slew]
+  }
+}
+
 set swapped {}
 set held {}
 for {set round 1} {$round <= 10} {incr round} {
@@ -97,7 +168,7 @@ foreach corner {slow fast} {
     set failed 1
   }
 }
-puts "eco timing: [dict size $swapped] cells on faster twins, [sta::max_slew_violation_count] pins over their slew limit"
+puts "eco timing: [dict size $clock_swapped] clock drivers and [dict size $swapped] cells on faster twins, $clock_left clock drivers still over $clock_slew_bound ps at SS, [sta::max_slew_violation_count] pins over their slew limit"
 if {$failed || [sta::max_slew_violation_count] > 0} {
   error "eco timing: setup or hold under zero, or a pin over its slew limit"
 }
