@@ -8,7 +8,7 @@ the requirements. Findings M1 to M9 are counterexamples of the protocol models t
 after both reviews. Findings F1 to F6 are faults of the implementation that the sign-off or the project's own
 checks found after RTL freeze. F7 to F10 are faults that the census of release 1.0's final database showed, and F11 is
 a fault of the scan reorder that the sign-off found on run r11's first routed database. F12 and F13 are faults of the stages after routing that
-run r11's sign-off found. Every fix is part of the
+run r11's sign-off found, and F14 is a fault of the ECO revision's stages that the same sign-off found. Every fix is part of the
 specification. Runs named ``test=NAME`` are runs of the testbench (``tb/lahore_iommu_tb.sv``), the message model's runs are ``translation`` and ``keys``, the key pipeline model's are
 ``notices`` and ``writes``, and checks marked as planned do not exist yet.
 
@@ -355,3 +355,15 @@ specification. Runs named ``test=NAME`` are runs of the testbench (``tb/lahore_i
        included) one Vt step slower, where the setup and slew margins stay: on r11's repaired database 4 flops
        from LVT to RVT took the four endpoints under 10 ps to 13.3 to 18.9 ps.
      - run r12 (sign-off ``timing`` at FF in both modes)
+   * - F14
+     - medium
+     - The ECO revision routes the whole block again. On run r11 the new route lengthened the gated clock net of one
+       LVT ``ICGx4`` copy on 15 walker registers (``_1012__clone_2``): 68 ps of clock pin slew at SS on the base's
+       wires, 77 ps on the revision's, and sign-off read 60.6 ps at TT on 3 of its pins against the 60 ps limit.
+       The base revision's worst clock pin is 50.1 ps at TT (run r12).
+     - The ECO's setup closure stage (``flow/eco_timing.tcl``) first steps every clock gate or clock buffer whose
+       worst clock pin reads over 66 ps at SS (about 52 ps at TT by r11's ratio of 0.79) to its faster twin of the
+       same footprint, so no wire changes, and takes the step back if the worst hold falls under 10 ps. On the
+       clock tree database of run r13, the SLVT twin of an ``ICGx4`` read 13% less slew (60.9 to 52.9 ps
+       at SS).
+     - not yet run on a routed revision: the ECO revision's sign-off ``clocks`` (run r13's revision had not reached it when this was written)

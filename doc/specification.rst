@@ -450,10 +450,14 @@ that blocks a changed one is released into the next round (``flow/eco_route_nets
 ECO_ROUTE=nets``), violations were left (Runs, record of the ECO on r6); in the block itself, with the other nets'
 wires kept, the router stopped on a kept pin without access points (Runs, record of run r9). The third session
 (``flow/eco_repair.tcl``) is the base's repair stage on the ECO's routed wires: it extracts them, repairs slew to 10%
-under the limit, setup and hold with 5 ps of margin, legalizes only the cells that it adds or resizes with every
-other cell held, fails if the revision's cells added or moved with the first session's pass 300, and routes the block
-again. Without it the revision missed setup and slew after its route (Runs, record of run r9). The fourth session adds
-filler, checks the wires again, and writes the final files and the extraction.
+under the limit, setup with 5 ps and hold with 10 ps of margin, legalizes only the cells that it adds or resizes with
+every other cell held, fails if the revision's cells added or moved with the first session's pass 300, and routes the
+block again. Without it the revision missed setup and slew after its route (Runs, record of run r9). The fourth
+session (``flow/eco_timing.tcl``) changes no wire: it steps every clock gate or clock buffer whose worst clock pin
+reads over 66 ps at SS to its faster Vt twin, so that the clock pin slew stays under 60 ps at TT on the new wires
+(design review F14), then every cell on a path under 5 ps of setup, and takes back a step that takes hold under
+10 ps. A Vt twin has the cell's footprint and pins. The fifth session adds filler, checks the wires again, and
+writes the final files and the extraction.
 
 The revision's RTL, testbench and reference-model changes are the patches ``eco/key_wb_skip.rtl.patch``,
 ``eco/key_wb_skip.tb.patch`` and ``eco/key_wb_skip.model.patch``; ``make eco-src`` applies them to a copy of the
