@@ -8,15 +8,16 @@ registers are specified in the interface document (LAHORE-IOMMU interface), and 
 (LAHORE-IOMMU specification). These notes give what the die needs to place, connect, clock, time, power and test the
 block.
 
-Run r6 is the signed-off build of the base revision (sign-off verdict PASS). Every measured figure below names its
-run. Budgets and limits are the specification's and belong to no run.
+Run r13 is the signed-off build of the base revision (sign-off verdict PASS), made from an empty build folder with
+the flow of release 1.1. Every measured figure below names its run. Budgets and limits are the specification's and
+belong to no run.
 
 Revisions and hand-off views
 ----------------------------
 
 The block has two revisions:
 
-* the base revision, as signed off in run r6;
+* the base revision, as signed off in run r13;
 * the ECO revision ``key_wb_skip``, which adds ``CONTROL`` bit 2 (see `ECO revision key_wb_skip`_).
 
 Both have the same ports, pins, pin order, outline and clock tree, so one floorplan, one set of pin connections and
@@ -57,9 +58,10 @@ compares them with the rebuilt ones.
 Selection rule. A chip build selects a revision by choosing its views folder: ``views/base/`` with
 ``$(FLOW_DIR)/views/`` for the base revision, or ``views/eco/`` with ``$(FLOW_DIR)/eco/views/`` for the ECO revision.
 Every view of one chip build (GDS, LEF, Liberty, netlist, SPEF and SDC) comes from the one revision so chosen, and
-none from the other. Both revisions have passed their own sign-off runs (the base in runs r7 and r10, the ECO
-revision in run r9's fifth ECO pass and run r10), and in run r10, the release run of release 1.0, the release bars
-as well (Runs).
+none from the other. Both revisions have passed their own sign-off runs (the base in runs r7, r10 and r13, the ECO
+revision in run r9's fifth ECO pass and run r10). Run r10 is the release run of release 1.0 for both revisions and
+passed the release bars as well (Runs). Run r13 has signed off the base revision only, because its ECO revision is
+not built yet, so the ECO revision's figures are still those of runs r9 and r10.
 
 The SRAM macros have typical views only, so every timing and power figure that rests on them, in the views as here,
 is an estimate.
@@ -67,14 +69,14 @@ is an estimate.
 Outline and pins
 ----------------
 
-The die is 241.056 x 151.470 um and the core 238.896 x 149.310 um at (1.080, 1.080), fixed at RTL freeze (run r6
+The die is 241.056 x 151.470 um and the core 238.896 x 149.310 um at (1.080, 1.080), fixed at RTL freeze (run r13
 measures the same). Signal pins are 0.2 x 0.024 um shapes on M4 on the west and east edges and on M5 on the north
 edge, each on a routing track of its layer (0.048 um pitch). The south edge has no pins. The floorplan places
 each group of the pin order file (``flow/pin_order.cfg``) evenly over its span of the edge, from south to north on
 the west and east edges and from west to east on the north edge, and a bus from bit 0 upwards. Both revisions use the
 same pin order file.
 
-Positions are pin centres along the edge, from the die's south-west corner (run r6).
+Positions are pin centres along the edge, from the die's south-west corner (run r13).
 
 ===== ============================================================================ ===== =================
 edge  groups in order                                                              pins  position (um)
@@ -103,9 +105,9 @@ order, so that the abutting nets stay short and do not cross. Every data port th
 buffer of its own at the pin, so the neighbours see one known cell on each port, and each clock pin drives the root
 buffers of its clock tree.
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid: 38 ``VDD`` straps from x = 6.98 um and
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid: 37 ``VDD`` straps from x = 6.98 um and
 37 ``VSS`` straps from x = 3.78 um, each 1.6 um wide on a pitch of 6.4 um and running over the core's height
-(run r6). The block uses every layer from M1 to M9 over its whole area, so the die routes no signal across it.
+(run r13). The block uses every layer from M1 to M9 over its whole area, so the die routes no signal across it.
 
 Clocks
 ------
@@ -125,39 +127,40 @@ and its parasitics, in two ways: the project's insertion delay check takes the e
 every register and macro clock pin, and the sign-off's clock check takes the mean arrival at the port registers (the
 registers that the ports' paths start or end at) and the largest distance of a port register from that mean.
 
-Insertion delay of run r6:
+Insertion delay of run r13:
 
 ========== ====== ========================== ======================== ==============================
 clock      corner earliest / latest pin      mean at port registers   port register skew
 ========== ====== ========================== ======================== ==============================
-core_clk   SS     217.6 / 333.0 ps           269.9 ps                 28.4 ps over 557 registers
-core_clk   TT     not measured               212.8 ps                 25.3 ps
-core_clk   FF     146.8 / 236.8 ps           184.0 ps                 26.5 ps
-apb_pclk   SS     145.3 / 189.4 ps           165.9 ps                 10.4 ps over 387 registers
-apb_pclk   TT     not measured               129.0 ps                 10.7 ps
-apb_pclk   FF     95.0 / 131.0 ps            110.3 ps                 11.5 ps
+core_clk   SS     170.0 / 283.1 ps           239.1 ps                 21.3 ps over 536 registers
+core_clk   TT     not measured               189.1 ps                 18.8 ps
+core_clk   FF     117.5 / 208.2 ps           164.2 ps                 17.8 ps
+apb_pclk   SS     135.4 / 175.6 ps           156.8 ps                 6.4 ps over 388 registers
+apb_pclk   TT     not measured               122.0 ps                 7.4 ps
+apb_pclk   FF     89.0 / 121.5 ps            104.4 ps                 8.6 ps
 ========== ====== ========================== ======================== ==============================
 
-The latest ``core_clk`` pin is a context macro's clock pin, 333.0 ps at SS and 236.8 ps at FF (run r6), within the
-specification's 350 ps (Specification, section Clocking). The spread from earliest to latest pin is 115.4 ps at SS
-and 90.0 ps at FF (run r6). The port register skew is held within 50 ps for ``core_clk`` and 500 ps for ``apb_pclk``
-at every corner. The worst clock pin slew is 45.5 ps at TT (run r6), within 60 ps.
+The latest ``core_clk`` pin is a register's clock pin, 283.1 ps at SS and 208.2 ps at FF (run r13), within the
+specification's 350 ps (Specification, section Clocking). The earliest is a TLB memory's clock pin, because each
+memory is clocked from two branch levels above its neighbours' leaf. The spread from earliest to latest pin is
+113.1 ps at SS and 90.7 ps at FF (run r13). The port register skew is held within 50 ps for ``core_clk`` and 500 ps
+for ``apb_pclk`` at every corner. The worst clock pin slew is 50.1 ps at TT (run r13), within 60 ps.
 
 What the die's clock tree must do:
 
 * Port budgets count from the mean clock arrival at the block's port registers, so the die's tree must clock the
   neighbours' registers that exchange data with the block at that same mean arrival. The block's ``core_clk`` pin is
-  therefore a sink with an insertion delay of its own, 269.9 ps at SS and 184.0 ps at FF to the mean of its port
-  registers (run r6). The die's tree delivers the edge to the pin earlier than to the neighbours' registers by that
-  amount at each corner. The 85.9 ps by which the two corners differ (run r6) must be matched by the die's own tree
+  therefore a sink with an insertion delay of its own, 239.1 ps at SS and 164.2 ps at FF to the mean of its port
+  registers (run r13). The die's tree delivers the edge to the pin earlier than to the neighbours' registers by that
+  amount at each corner. The 74.9 ps by which the two corners differ (run r13) must be matched by the die's own tree
   to the neighbours, or it is taken from the port margins below.
 * The Liberty views carry the block's clock tree as minimum and maximum clock tree paths on the clock pins, and
   their arcs count from the block's clock pins, so a chip-level timing run with the views includes the insertion
   delay at each corner.
 * Hold at the top. The block assumes a minimum external delay of 0 ns on every port, counted from the mean arrival,
   and meets hold with the 10 ps hold uncertainty on top. Any skew of the die's tree between a neighbour's register
-  and the block's port registers comes out of the hold margins seen at sign-off, which are as small as 8.5 ps on the
-  scan inputs and 8.6 ps on the east inputs at FF (run r6, table in `Port timing`_).
+  and the block's port registers comes out of the hold margins seen at sign-off, which are as small as 13.5 ps on the
+  scan inputs and 16.1 ps on the west inputs at FF (run r13, table in `Port timing`_).
 * ``apb_pclk`` is balanced the same way against the register bus, with 4.0 ns budgets.
 
 Port timing
@@ -190,23 +193,24 @@ In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`
 both ways against its domain's clock: the core ports, ``core_rst_n`` and chains 0 to 14 against ``core_clk``, the
 ``apb_`` ports, ``apb_presetn`` and chain 15 against ``apb_pclk``. Every output carries 10 fF.
 
-Margins at the ports, functional mode, worst port of each group (run r6, sign-off). Setup is at SS and hold at FF,
-the worse corner for each.
+Margins at the ports, functional mode, worst port of each group (run r13, timed on the sign-off's database,
+parasitics and constraints). Setup is at SS and hold at FF, the worse corner for each.
 
 =========================== ================ =============== ================= ================
 ports                       input setup      input hold      output setup      output hold
 =========================== ================ =============== ================= ================
-``req_``                    198.8 ps         14.7 ps         94.9 ps           104.7 ps
-``cpl_``                    153.9 ps         14.9 ps         76.9 ps           63.3 ps
-``out_``                    52.7 ps          20.4 ps         34.0 ps           30.7 ps
-``kcn_``                    37.0 ps          11.7 ps         51.4 ps           126.1 ps
-``axi_``                    137.5 ps         8.6 ps          52.3 ps           34.5 ps
-``apb_``                    5,124.6 ps       30.6 ps         5,621.0 ps        75.7 ps
-``scan_in``, ``scan_out``   270.5 ps         8.5 ps          256.9 ps          48.8 ps
+``req_``                    185.7 ps         16.1 ps         15.8 ps           116.0 ps
+``cpl_``                    71.1 ps          26.8 ps         29.5 ps           78.3 ps
+``out_``                    8.7 ps           30.4 ps         20.5 ps           53.6 ps
+``kcn_``                    17.0 ps          19.1 ps         31.4 ps           150.7 ps
+``axi_``                    59.5 ps          18.1 ps         31.9 ps           40.4 ps
+``apb_``                    4,740.6 ps       41.4 ps         5,572.2 ps        79.0 ps
+``scan_in``, ``scan_out``   270.2 ps         13.5 ps         203.7 ps          60.3 ps
 =========================== ================ =============== ================= ================
 
 In each of the core's port groups the worst output setup starts at the core's port reset synchronizer, whose output
-gates the handshake outputs (see `Resets`_), and the worst input setup ends at a clock gate's enable.
+gates the handshake outputs (see `Resets`_). The worst input setup ends at a clock gate's enable in every group but
+``req_``, where it ends at a request register (run r13).
 
 Resets
 ------
@@ -225,7 +229,7 @@ reset           clock      the die drives it from
 * Assertion may come at any time, with or without a running clock. The handshake outputs of the domain fall at once
   (Interface, section Channels), and the constraints bound every path from the reset pin, through the synchronizers
   to those outputs too, to one core period (1.0 ns) with no hold check. The recovery margins at the synchronizers
-  are 561.7 ps for ``core_rst_n`` and 698.0 ps for ``apb_presetn`` at SS (run r6).
+  are 534.8 ps for ``core_rst_n`` and 727.0 ps for ``apb_presetn`` at SS (run r13).
 * Release needs no timing against the clock: the logic behind a reset leaves it at the second rising edge of its
   clock at which the pin is sampled high, so the clock must run at the release. After a core reset the block clears
   its memories for 256 cycles, and ``req_ready`` first rises 260 edges after ``core_rst_n`` rises; firmware waits for
@@ -236,7 +240,7 @@ reset           clock      the die drives it from
 * ``test_mode`` high bypasses all four synchronizers, so that the tester drives the resets directly. In functional
   operation the die holds ``test_mode`` and ``scan_en`` at 0; the ``func`` mode takes both as constant 0.
 * In the ``shift`` mode the reset pins are timed inputs of their clocks (4.0 ns). The tester holds both resets high
-  while it shifts. The removal margins are 9.7 ps for ``core_rst_n`` and 17.8 ps for ``apb_presetn`` at FF (run r6).
+  while it shifts. The removal margins are 30.4 ps for ``core_rst_n`` and 10.8 ps for ``apb_presetn`` at FF (run r13).
 
 Scan
 ----
@@ -256,14 +260,13 @@ Chains 0 to 14 hold the ``core_clk`` flops, in stripes of the core from west to 
 ``$(FLOW_DIR)/reports/scan_chains.txt``; the netlist view holds the same chains.
 
 =============================== ===================== ========================================
-chains (run r6)                 flops in each chain   ``scan_out`` against ``scan_in``
+chains (run r13)                flops in each chain   ``scan_out`` against ``scan_in``
 =============================== ===================== ========================================
-0 to 6, 8 to 13                 595                   inverted
-7, 14                           594                   not inverted
-15                              732                   not inverted
+0 to 14                         591                   inverted
+15                              720                   not inverted
 =============================== ===================== ========================================
 
-The chains hold 9,655 flops (run r6). The eight reset synchronizer flops have no scan twin and are not on a chain,
+The chains hold 9,585 flops (run r13). The eight reset synchronizer flops have no scan twin and are not on a chain,
 and neither are the eight spare flops, which stay free for the ECO revision.
 
 Chain inversion. ASAP7's scan flop ``SDFH`` has only an inverting output ``QN``, and each chain runs from ``QN`` to
@@ -271,7 +274,7 @@ the next flop's ``SI`` with no inverter between. Every flop therefore inverts: t
 next to ``scan_in``) holds the scan input bit inverted when p is odd, and ``scan_out`` gives ``scan_in`` delayed by
 the chain's length and inverted when that length is odd. The project's scan shift check traces each chain in the
 final netlist, counts its flops and inversions, and shifts a pseudo-random pattern through all 16 chains in
-simulation; on run r6 it passes on every chain with the inversions in the table above (988 shift cycles).
+simulation; on run r13 it passes on every chain with the inversions in the table above (976 shift cycles).
 
 Shift. The tester sets ``test_mode`` to 1 for the whole test, holds ``core_rst_n`` and ``apb_presetn`` high, sets
 ``scan_en`` to 1, and runs ``core_clk`` and ``apb_pclk`` at 10 ns (the ``shift`` SDC). ``scan_in`` may change from
@@ -288,27 +291,27 @@ M9 feeds straps on M7, M6 and M5 and followpins on M1 and M2 (Specification, sec
 its grid to the block's M9 straps.
 
 Power of the workload run (the bench's ``workload`` test on the final netlist, 20,398.5 ns, in the ``func`` mode at
-TT), from the sign-off report of run r6:
+TT), from the sign-off report of run r13:
 
 ============================ ============= ============================================================
-part                         power (r6)    note
+part                         power (r13)   note
 ============================ ============= ============================================================
 macros                       101.13 mW     17 instances, below
-clock network                12.14 mW
-sequential cells             4.63 mW
-combinational cells          2.73 mW
-total                        120.63 mW     2,460.7 nJ over the workload
+clock network                7.37 mW
+sequential cells             4.42 mW
+combinational cells          2.38 mW
+total                        115.29 mW     2,351.7 nJ over the workload
 ============================ ============= ============================================================
 
-By rail. ``VDD`` carries the whole supply current and ``VSS`` returns it: 120.63 mW at 0.7 V is 172.3 mA on each
-rail (run r6). The specification's limit is a static IR drop of 3% per rail at TT, counted from the block's M9 pins,
+By rail. ``VDD`` carries the whole supply current and ``VSS`` returns it: 115.29 mW at 0.7 V is 164.7 mA on each
+rail (run r13). The specification's limit is a static IR drop of 3% per rail at TT, counted from the block's M9 pins,
 which is 21 mV. The die's own drop to those pins adds to it and is held within the die's share of its limit.
 
 ======= ============================ ==================== =========================================================
-rail    worst static drop (run r6)   share of 3% limit    worst point (run r6)
+rail    worst static drop (run r13)  share of 3% limit    worst point (run r13)
 ======= ============================ ==================== =========================================================
-VDD     1.93% (13.5 mV)              64%                  pending payload register file 0, at (93.8, 142.1) um
-VSS     1.57% (11.0 mV)              52%                  a key cache cell at (50.1, 106.4) um
+VDD     1.91% (13.4 mV)              64%                  pending payload register file 0, at (93.8, 142.1) um
+VSS     1.52% (10.7 mV)              51%                  pending payload register file 1, at (93.8, 124.6) um
 ======= ============================ ==================== =========================================================
 
 Supply assumption. The IR analysis feeds each rail at the die's bumps, with ideal supplies: the die's bumps stand on
@@ -320,23 +323,23 @@ feed points.
 By macro. The sign-off's power check writes the power of every instance at the workload's activity, and its IR
 analysis draws the current of each macro from that power plus the specification's figure for the macro's kind
 (4 mW for ``fakeram_256x128``, 3 mW for ``fakeram_256x64``, 2 mW for ``fakeram7_256x34`` and 1 mW for
-``fakeregfile_32x46``; Specification, section Power grid). The table gives both parts (run r6, TT):
+``fakeregfile_32x46``; Specification, section Power grid). The table gives both parts (run r13, TT):
 
 =================================================== ===================== ============ ============= ===========
 instance                                            macro                 Liberty      specification total
 =================================================== ===================== ============ ============= ===========
-``u_tlb/g_way[0].u_way/memory``                     ``fakeram_256x128``   2.854 mW     4.0 mW        6.854 mW
-``u_tlb/g_way[1].u_way/memory``                     ``fakeram_256x128``   2.830 mW     4.0 mW        6.830 mW
-``u_tlb/g_way[2].u_way/memory``                     ``fakeram_256x128``   2.829 mW     4.0 mW        6.829 mW
-``u_tlb/g_way[3].u_way/memory``                     ``fakeram_256x128``   2.830 mW     4.0 mW        6.830 mW
-``u_ctx/u_context0/memory``                         ``fakeram_256x64``    2.824 mW     3.0 mW        5.824 mW
+``u_tlb/g_way[0].u_way/memory``                     ``fakeram_256x128``   2.853 mW     4.0 mW        6.853 mW
+``u_tlb/g_way[1].u_way/memory``                     ``fakeram_256x128``   2.829 mW     4.0 mW        6.829 mW
+``u_tlb/g_way[2].u_way/memory``                     ``fakeram_256x128``   2.830 mW     4.0 mW        6.830 mW
+``u_tlb/g_way[3].u_way/memory``                     ``fakeram_256x128``   2.831 mW     4.0 mW        6.831 mW
+``u_ctx/u_context0/memory``                         ``fakeram_256x64``    2.823 mW     3.0 mW        5.823 mW
 ``u_ctx/u_context1/memory``                         ``fakeram_256x64``    2.822 mW     3.0 mW        5.822 mW
 ``u_miss/walk_cache/g_way[0].tag_macro/memory``     ``fakeram_256x64``    2.822 mW     3.0 mW        5.822 mW
 ``u_miss/walk_cache/g_way[0].entry_macro/memory``   ``fakeram_256x64``    2.822 mW     3.0 mW        5.822 mW
 ``u_miss/walk_cache/g_way[1].tag_macro/memory``     ``fakeram_256x64``    2.822 mW     3.0 mW        5.822 mW
 ``u_miss/walk_cache/g_way[1].entry_macro/memory``   ``fakeram_256x64``    2.821 mW     3.0 mW        5.821 mW
 ``u_key_cache/g_way[0].u_way/memory``               ``fakeram7_256x34``   2.826 mW     2.0 mW        4.826 mW
-``u_key_cache/g_way[1].u_way/memory``               ``fakeram7_256x34``   2.825 mW     2.0 mW        4.825 mW
+``u_key_cache/g_way[1].u_way/memory``               ``fakeram7_256x34``   2.824 mW     2.0 mW        4.824 mW
 ``u_key_cache/g_way[2].u_way/memory``               ``fakeram7_256x34``   2.824 mW     2.0 mW        4.824 mW
 ``u_key_cache/g_way[3].u_way/memory``               ``fakeram7_256x34``   2.824 mW     2.0 mW        4.824 mW
 ``u_miss/pending/g_bank[0].payload/memory``         ``fakeregfile_32x46`` 5.522 mW     1.0 mW        6.522 mW
@@ -349,10 +352,10 @@ The Liberty column is the memory's own view at the workload's activity: OpenSTA 
 the final database, its TT parasitics and the activity of every pin from the workload run, the power of each
 instance as the sign-off's power check writes it (``power/instances.tsv`` in the sign-off's output folder
 ``build/signoff/lahore_iommu/``). Most of it is internal power, nearly the same for every instance of a kind
-whatever its activity: 2.69 mW for each RAM and 5.38 mW for each register file (run r6). The totals are the
-per-instance figures that the IR analysis used, and they add up to the sign-off's macro power of 101.13 mW (run r6).
-The three payload register files have a grid of their own over them; the worst ``VDD`` drop of run r6 lies on the
-first of them.
+whatever its activity: 2.69 mW for each RAM and 5.38 mW for each register file (run r13). The totals are the
+per-instance figures that the IR analysis used, and they add up to the sign-off's macro power of 101.13 mW (run r13).
+The three payload register files have a grid of their own over them. The worst ``VDD`` drop of run r13 lies on the
+first of them and the worst ``VSS`` drop on the second.
 
 ECO revision key_wb_skip
 ------------------------
@@ -382,7 +385,8 @@ Facts that do not depend on a run:
 
 Figures of the ECO revision from its own run (run r9, fifth ECO pass, commit 337b2cc): ``make eco-signoff`` gave
 ``SIGNOFF PASS lahore_iommu_eco`` (Runs, record of run r9). The release run r10 rebuilt it from an empty build folder
-with the same figures (Runs, record of run r10).
+with the same figures (Runs, record of run r10). Run r13 has not built the revision yet, so these figures rest on the
+base of release 1.0, whose clock tree and insertion delay differ from those of run r13's base.
 
 ================================================== ==========================================================
 figure                                             ECO revision (run r9, fifth pass)

@@ -38,6 +38,7 @@ r10e  9dc3fa1+ECO    release, ECO revision     +14.9        0.0          +4.8   
 r11a  44ae7ad (24)   GDS, both sign-offs       --           --           --       0              0     equiv, gatesim failed
 r11   44ae7ad (24)   GDS, both sign-offs       -2.1         -0.005       +3.7     0              0     20,037 um2, 57%
 r12   44ae7ad (24)   r11 route, base sign-off  +5.0         0.0          +10.9    0              0     20,036 um2, 57%
+r13   44ae7ad (24)   release run, base only    +5.0         0.0          +10.9    0              0     20,036 um2, 57%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -76,3 +77,7 @@ reorder fault (F11) the sign-off found. Its WNS, TNS and hold are the sign-off's
 Run r12 (``r12_run.rst``) is commit 677689e's flow from r11's routed database: the stages after routing read the
 constraints after the extracted wires (F12), and the recovery stage steps hold paths under 10 ps one Vt step slower
 (F13). Its figures are the base revision's sign-off.
+
+Run r13 (``r13_run.rst``) is the release run of release 1.1 at commit 34d1aa2, from an empty build folder. Its base
+revision reproduced r12's figures and passed its sign-off; its ECO revision was placed but not routed, so release
+1.1 is not made.

@@ -7,9 +7,9 @@ records reference and change. It is one flat block, `lahore_iommu`, in ASAP7 at 
 and 17 SRAM macros. The specification is in [doc/specification.rst](doc/specification.rst), and everything seen at
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed block](runs/r11_routed.png)
+![routed block](runs/r13_routed.png)
 
-Final database of run r11's first pass: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key cache
+Final database of run r13's base revision: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key cache
 green, IOTLB light blue, registers grey).
 
 ## Releases
@@ -22,27 +22,29 @@ green, IOTLB light blue, registers grey).
 Release 1.1 recovers area and power. Its flow was run as run r11 at commit b48200c (`runs/r11_run.rst`), which gave
 `SIGNOFF FAIL` on both revisions (setup at SS on input ports into clock gate enables, and the ECO revision's clock
 slew). Run r12 (`runs/r12_run.rst`) took r11's routed database through the fixed stages after routing (commit
-677689e): the base revision's sign-off first failed only on the pending row that it no longer needed, and without
-it gave `SIGNOFF PASS lahore_iommu`. The ECO revision has not been built on r12's base. The release run itself, `make signoff` and `make
-release` from an empty build folder, is still to be made, and release 1.0 stays the released revision until then.
+677689e) and gave `SIGNOFF PASS lahore_iommu`. Run r13 (`runs/r13_run.rst`) is the release run at commit 34d1aa2
+from an empty build folder: its base revision reproduced r12's figures and gave `SIGNOFF PASS lahore_iommu` in
+`make signoff-base` and in its release bars (`make release-base`, 30 passed). Its ECO revision was placed but not yet
+routed, so release 1.1 is not made, and release 1.0 stays the released revision until both revisions pass.
 
 ## Targets and results
 
-Figures of the base revision's sign-off of run r12 (commit 677689e, from run r11's routed database), unless marked
-as the flow's or the census's (`make census`). Release 1.0's are run r10's.
+Figures of the base revision's sign-off of run r13 (the release run at commit 34d1aa2, from an empty build folder;
+its figures equal run r12's), unless marked as the census's (`make census`, `runs/census/r13_base.txt`). Release
+1.0's are run r10's.
 
-| target (specification or this job) | limit | release 1.0 (r10) | base, run r12 |
+| target (specification or this job) | limit | release 1.0 (r10) | base, run r13 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, both revisions | PASS (base); ECO revision not built on r12 |
+| sign-off | SIGNOFF PASS | PASS, both revisions | PASS (base), release bars PASS (base); ECO revision not routed |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | +5.0 ps; +135.9 ps TT, +192.7 ps FF |
 | hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's), aim +10 | +22.9 / +12.3 / +5.3 ps | +35.8 / +20.6 / +10.9 ps (shift at FF +10.8) |
 | standard cells, final database | <= 60,000 | 63,159 | 56,815 |
 | `cell_area_um2` | <= 8,725 | 8,995.6 | 8,397.7 |
 | `power_mw` at the workload | <= 118.7 | 120.63 (cells 19.51) | 115.29 (cells 14.16, clock group 7.37) |
-| leakage at SS, standard cells | >= 25% below r10 | 1,162.2 uW (census) | 240.6 uW on r11 (census); 267 uW on r12 (flow) |
-| hold buffers | <= 3,700 | 7,396 (census) | 1,546 (flow) |
-| SLVT share | <= 25% | 15.4% (census) | 1.1% (flow) |
-| insertion delay | <= 350 ps | 333.0 ps at SS | 282.9 ps at SS (r11a; r12 shares r11's tree) |
+| leakage at SS, standard cells | >= 25% below r10 | 1,162.2 uW (census) | 239.2 uW (census), 79% below r10 |
+| hold buffers | <= 3,700 | 7,396 (census) | 1,546 (census) |
+| SLVT share | <= 25% | 15.4% (census) | 1.0% (census) |
+| insertion delay | <= 350 ps | 333.0 ps at SS | 283.1 ps at SS |
 | clock slew at TT | <= 60 ps | -- | 50.1 ps |
 | static IR drop | <= 3% | 1.93% | 1.91% |
 | DRC, LVS, equivalence, gate simulation | clean | pass | pass |
@@ -67,18 +69,21 @@ Closed:
 - the area, power, cell count, leakage and hold buffer targets of this job, on runs r11 and r12;
 - setup at SS on the input ports (F12: the stages after routing read the constraints after the extracted wires)
   and hold at FF at +10.9 ps (F13: the recovery stage steps hold paths under 10 ps one Vt step slower), on the base
-  revision's sign-off of run r12.
+  revision's sign-off of runs r12 and r13;
+- the base revision of release 1.1's flow from an empty build folder (run r13): `SIGNOFF PASS` in `make signoff-base`
+  with every own check passing, the release bars passing (`make release-base`), the committed `views/base` rebuilt
+  equal, the census and the memory clock report on its final database (`runs/census/r13_base*.txt`);
+- the integration notes' figures, from run r13's base revision.
 
 Open:
 
-- release 1.1 is not made: the release run from an empty build folder and `make release` have not been made;
-- the ECO revision on r12's base: on r11 it failed setup (F12, now fixed in its stages too) and clock slew at TT
-  (60.6 ps on 3 walker flops behind one clock gate copy, limit 60), since the ECO routes the whole block again and
-  that gate's net came out about 10 ps slower at its far flop; the base's 50.1 ps leaves 9.9 ps;
-- `views/base` is run r12's base revision; `views/eco` is still run r11's ECO revision, which is not signed off;
-- the integration notes still give release 1.0's figures, and the memory clock report (`make memory-clocks`) was run
-  at r11's clock tree stage only; the memory tap is one rule for every memory, and six memories are still clocked 9 to
-  26 ps after their registers at FF;
+- release 1.1 is not made: the ECO revision on r13's base (route of the whole block, repair, setup closure, GDS,
+  views, sign-off) and `make release` of both revisions. The ECO revision's clock pin slew (60.6 ps at TT on r11,
+  limit 60, F14) now has a fix in its setup closure stage that steps a slow clock gate to its SLVT twin; it has not
+  yet run on routed wires;
+- `views/eco` is still run r11's ECO revision, which is not signed off;
+- the memory tap is one rule for every memory, and six memories are still clocked 1.6 to 10.0 ps after their
+  registers at FF (run r13);
 - the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy;
 - the ECO routes the whole block again (`runs/r9_run.rst`);
 - the mutant of `iommu_walker.sv` 430 is neither caught nor proved;
