@@ -109,5 +109,6 @@ Not done
 The ECO revision on r13's base: its route of the whole block, repair, setup closure (with the clock driver step of
 F14, which has not yet run on routed wires), GDS, views and sign-off, and then ``make release`` of both revisions.
 At this machine's speed in this run the ECO stages would have taken about three hours more. The ECO's route of
-the whole block (``flow/eco_route_block.tcl``, 14 threads) was started after the release bars, and had not
-finished when this record was written.
+the whole block (``flow/eco_route_block.tcl``, 14 threads) was started after the release bars and finished
+with no routing violation in 4,036 s. The ECO's repair stage had just started when the session's time ran out, so
+the revision has no repaired, timed or signed-off database.
