@@ -79,5 +79,5 @@ constraints after the extracted wires (F12), and the recovery stage steps hold p
 (F13). Its figures are the base revision's sign-off.
 
 Run r13 (``r13_run.rst``) is the release run of release 1.1 at commit 34d1aa2, from an empty build folder. Its base
-revision reproduced r12's figures and passed its sign-off; its ECO revision was placed but not routed, so release
+revision reproduced r12's figures and passed its sign-off; its ECO revision was routed but not repaired or signed off, so release
 1.1 is not made.

@@ -24,8 +24,8 @@ Release 1.1 recovers area and power. Its flow was run as run r11 at commit b4820
 slew). Run r12 (`runs/r12_run.rst`) took r11's routed database through the fixed stages after routing (commit
 677689e) and gave `SIGNOFF PASS lahore_iommu`. Run r13 (`runs/r13_run.rst`) is the release run at commit 34d1aa2
 from an empty build folder: its base revision reproduced r12's figures and gave `SIGNOFF PASS lahore_iommu` in
-`make signoff-base` and in its release bars (`make release-base`, 30 passed). Its ECO revision was placed but not yet
-routed, so release 1.1 is not made, and release 1.0 stays the released revision until both revisions pass.
+`make signoff-base` and in its release bars (`make release-base`, 30 passed). Its ECO revision was routed but not yet
+repaired or signed off, so release 1.1 is not made, and release 1.0 stays the released revision until both revisions pass.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ its figures equal run r12's), unless marked as the census's (`make census`, `run
 
 | target (specification or this job) | limit | release 1.0 (r10) | base, run r13 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, both revisions | PASS (base), release bars PASS (base); ECO revision not routed |
+| sign-off | SIGNOFF PASS | PASS, both revisions | PASS (base), release bars PASS (base); ECO revision not signed off |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | +5.0 ps; +135.9 ps TT, +192.7 ps FF |
 | hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's), aim +10 | +22.9 / +12.3 / +5.3 ps | +35.8 / +20.6 / +10.9 ps (shift at FF +10.8) |
 | standard cells, final database | <= 60,000 | 63,159 | 56,815 |
