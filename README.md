@@ -77,7 +77,7 @@ Closed:
 
 Open:
 
-- release 1.1 is not made: the ECO revision on r13's base (route of the whole block, repair, setup closure, GDS,
+- release 1.1 is not made: the ECO revision on r13's base (routed in r13; repair, setup closure, GDS,
   views, sign-off) and `make release` of both revisions. The ECO revision's clock pin slew (60.6 ps at TT on r11,
   limit 60, F14) now has a fix in its setup closure stage that steps a slow clock gate to its SLVT twin; it has not
   yet run on routed wires;
