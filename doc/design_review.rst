@@ -366,4 +366,8 @@ specification. Runs named ``test=NAME`` are runs of the testbench (``tb/lahore_i
        same footprint, so no wire changes, and takes the step back if the worst hold falls under 10 ps. On the
        clock tree database of run r13, the SLVT twin of an ``ICGx4`` read 13% less slew (60.9 to 52.9 ps
        at SS).
-     - not yet run on a routed revision: the ECO revision's sign-off ``clocks`` (run r13's revision had not reached it when this was written)
+     - run r13's ECO revision: sign-off ``clocks`` passes, worst clock pin 55.7 ps at TT behind an SLVT
+       ``BUFx12f`` leaf buffer with 30 loads. The step found no driver over 66 ps at SS on r13's wires, so its swap
+       has still not acted on a routed revision. Open: that leaf pin reads 60.0 ps at SS in the flow's timer on the
+       revision's final parasitics, a ratio of 0.93 to TT against the LVT gate's 0.79, so on an SLVT driver the SS
+       bound stands for about 61 ps at TT; and a leaf buffer has no faster twin to step to.

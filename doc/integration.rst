@@ -8,8 +8,8 @@ registers are specified in the interface document (LAHORE-IOMMU interface), and 
 (LAHORE-IOMMU specification). These notes give what the die needs to place, connect, clock, time, power and test the
 block.
 
-Run r13 is the signed-off build of the base revision (sign-off verdict PASS), made from an empty build folder with
-the flow of release 1.1. Every measured figure below names its run. Budgets and limits are the specification's and
+Run r13 is the signed-off build of both revisions (sign-off verdict PASS for each), made from an empty build
+folder with the flow of release 1.1. Every measured figure below names its run. Budgets and limits are the specification's and
 belong to no run.
 
 Revisions and hand-off views
@@ -59,9 +59,8 @@ Selection rule. A chip build selects a revision by choosing its views folder: ``
 ``$(FLOW_DIR)/views/`` for the base revision, or ``views/eco/`` with ``$(FLOW_DIR)/eco/views/`` for the ECO revision.
 Every view of one chip build (GDS, LEF, Liberty, netlist, SPEF and SDC) comes from the one revision so chosen, and
 none from the other. Both revisions have passed their own sign-off runs (the base in runs r7, r10 and r13, the ECO
-revision in run r9's fifth ECO pass and run r10). Run r10 is the release run of release 1.0 for both revisions and
-passed the release bars as well (Runs). Run r13 has signed off the base revision only, because its ECO revision is
-not built yet, so the ECO revision's figures are still those of runs r9 and r10.
+revision in run r9's fifth ECO pass and runs r10 and r13). Run r10 is the release run of release 1.0 and run r13
+that of release 1.1; each passed the release bars of both revisions (Runs).
 
 The SRAM macros have typical views only, so every timing and power figure that rests on them, in the views as here,
 is an estimate.
@@ -383,32 +382,43 @@ Facts that do not depend on a run:
 * Firmware that sets ``CONTROL.key_wb_skip`` must clear reference and change bits only through key-change notices
   (see `Firmware`_).
 
-Figures of the ECO revision from its own run (run r9, fifth ECO pass, commit 337b2cc): ``make eco-signoff`` gave
-``SIGNOFF PASS lahore_iommu_eco`` (Runs, record of run r9). The release run r10 rebuilt it from an empty build folder
-with the same figures (Runs, record of run r10). Run r13 has not built the revision yet, so these figures rest on the
-base of release 1.0, whose clock tree and insertion delay differ from those of run r13's base.
+Figures of the ECO revision from run r13, built on run r13's base: ``make eco-signoff`` gave
+``SIGNOFF PASS lahore_iommu_eco`` with every own check passing, and its release bars passed as well (Runs, record
+of run r13). Port margins are read from the sign-off's timing reports of the revision, as for the base in
+`Port timing`_.
 
 ================================================== ==========================================================
-figure                                             ECO revision (run r9, fifth pass)
+figure                                             ECO revision (run r13)
 ================================================== ==========================================================
 sign-off verdict                                   PASS: 29 passed (lock, antenna, levels, faults and record
-                                                   not applicable)
-cells added, moved, resized (goal: at most 300)    136 added (3 of them renamed spare flops, 7 repair
-                                                   buffers), 1 moved, 2 resized; 137 added or moved
-nets rerouted                                      35,496 (the whole block is routed again)
-setup slack at SS, hold slack at FF                +14.9 ps, +4.8 ps
-port margins                                       worst output setup +35.0 ps at SS (``out_valid``), worst
-                                                   output hold +31.5 ps at FF (``out_data[70]``); input margins
-                                                   by port group not measured for the revision
-insertion delay, mean arrival at port registers    ``core_clk`` 333.5 ps at SS and 237.7 ps at FF (latest sink);
-                                                   mean at port registers 269.7 / 212.5 / 183.7 ps at SS / TT /
-                                                   FF, port register skew 31.7 ps at SS; ``apb_pclk`` mean 157.0
-                                                   / 122.9 / 105.7 ps
-scan chain lengths and inversions                  2 chains of 594 flops, 12 of 595, 1 of 597, 1 of 733; the
-                                                   two of 594 shift without inversion, the other 14 inverted
-power (workload, TT)                               120.70 mW
-static IR drop, VDD and VSS                        1.93%, 1.57%
+                                                   not applicable); release bars PASS
+cells added or moved (goal: at most 300)           101 added, 0 moved (sign-off count); 27 removed and 374
+                                                   resized besides, most of them steps to a faster Vt twin
+nets rerouted                                      32,582 (the whole block is routed again)
+setup slack at SS / TT / FF                        +5.1 / +125.1 / +181.1 ps
+hold slack at SS / TT / FF                         +29.7 / +18.6 / +10.1 ps (``shift`` at FF the same)
+port margins, functional mode (setup at SS, hold   ``req_`` 186.5 / 15.7 / 36.7 / 107.9 ps; ``cpl_`` 70.4 /
+at FF): input setup / input hold / output setup /  21.3 / 28.4 / 79.9; ``out_`` 33.3 / 28.3 / 9.6 / 53.7;
+output hold                                        ``kcn_`` 36.1 / 19.8 / 17.4 / 165.0; ``axi_`` 51.5 / 20.2 /
+                                                   17.9 / 37.6; ``apb_`` 4,701.0 / 35.2 / 5,568.0 / 77.5;
+                                                   ``scan_in``, ``scan_out`` 248.0 / 19.4 / 192.0 / 52.4
+reset margins                                      recovery at SS 520.2 ps (``core_rst_n``) and 718.5 ps
+                                                   (``apb_presetn``); removal at FF in ``shift`` 20.6 and
+                                                   12.5 ps
+insertion delay                                    ``core_clk`` latest pin 284.7 ps at SS and 214.4 ps at FF;
+                                                   mean at port registers 239.0 / 189.1 / 164.3 ps at SS / TT
+                                                   / FF, port register skew 22.0 ps at SS; ``apb_pclk`` latest
+                                                   pin 182.2 ps at SS, mean 162.9 / 127.7 / 109.9 ps
+clock pin slew                                     55.7 ps at TT (limit 60), a leaf buffer's 30 loads
+scan chain lengths and inversions                  chains 0, 1 and 3 to 14 of 591 flops, chain 2 of 593,
+                                                   chain 15 of 721; all 16 inverted
+power (workload, TT)                               115.33 mW (standard cells 14.20, clock group 7.37)
+static IR drop, VDD and VSS                        1.91%, 1.52%
 ================================================== ==========================================================
+
+The revision's ``out_`` output setup at SS (9.6 ps, ``out_valid`` from the core's port reset synchronizer) is
+10.9 ps less than the base's, since the route of the whole block gives that path other wires; a die that times the
+ECO revision uses these figures, not the base's.
 
 Firmware
 --------

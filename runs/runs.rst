@@ -38,7 +38,8 @@ r10e  9dc3fa1+ECO    release, ECO revision     +14.9        0.0          +4.8   
 r11a  44ae7ad (24)   GDS, both sign-offs       --           --           --       0              0     equiv, gatesim failed
 r11   44ae7ad (24)   GDS, both sign-offs       -2.1         -0.005       +3.7     0              0     20,037 um2, 57%
 r12   44ae7ad (24)   r11 route, base sign-off  +5.0         0.0          +10.9    0              0     20,036 um2, 57%
-r13   44ae7ad (24)   release run, base only    +5.0         0.0          +10.9    0              0     20,036 um2, 57%
+r13   44ae7ad (24)   release, base sign-off    +5.0         0.0          +10.9    0              0     20,036 um2, 57%
+r13e  44ae7ad+ECO    release, ECO revision     +5.1         0.0          +10.1    0              0     20,042 um2, 57%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -78,6 +79,7 @@ Run r12 (``r12_run.rst``) is commit 677689e's flow from r11's routed database: t
 constraints after the extracted wires (F12), and the recovery stage steps hold paths under 10 ps one Vt step slower
 (F13). Its figures are the base revision's sign-off.
 
-Run r13 (``r13_run.rst``) is the release run of release 1.1 at commit 34d1aa2, from an empty build folder. Its base
-revision reproduced r12's figures and passed its sign-off; its ECO revision was routed but not repaired or signed off, so release
-1.1 is not made.
+Run r13 (``r13_run.rst``) is the release run of release 1.1: the flow of commit 34d1aa2 from an empty build folder,
+its stages started as separate make targets over two sessions, and ``make release`` at commit bb2d670. Its base
+revision (row r13) reproduced r12's figures; both revisions passed their sign-off and their release bars. Row r13e
+is the ECO revision, whose figures are its sign-off's.

@@ -17,73 +17,72 @@ green, IOTLB light blue, registers grey).
 | release | commit | run | base revision | ECO revision `key_wb_skip` |
 |---|---|---|---|---|
 | 1.0 | e74a203 (tag `v1.0`, at the run's commit 337b2cc) | r10, `make signoff` and `make release` from an empty build folder | `SIGNOFF PASS` | `SIGNOFF PASS` |
-| 1.1 | not made yet | -- | -- | -- |
+| 1.1 | bb2d670 (the commit of `make release`; flow files as at 34d1aa2) | r13, the stages of `make signoff` from an empty build folder, then `make release` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-Release 1.1 recovers area and power. Its flow was run as run r11 at commit b48200c (`runs/r11_run.rst`), which gave
-`SIGNOFF FAIL` on both revisions (setup at SS on input ports into clock gate enables, and the ECO revision's clock
-slew). Run r12 (`runs/r12_run.rst`) took r11's routed database through the fixed stages after routing (commit
-677689e) and gave `SIGNOFF PASS lahore_iommu`. Run r13 (`runs/r13_run.rst`) is the release run at commit 34d1aa2
-from an empty build folder: its base revision reproduced r12's figures and gave `SIGNOFF PASS lahore_iommu` in
-`make signoff-base` and in its release bars (`make release-base`, 30 passed). Its ECO revision was routed but not yet
-repaired or signed off, so release 1.1 is not made, and release 1.0 stays the released revision until both revisions pass.
+Release 1.1 recovers area and power, with hold repaired at its cause. Its flow was first run as run r11
+(`runs/r11_run.rst`, `SIGNOFF FAIL` on both revisions), fixed in r12 (`runs/r12_run.rst`), and made in run r13
+(`runs/r13_run.rst`): the flow of commit 34d1aa2 from an empty build folder, then the views of the ECO revision and
+its recorded figures committed (bb2d670), and `make release` there. Both revisions pass their sign-off with every own
+check passing, and both pass the release bars (30 passed each). The run's stages were started as separate make
+targets over two sessions on one build folder, in the order that `make signoff` runs them, not as one command.
 
 ## Targets and results
 
-Figures of the base revision's sign-off of run r13 (the release run at commit 34d1aa2, from an empty build folder;
-its figures equal run r12's), unless marked as the census's (`make census`, `runs/census/r13_base.txt`). Release
-1.0's are run r10's.
+Figures of run r13's sign-offs (the base revision's equal run r12's), unless marked as the census's (`make census`,
+`runs/census/r13_base.txt`, `runs/census/r13_eco.txt`). Release 1.0's are run r10's base revision.
 
-| target (specification or this job) | limit | release 1.0 (r10) | base, run r13 |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, both revisions | PASS (base), release bars PASS (base); ECO revision not signed off |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | +5.0 ps; +135.9 ps TT, +192.7 ps FF |
-| hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's), aim +10 | +22.9 / +12.3 / +5.3 ps | +35.8 / +20.6 / +10.9 ps (shift at FF +10.8) |
-| standard cells, final database | <= 60,000 | 63,159 | 56,815 |
-| `cell_area_um2` | <= 8,725 | 8,995.6 | 8,397.7 |
-| `power_mw` at the workload | <= 118.7 | 120.63 (cells 19.51) | 115.29 (cells 14.16, clock group 7.37) |
-| leakage at SS, standard cells | >= 25% below r10 | 1,162.2 uW (census) | 239.2 uW (census), 79% below r10 |
-| hold buffers | <= 3,700 | 7,396 (census) | 1,546 (census) |
-| SLVT share | <= 25% | 15.4% (census) | 1.0% (census) |
-| insertion delay | <= 350 ps | 333.0 ps at SS | 283.1 ps at SS |
-| clock slew at TT | <= 60 ps | -- | 50.1 ps |
-| static IR drop | <= 3% | 1.93% | 1.91% |
-| DRC, LVS, equivalence, gate simulation | clean | pass | pass |
-| hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 | 1000, 6 | 1000, 6 |
-| mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.93% | the same |
-| trace match | identical port traces | 19 of 19, RTL and netlist | 19 of 19, RTL and final netlist |
-| outline | frozen | die 241.056 x 151.470 um | the same; 56.6% placed |
+| target (specification or this job) | limit | release 1.0 (r10) | base, run r13 | ECO revision, run r13 |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, both revisions | PASS; release bars PASS | PASS; release bars PASS |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | +5.0 ps; +135.9 ps TT, +192.7 ps FF | +5.1 ps; +125.1 ps TT, +181.1 ps FF |
+| hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's), aim +10 | +22.9 / +12.3 / +5.3 ps | +35.8 / +20.6 / +10.9 ps (shift at FF +10.8) | +29.7 / +18.6 / +10.1 ps (shift the same) |
+| standard cells, final database | <= 60,000 | 63,159 | 56,815 | 56,889 |
+| `cell_area_um2` | <= 8,725 | 8,995.6 | 8,397.7 | 8,404.0 |
+| `power_mw` at the workload | <= 118.7 | 120.63 (cells 19.51) | 115.29 (cells 14.16, clock group 7.37) | 115.33 (cells 14.20, clock group 7.37) |
+| leakage at SS, standard cells | >= 25% below r10 | 1,162.2 uW (census) | 239.2 uW (census), 79% below r10 | 255.4 uW (census), 78% below r10's base |
+| hold buffers | <= 3,700 | 7,396 (census) | 1,546 (census) | 1,547 (census) |
+| SLVT share | <= 25% | 15.4% (census) | 1.0% (census) | 1.5% (census) |
+| insertion delay | <= 350 ps | 333.0 ps at SS | 283.1 ps at SS | 284.7 ps at SS |
+| clock slew at TT | <= 60 ps | -- | 50.1 ps | 55.7 ps |
+| static IR drop | <= 3% | 1.93% | 1.91% | 1.91% |
+| ECO cells added or moved | <= 300 | 137 (r10e) | -- | 101 |
+| DRC, LVS, equivalence, gate simulation | clean | pass | pass | pass |
+| hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 | 1000, 6 | 1000, 6 | 1000, 6 |
+| mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.93% | the same | the same |
+| trace match | identical port traces | 19 of 19, RTL and netlist | 19 of 19, RTL and final netlist | 21 of 21 (with the two `key_wb_skip` stimuli), final netlist |
+| outline | frozen | die 241.056 x 151.470 um | the same; 56.6% placed | the same; 56.7% placed |
+
+The ECO revision's layout picture is `runs/r13_eco_final.png`.
 
 ## Closed and open
 
 Closed:
 
 - release 1.0 (run r10) and everything it closed (`runs/r10_run.rst`);
-- the census of a final database by cell role (`make census`, `census-check`), run on release 1.0's databases
-  (`runs/census/`);
+- release 1.1 (run r13, commit bb2d670): both revisions `SIGNOFF PASS` with every own check passing, and both
+  release bars passing; `views/base` and `views/eco` rebuilt and committed from it;
+- the census of a final database by cell role (`make census`, `census-check`), on release 1.0's base and on both
+  revisions of r13 (`runs/census/`);
 - the 70 unread flops removed from the RTL, with `make unread-flops` in CI after synthesis (F7);
 - the clock tree stage's fixes: gated nets found by name (F10), LVT clock gates, `BUFx12f` leaves, each memory clocked
   from two branch levels above its neighbours' leaf (F8), hold repaired to 15 ps functional and 12 ps on scan inputs
   with the hold delay cells (F9), the scan reorder's chain end (F11) (`runs/c3_hold_and_clock_power.rst`);
 - the leakage recovery stage (`flow/recover.tcl`) and the ECO's setup closure by faster Vt twins
   (`flow/eco_timing.tcl`);
-- the area, power, cell count, leakage and hold buffer targets of this job, on runs r11 and r12;
-- setup at SS on the input ports (F12: the stages after routing read the constraints after the extracted wires)
-  and hold at FF at +10.9 ps (F13: the recovery stage steps hold paths under 10 ps one Vt step slower), on the base
-  revision's sign-off of runs r12 and r13;
-- the base revision of release 1.1's flow from an empty build folder (run r13): `SIGNOFF PASS` in `make signoff-base`
-  with every own check passing, the release bars passing (`make release-base`), the committed `views/base` rebuilt
-  equal, the census and the memory clock report on its final database (`runs/census/r13_base*.txt`);
-- the integration notes' figures, from run r13's base revision.
+- the area, power, cell count, leakage and hold buffer targets of this job, on both revisions of r13;
+- setup at SS on the input ports (F12) and hold at FF at +10.9 ps (F13) on the base, +10.1 ps on the ECO revision;
+- the ECO revision's clock pin slew (F14): 55.7 ps at TT on r13, within 60;
+- the integration notes' figures, from run r13's two revisions.
 
 Open:
 
-- release 1.1 is not made: the ECO revision on r13's base (routed in r13; repair, setup closure, GDS,
-  views, sign-off) and `make release` of both revisions. The ECO revision's clock pin slew (60.6 ps at TT on r11,
-  limit 60, F14) now has a fix in its setup closure stage that steps a slow clock gate to its SLVT twin; it has not
-  yet run on routed wires;
-- `views/eco` is still run r11's ECO revision, which is not signed off;
+- F14's clock driver step has still not acted on routed wires (it found no driver over its bound on r13), and its
+  bound of 66 ps at SS stands for about 61 ps at TT on an SLVT leaf buffer, which has no faster twin: the ECO
+  revision's worst clock pin keeps 4.3 ps to the limit;
 - the memory tap is one rule for every memory, and six memories are still clocked 1.6 to 10.0 ps after their
   registers at FF (run r13);
+- release 1.0's ECO census was not made, so the ECO revision's before column is release 1.0's sign-off figures;
+- release 1.1's run was started as separate make targets over two sessions, not as one `make signoff`;
 - the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy;
 - the ECO routes the whole block again (`runs/r9_run.rst`);
 - the mutant of `iommu_walker.sv` 430 is neither caught nor proved;
