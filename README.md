@@ -17,7 +17,7 @@ green, IOTLB light blue, registers grey).
 | release | commit | run | base revision | ECO revision `key_wb_skip` |
 |---|---|---|---|---|
 | 1.0 | e74a203 (tag `v1.0`, at the run's commit 337b2cc) | r10, `make signoff` and `make release` from an empty build folder | `SIGNOFF PASS` | `SIGNOFF PASS` |
-| 1.1 | bb2d670 (the commit of `make release`; flow files as at 34d1aa2) | r13, the stages of `make signoff` from an empty build folder, then `make release` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| 1.1 | bb2d670 (the commit of `make release`; flow files as at 34d1aa2; recorded at 61c5c0e) | r13, the stages of `make signoff` from an empty build folder, then `make release` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 Release 1.1 recovers area and power, with hold repaired at its cause. Its flow was first run as run r11
 (`runs/r11_run.rst`, `SIGNOFF FAIL` on both revisions), fixed in r12 (`runs/r12_run.rst`), and made in run r13
