@@ -454,8 +454,9 @@ under the limit, setup with 5 ps and hold with 10 ps of margin, legalizes only t
 every other cell held, fails if the revision's cells added or moved with the first session's pass 300, and routes the
 block again. Without it the revision missed setup and slew after its route (Runs, record of run r9). The fourth
 session (``flow/eco_timing.tcl``) changes no wire: it steps every clock gate or clock buffer whose worst clock pin
-reads over 66 ps at SS to its faster Vt twin, so that the clock pin slew stays under 60 ps at TT on the new wires
-(design review F14), then every cell on a path under 5 ps of setup, and takes back a step that takes hold under
+reads over 66 ps at SS to its faster Vt twin, to keep the clock pin slew under 60 ps at TT on the new wires
+(design review F14; the bound is about 52 ps at TT behind an LVT gate but about 61 ps behind an SLVT driver, and a
+leaf buffer, already SLVT, has no faster twin), then every cell on a path under 5 ps of setup, and takes back a step that takes hold under
 10 ps. A Vt twin has the cell's footprint and pins. The fifth session adds filler, checks the wires again, and
 writes the final files and the extraction.
 
