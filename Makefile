@@ -254,13 +254,14 @@ own-checks: $(FLOW_DIR)/6_final.odb
 	done; exit $$status
 
 # Both revisions: the base to GDS, then the ECO revision's stages to GDS (eco/eco.mk) beside the base's views, then
-# both sign-offs side by side, each beside its own checks. The ECO's route of the whole block (about 30 GB at
-# ROUTE_THREADS) runs with no sign-off beside it: together they overran the machine's 48 GB. The target fails if
-# either revision fails.
+# both sign-offs side by side, each beside its own checks, and the report of timing outside the ECO's cone. The ECO's
+# route passes run with no sign-off beside them, since a router and a sign-off together can overrun the machine's
+# 48 GB. The target fails if either revision fails.
 signoff:
 	$(MAKE) --no-print-directory $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -j2 views-base eco-gds
-	$(MAKE) --no-print-directory -k -j2 signoff-base eco-signoff
+	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-base eco-signoff || status=1; \
+	  $(MAKE) --no-print-directory eco-cone-report || status=1; exit $$status
 
 signoff-base: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds views-base
 	@mkdir -p $(FLOW_DIR)/logs

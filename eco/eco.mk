@@ -64,8 +64,8 @@ ECO_ORFS_WORK := $(ECO_DIR)/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/lahore_iommu/base
 ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO_ORFS_WORK)) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
-# Every ECO session runs at THREADS (8 by default): the scratch route gives the same wiring again only at the same
-# count.
+# Every ECO session runs at THREADS (8 by default) but the routers', which run at ROUTE_THREADS: a router gives the
+# same wiring again only at the same count.
 ECO_OPENROAD := FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: eco-synth eco eco-gds eco-signoff
@@ -103,7 +103,7 @@ $(ECO_DIR)/patched.blif: $(ECO_DIR)/1_synth.v flow/eco_blif.tcl
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.odb
 $(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/5_cts.odb
 
-ECO_SCRIPTS := flow/eco.tcl flow/eco_logic.tcl flow/eco_route.tcl flow/corners.tcl $(FUNC_SDC)
+ECO_SCRIPTS := flow/eco.tcl flow/eco_logic.tcl flow/corners.tcl $(FUNC_SDC)
 
 # Each stage's stamp holds the hash of its inputs, and is rewritten only when that changes, as in the base flow.
 define eco_stamp
@@ -119,24 +119,74 @@ $(ECO_DIR)/eco.stamp: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/scan_chains.tx
 $(ECO_DIR)/6_eco_placed.odb: $(ECO_DIR)/eco.stamp
 	$(call timed,eco,ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco.tcl)
 
-$(ECO_DIR)/eco_route.stamp: $(ECO_DIR)/6_eco_placed.odb flow/eco_route_nets.tcl FORCE
+# ECO_ROUTE selects the route: nets (the nets that the change touches, with every other wire kept; the default) or
+# block (the whole block routed again, then repaired and routed again).
+ECO_ROUTE ?= nets
+
+# One route pass: rounds of flow/eco_route_nets.tcl, each a session of its own at the routers' thread count, in
+# which status 3 asks for another round with more held nets released, and round 8 is the last. Arguments: the tag,
+# the placed DEF and the change list with the nets to route.
+define eco_route_rounds
+@mkdir -p $(FLOW_DIR)/logs
+@rm -f $(ECO_DIR)/reports/$(1)_released_nets.txt
+@for round in 1 2 3 4 5 6 7 8; do \
+  start=$$(date +%s); log=$(FLOW_DIR)/logs/$(1)_$$round.log; \
+  ECO_ROUTE_TAG=$(1) ECO_ROUTE_IN=$(2) ECO_ROUTE_NETS=$(3) ECO_ROUTE_ROUND=$$round \
+    ECO_DIR=$(ECO_DIR) FLOW_DIR=$(FLOW_DIR) \
+    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route_nets.tcl > $$log 2>&1; status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  echo "$(1)_$$round $$seconds" >> $(FLOW_DIR)/stage_times.txt; \
+  grep '^eco route:' $$log; \
+  if [ $$status -eq 0 ]; then echo "$(1) done in round $$round"; exit 0; fi; \
+  if [ $$status -ne 3 ]; then tail -30 $$log; echo "$(1) failed in round $$round"; rm -f $@; exit 1; fi; \
+done; echo "$(1): no round left"; rm -f $@; exit 1
+endef
+
+# One splice: the pass's wiring into the placed database, checked and extracted (flow/eco_splice.tcl). Arguments:
+# the placed database, the pass's tag, the change list, the output database and its SPEF.
+define eco_splice
+$(call timed,$(2)_splice,ECO_SPLICE_IN=$(1) ECO_SPLICE_DEF=$(ECO_DIR)/$(2)_routed.def ECO_SPLICE_NETS=$(3) \
+  ECO_SPLICE_RELEASED=$(ECO_DIR)/reports/$(2)_released_nets.txt ECO_SPLICE_OUT=$(4) ECO_SPLICE_SPEF=$(5) \
+  $(ECO_OPENROAD) flow/eco_splice.tcl)
+endef
+
+ECO_SPLICE_SCRIPTS := flow/eco_splice.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_clock_wires.tcl \
+  flow/corners.tcl $(FUNC_SDC)
+
+ifeq ($(ECO_ROUTE),nets)
+# the netlist change's nets
+$(ECO_DIR)/eco_route.stamp: $(ECO_DIR)/6_eco_placed.odb flow/eco_route_nets.tcl flow/eco_route.tcl FORCE
 	$(eco_stamp)
 
-# Up to three rounds, each a session of its own: status 3 asks for another round with more held nets released.
-$(ECO_DIR)/eco_scratch_routed.def: $(ECO_DIR)/eco_route.stamp
-	@mkdir -p $(FLOW_DIR)/logs
-	@for round in 1 2 3; do \
-	  start=$$(date +%s); \
-	  ECO_ROUTE_ROUND=$$round ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_route_nets.tcl \
-	    > $(FLOW_DIR)/logs/eco_route_$$round.log 2>&1; status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "eco_route_$$round $$seconds" >> $(FLOW_DIR)/stage_times.txt; \
-	  grep '^eco route:' $(FLOW_DIR)/logs/eco_route_$$round.log; \
-	  if [ $$status -eq 0 ]; then echo "eco_route done in round $$round"; exit 0; fi; \
-	  if [ $$status -ne 3 ]; then tail -30 $(FLOW_DIR)/logs/eco_route_$$round.log; \
-	    echo "eco_route failed in round $$round"; rm -f $@; exit 1; fi; \
-	done; echo "eco_route: no round left"; rm -f $@; exit 1
+$(ECO_DIR)/eco_route_routed.def: $(ECO_DIR)/eco_route.stamp
+	$(call eco_route_rounds,eco_route,$(ECO_DIR)/6_eco_placed.def,$(ECO_DIR)/reports/eco_changes.txt)
 
+$(ECO_DIR)/eco_splice.stamp: $(ECO_DIR)/eco_route_routed.def $(ECO_SPLICE_SCRIPTS) FORCE
+	$(eco_stamp)
+
+$(ECO_DIR)/6_eco_spliced.odb: $(ECO_DIR)/eco_splice.stamp
+	$(call eco_splice,$(ECO_DIR)/6_eco_placed.odb,eco_route,$(ECO_DIR)/reports/eco_changes.txt,$@,$(ECO_DIR)/reports/eco_spliced.spef)
+
+# the repair's cells, placed with every other cell held, and their nets routed by a second pass
+$(ECO_DIR)/eco_repair.stamp: $(ECO_DIR)/6_eco_spliced.odb flow/eco_repair_nets.tcl flow/corners.tcl flow/wire_rc.tcl \
+  $(FUNC_SDC) FORCE
+	$(eco_stamp)
+
+$(ECO_DIR)/6_eco_repair_placed.odb: $(ECO_DIR)/eco_repair.stamp
+	$(call timed,eco_repair,ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_repair_nets.tcl)
+
+$(ECO_DIR)/eco_repair_route.stamp: $(ECO_DIR)/6_eco_repair_placed.odb flow/eco_route_nets.tcl flow/eco_route.tcl FORCE
+	$(eco_stamp)
+
+$(ECO_DIR)/eco_repair_route_routed.def: $(ECO_DIR)/eco_repair_route.stamp
+	$(call eco_route_rounds,eco_repair_route,$(ECO_DIR)/6_eco_repair_placed.def,$(ECO_DIR)/reports/eco_repair_changes.txt)
+
+$(ECO_DIR)/eco_repair_splice.stamp: $(ECO_DIR)/eco_repair_route_routed.def $(ECO_SPLICE_SCRIPTS) FORCE
+	$(eco_stamp)
+
+$(ECO_DIR)/6_eco_repaired.odb: $(ECO_DIR)/eco_repair_splice.stamp
+	$(call eco_splice,$(ECO_DIR)/6_eco_repair_placed.odb,eco_repair_route,$(ECO_DIR)/reports/eco_repair_changes.txt,$@,$(ECO_DIR)/reports/eco_repair_check.spef)
+else ifeq ($(ECO_ROUTE),block)
 # The whole block routed again, as the base's repair stage does, at the routers' thread count.
 $(ECO_DIR)/eco_route_block.stamp: $(ECO_DIR)/6_eco_placed.odb flow/eco_route_block.tcl flow/eco_wires.tcl \
   flow/corners.tcl flow/wire_rc.tcl $(FUNC_SDC) FORCE
@@ -155,23 +205,21 @@ $(ECO_DIR)/eco_repair.stamp: $(ECO_DIR)/6_eco_routed.odb flow/eco_repair.tcl flo
 $(ECO_DIR)/6_eco_repaired.odb: $(ECO_DIR)/eco_repair.stamp
 	$(call timed,eco_repair,ECO_DIR=$(ECO_DIR) \
 	  FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_repair.tcl)
+else
+$(error ECO_ROUTE must be nets or block, not $(ECO_ROUTE))
+endif
 
 # Setup closure on the repaired block by faster Vt twins, which keep each cell's footprint and pins, so that no wire
 # changes.
 $(ECO_DIR)/eco_timing.stamp: $(ECO_DIR)/6_eco_repaired.odb flow/eco_timing.tcl flow/corners.tcl $(FUNC_SDC) FORCE
-	$(eco_stamp)
+	$(call stamp,$(ECO_ROUTE))
 
 $(ECO_DIR)/6_eco_timed.odb: $(ECO_DIR)/eco_timing.stamp
-	$(call timed,eco_timing,ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_timing.tcl)
+	$(call timed,eco_timing,ECO_ROUTE=$(ECO_ROUTE) ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_timing.tcl)
 
-# ECO_ROUTE selects the route: nets (the changed nets alone, in a scratch copy) or block (the whole block, then the
-# repair and the setup closure).
-ECO_ROUTE ?= block
-ECO_ROUTED := $(if $(filter block,$(ECO_ROUTE)),$(ECO_DIR)/6_eco_timed.odb,$(ECO_DIR)/eco_scratch_routed.def)
-
-$(ECO_DIR)/eco_final.stamp: $(ECO_ROUTED) flow/eco_final.tcl flow/eco_route.tcl flow/eco_wires.tcl \
+$(ECO_DIR)/eco_final.stamp: $(ECO_DIR)/6_eco_timed.odb flow/eco_final.tcl flow/eco_wires.tcl flow/eco_clock_wires.tcl \
   flow/supply_vias.tcl flow/corners.tcl $(FUNC_SDC) FORCE
-	$(eco_stamp)
+	$(call stamp,$(ECO_ROUTE))
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_final.stamp
 	$(call timed,eco_final,ECO_ROUTE=$(ECO_ROUTE) ECO_DIR=$(ECO_DIR) $(ECO_OPENROAD) flow/eco_final.tcl)
@@ -195,8 +243,10 @@ eco-gds: $(ECO_DIR)/6_final.gds
 $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
 
 # own checks of the revision, as on the base: insertion delay, SLVT share, floorplan and scan check against the
-# base's floorplan, scan shift through every chain, four-state, and the netlist trace of the revision's stimuli
-ECO_OWN_CHECKS := eco-insertion-delay eco-vt-share eco-floorplan eco-scan-shift eco-four-state eco-netlist-trace
+# base's floorplan, scan shift through every chain, four-state, and the netlist trace of the revision's stimuli; and
+# the revision's clock wires against the base's
+ECO_OWN_CHECKS := eco-insertion-delay eco-vt-share eco-floorplan eco-scan-shift eco-four-state eco-netlist-trace \
+  eco-clock-wires
 ECO_GATES := $(ECO_DIR)/gates
 ECO_TRACE_SOURCES := $(ECO_GATES)/6_final/trace/lahore_iommu_wrapper.v $(ECO_GATES)/6_final/trace/lahore_iommu_netlist.v \
   $(ECO_GATES)/asap7_cells_verilator.v
@@ -212,6 +262,15 @@ eco-vt-share: $(ECO_DIR)/6_final.odb
 .PHONY: eco-wires-check
 eco-wires-check: $(ECO_DIR)/6_final.odb
 	ECO_WIRES_ODB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/eco_wires_bad.tcl
+
+# every clock net of the revision with the base's wires, shape for shape (flow/eco_clock_wires.tcl); the -check
+# target moves one clock net's wire in memory, where the check must fail
+.PHONY: eco-clock-wires-check
+eco-clock-wires: $(ECO_DIR)/6_final.odb $(FLOW_DIR)/6_final.odb
+	CLOCK_WIRES_ODB=$(ECO_DIR)/6_final.odb CLOCK_WIRES_BASE=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/eco_clock_wires.tcl
+
+eco-clock-wires-check: $(ECO_DIR)/6_final.odb $(FLOW_DIR)/6_final.odb
+	CLOCK_WIRES_ODB=$(ECO_DIR)/6_final.odb CLOCK_WIRES_BASE=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/eco_clock_wires_bad.tcl
 
 eco-floorplan: $(ECO_DIR)/6_final.odb
 	CHECK_ODB=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -257,6 +316,20 @@ eco-signoff: $(ECO_SRC)/applied.txt $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gd
 	  cat $(ECO_DIR)/own_checks.txt; \
 	  exit $$status
 
+# Timing outside the change's cone, beside the two sign-offs: endpoints whose setup at SS or hold at FF moved by
+# more than 1 ps from the base's, and the cells that the revision added, removed, moved and resized. The cone is every
+# endpoint that a changed, released, new or resized net or cell reaches (scripts/eco_cone.tcl).
+ECO_CONE_CHANGES := $(addprefix $(ECO_DIR)/reports/,eco_changes.txt eco_repair_changes.txt eco_timing_changes.txt \
+  $(if $(filter nets,$(ECO_ROUTE)),eco_route_released_nets.txt eco_repair_route_released_nets.txt))
+BASE_SIGNOFF_DIR := build/signoff/lahore_iommu
+.PHONY: eco-cone-report
+eco-cone-report: $(ECO_DIR)/6_final.odb
+	CONE_ODB=$(ECO_DIR)/6_final.odb CONE_CHANGES='$(ECO_CONE_CHANGES)' CONE_OUT=$(ECO_DIR)/reports/eco_cone.txt \
+	  $(OPENROAD) scripts/eco_cone.tcl
+	python3 scripts/eco_cone_report.py --base $(BASE_SIGNOFF_DIR)/timing --eco $(ECO_DIR)/signoff/timing \
+	  --cone $(ECO_DIR)/reports/eco_cone.txt --frozen $(ECO_DIR)/signoff/report.json --out $(ECO_DIR)/reports/eco_cone_timing.txt
+	cat $(ECO_DIR)/reports/eco_cone_timing.txt
+
 # what every landing runs on the revision: its sources and bench from the patched copy (lock, design, bench), and
 # its constraints on its synthesized netlist (--early)
 .PHONY: eco-ci
@@ -266,10 +339,13 @@ eco-ci: $(ECO_DIR)/1_synth.v
 	cd $(ECO_SRC) && signoff run signoff/lahore_iommu_eco.toml --early $(abspath $(ECO_DIR))/1_synth.v
 
 # layout picture of the revision's final database, with the cells that the ECO and its repair added or resized
-# marked (black squares) over the other cells in lighter colours
+# marked (black squares) and the wires of the nets that its route passes routed (red) over the other cells in
+# lighter colours
+ECO_PICTURE_NETS := $(if $(filter nets,$(ECO_ROUTE)),$(addprefix $(ECO_DIR)/reports/,eco_changes.txt \
+  eco_route_released_nets.txt eco_repair_changes.txt eco_repair_route_released_nets.txt))
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/6_final.odb
 	PICTURE_ODB=$(ECO_DIR)/6_final.odb PICTURE_CSV=$(ECO_DIR)/picture.csv \
 	  PICTURE_MARKS='$(ECO_DIR)/reports/eco_changes.txt $(ECO_DIR)/reports/eco_repair_changes.txt' \
-	  $(OPENROAD) scripts/layout_picture.tcl
+	  PICTURE_NETS='$(ECO_PICTURE_NETS)' $(OPENROAD) scripts/layout_picture.tcl
 	python3 scripts/layout_picture.py $(ECO_DIR)/picture.csv $(ECO_DIR)/eco_final.png

@@ -434,68 +434,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Held nets with wiring on M1 or M2 over a new cell or a spare cell taken into use: their wires would block the new
-# pins, which the route cannot reach without moving them, so they are routed again with the changed nets from the
-# first round of the route (flow/eco_route_nets.tcl). Clock nets never lie there (see the placement above).
-set new_boxes {}
-set new_insts [lmap name $added {$block findInst $name}]
-foreach {name type} $spares {
-  # a spare flop that became a register has that register's name now
-  if {[$block findInst $name] ne "NULL"} {
-    lappend new_insts [$block findInst $name]
-  }
-}
-dict for {key entry} $new_registers {
-  lappend new_insts [lindex $entry 0]
-}
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
-    dict lappend new_boxes $y [list [$box xMin] [$box xMax]]
-  }
-}
-set prereleased {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} continue
-  set itr [odb::dbWirePathItr]
-  $itr begin [$net getWire]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set found 0
-  while {!$found && [$itr getNextPath $path]} {
-    while {!$found && [$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer ni {M1 M2}} continue
-      set row_y [expr {([$shape yMin] / $row_height) * $row_height}]
-      for {set y $row_y} {!$found && $y < [$shape yMax]} {incr y $row_height} {
-        if {![dict exists $new_boxes $y]} continue
-        foreach box [dict get $new_boxes $y] {
-          if {[$shape xMin] < [lindex $box 1] && [$shape xMax] > [lindex $box 0]} {
-            set found 1
-            break
-          }
-        }
-      }
-    }
-  }
-  if {$found} {
-    dict set prereleased [$net getName] 1
-  }
-}
-set file [open $eco_dir/reports/eco_prereleased_nets.txt w]
-puts $file [join [lsort [dict keys $prereleased]] \n]
-close $file
-puts "eco: [dict size $prereleased] held nets with M1 or M2 wiring over new cells, routed again with the changed nets"
-
 set report [open $eco_dir/reports/eco_changes.txt w]
 puts $report "# ECO changes against the base database, written by flow/eco.tcl."
 puts $report "cells_added [llength $added]"
@@ -505,7 +443,6 @@ puts $report "cells_removed [llength $removed]"
 puts $report "spare_cells_used [expr {[llength $spares] / 2}]"
 puts $report "fillers_removed $removed_fill"
 puts $report "nets_rerouted [dict size $rerouted]"
-puts $report "nets_prereleased [dict size $prereleased]"
 foreach name $added {
   puts $report "added $name [[[$block findInst $name] getMaster] getName]"
 }

@@ -1,79 +1,45 @@
-# Final session of the ECO stage. With ECO_ROUTE=nets, the wiring of the changed nets from the scratch route
-# ($ECO_DIR/eco_scratch_routed.def) goes into the patched database ($ECO_DIR/6_eco_placed.odb); with ECO_ROUTE=block it
-# reads the block routed again, repaired and closed on faster Vt twins ($ECO_DIR/6_eco_timed.odb, flow/eco_repair.tcl
-# and flow/eco_timing.tcl). Then filler,
-# checks, the final files, extraction and timing at both corners, as flow/final.tcl does for the base.
+# Final session of the ECO stage. It reads the routed, repaired and closed revision ($ECO_DIR/6_eco_timed.odb, from
+# flow/eco_timing.tcl), places filler, checks the wires (every signal net with two or more pins has wires, every
+# clock net has the base's wires) and writes the final files, the extraction and the timing at both corners, as
+# flow/final.tcl does for the base. ECO_ROUTE names the route that came before: nets (the nets that the change
+# touches, flow/eco_route_nets.tcl) or block (the whole block, flow/eco_route_block.tcl).
 
 source flow/corners.tcl
-source flow/eco_route.tcl
+source flow/eco_wires.tcl
+source flow/eco_clock_wires.tcl
 set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$::env(FLOW_DIR)/eco"}]
-# ECO_ROUTE: nets (the changed nets routed in a scratch copy, flow/eco_route_nets.tcl) or block (the whole block
-# routed again, flow/eco_route_block.tcl)
 set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "nets"}]
+if {$route_mode ni {nets block}} {
+  error "eco: ECO_ROUTE must be nets or block, not $route_mode"
+}
 set summary {}
 set changes [open $eco_dir/reports/eco_changes.txt]
-set rerouted {}
 while {[gets $changes line] >= 0} {
-  lassign [split $line " "] kind name
-  if {$kind eq "net"} {
-    dict set rerouted $name 1
-  } elseif {[llength [split $line " "]] == 2 && ![string match #* $line]} {
-    lappend summary "$kind $name"
+  if {[llength [split $line " "]] == 2 && ![string match #* $line] && ![string match "net *" $line]} {
+    lappend summary $line
   }
 }
 close $changes
 lappend summary "route $route_mode"
 
-if {$route_mode eq "block"} {
-  # the block routed again, repaired and closed (flow/eco_repair.tcl, flow/eco_timing.tcl); the repair's changes
-  # join the summary
-  set file [open $eco_dir/reports/eco_repair_changes.txt]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^(repair_cells_\S+|cells_added_or_moved_with_eco) (\d+)$} $line -> kind count]} {
-      lappend summary "$kind $count"
-    }
+# the repair's changes, and the nets that the route passes released
+set file [open $eco_dir/reports/eco_repair_changes.txt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(repair_cells_\S+|cells_added_or_moved_with_eco) (\d+)$} $line -> kind count]} {
+    lappend summary "$kind $count"
   }
-  close $file
-  read_db $eco_dir/6_eco_timed.odb
-  set block [ord::get_db_block]
-  source $platform/setRC.tcl
-} elseif {$route_mode eq "nets"} {
-  read_db $eco_dir/6_eco_placed.odb
-  set block [ord::get_db_block]
-  source $platform/setRC.tcl
-  # held nets that the scratch route released, and routed again
-  set file [open $eco_dir/reports/eco_released_nets.txt]
-  set released 0
-  foreach name [split [string trim [read $file]] \n] {
-    if {$name ne ""} {
-      dict set rerouted $name 1
-      incr released
-    }
-  }
-  close $file
-  lappend summary "nets_released $released"
-
-  # vias that the scratch route made go into this block too
-  lassign [eco_route::split_def $eco_dir/eco_scratch_routed.def] before routed_entries after
-  eco_route::add_vias $before
-
-  set routed_wires 0
-  foreach {name entry} $routed_entries {
-    if {![dict exists $rerouted $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: routed net $name is not in the patched database"
-    }
-    eco_route::encode_wire $net $entry
-    incr routed_wires
-  }
-  if {$routed_wires != [dict size $rerouted]} {
-    error "eco: $routed_wires of [dict size $rerouted] changed nets came back routed"
-  }
-  puts "eco: wiring of $routed_wires nets copied from the scratch route"
-} else {
-  error "eco: ECO_ROUTE must be nets or block, not $route_mode"
 }
+close $file
+if {$route_mode eq "nets"} {
+  foreach tag {eco_route eco_repair_route} {
+    set file [open $eco_dir/reports/${tag}_released_nets.txt]
+    lappend summary "${tag}_nets_released [llength [split [string trim [read $file]] \n]]"
+    close $file
+  }
+}
+read_db $eco_dir/6_eco_timed.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
 
 # supply vias, filler and placement
 source flow/supply_vias.tcl
@@ -95,9 +61,9 @@ lappend summary "fillers_added [expr {$fillers_after - $fillers_before}]"
 global_connect
 check_placement -verbose
 
-# every signal net with two or more pins has wires
-source flow/eco_wires.tcl
+# every signal net with two or more pins has wires, and the clock nets have the base's
 eco_wires::check $block
+eco_clock_wires::check $block $::env(FLOW_DIR)/6_final.odb
 
 # final database and hand-off files, written before extraction, which drops the router's patches
 write_db $eco_dir/6_final.odb

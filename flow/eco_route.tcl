@@ -213,7 +213,7 @@ proc eco_route::component_box {line sizes} {
 }
 
 # The scratch DEF: the part of the design inside window, in which every net that is not in routed_nets (a dict)
-# becomes a special net with its wires. Filler cells (the masters in the dict fillers) are left out: they hold no
+# becomes a special net with its wires, and the nets of routed_nets lose theirs. Filler cells (the masters in the dict fillers) are left out: they hold no
 # shape on a routing layer but their supply rails, which the supply nets' own wiring covers, and without them the
 # router's pin access and shape queries take a seventh of the cells. Returns the numbers of cells, held nets and
 # nets to route, and the die.
@@ -289,6 +289,8 @@ proc eco_route::write_scratch_def {full_def scratch_def routed_nets widths windo
   set held 0
   foreach {name entry} [entries [string range $text $body_start $end]] {
     if {[dict exists $routed_nets $name]} {
+      # a released net keeps its connections and is routed afresh
+      regsub {\s\+ (ROUTED|FIXED|COVER)\M.*$} $entry " ;" entry
       lappend routed_entries $entry
     } else {
       set converted [special_entry $entry $widths 1 $window $components $pins]
@@ -419,7 +421,7 @@ proc eco_route::encode_wire {net entry} {
           set y [lindex $values 1]
         }
         if {[llength $values] == 3} {
-          $encoder addPoint $x $y [lindex $values 2] 0
+          $encoder addPoint $x $y [lindex $values 2]
         } else {
           $encoder addPoint $x $y
         }

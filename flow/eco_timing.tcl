@@ -20,7 +20,10 @@ read_sdc constraints/lahore_iommu.func.sdc
 # a path under 5 ps steps to its next faster twin (RVT to LVT, LVT to SLVT), which has the same footprint and pins,
 # so no wire changes. A step that takes a path through the cell under 10 ps of hold, or under its hold before, is
 # taken back.
-set setup_margin 5.0
+# After the touched-nets route the base's paths keep their wires and their timing as signed off, so only paths
+# under zero step there.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "nets"}]
+set setup_margin [expr {$route_mode eq "nets" ? 0.0 : 5.0}]
 set hold_margin 10.0
 set db [ord::get_db]
 
@@ -66,8 +69,10 @@ proc worst_hold {} {
   }
   return $hold
 }
+# After the touched-nets route every clock net keeps the base's wires and loads, so its slew is the signed-off one,
+# and the step is left out: it would only change a base clock cell.
 set clock_drivers {}
-foreach cell [get_cells -hierarchical *] {
+foreach cell [expr {$route_mode eq "block" ? [get_cells -hierarchical *] : {}}] {
   set master [get_property $cell ref_name]
   if {![regexp {^(ICG|BUF|CKINV|INV)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master -> flavour]} continue
   set slew [clock_pin_slew $cell]
@@ -75,7 +80,11 @@ foreach cell [get_cells -hierarchical *] {
     lappend clock_drivers [list $cell $master $flavour $slew]
   }
 }
-puts "eco timing: [llength $clock_drivers] clock drivers with a clock pin over $clock_slew_bound ps at SS"
+if {$route_mode eq "block"} {
+  puts "eco timing: [llength $clock_drivers] clock drivers with a clock pin over $clock_slew_bound ps at SS"
+} else {
+  puts "eco timing: clock driver step left out, the clock wires are the base's"
+}
 set clock_swapped {}
 foreach entry $clock_drivers {
   lassign $entry cell master flavour slew
@@ -94,7 +103,7 @@ foreach entry $clock_drivers {
     $db_inst swapMaster [$db findMaster $master]
     puts [format "eco timing: clock driver %s kept as %s, hold %.1f -> %.1f ps" $name $master $hold_before $hold_after]
   } else {
-    dict set clock_swapped $name [$new getName]
+    dict set clock_swapped $name [list $master [$new getName]]
     puts [format "eco timing: clock driver %s %s -> %s, clock pin slew at SS %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
       $name $master [$new getName] $slew $slew_after $hold_before $hold_after]
   }
@@ -150,7 +159,8 @@ for {set round 1} {$round <= 10} {incr round} {
       dict set held $name 1
       incr taken_back
     } else {
-      dict set swapped $name [[$db_inst getMaster] getName]
+      set before [expr {[dict exists $swapped $name] ? [lindex [dict get $swapped $name] 0] : $master}]
+      dict set swapped $name [list $before [[$db_inst getMaster] getName]]
     }
   }
   puts "eco timing: round $round, [llength $ends] endpoints under $setup_margin ps, [dict size $cells] cells stepped, $taken_back taken back for hold"
@@ -172,4 +182,12 @@ puts "eco timing: [dict size $clock_swapped] clock drivers and [dict size $swapp
 if {$failed || [sta::max_slew_violation_count] > 0} {
   error "eco timing: setup or hold under zero, or a pin over its slew limit"
 }
+set file [open $eco_dir/reports/eco_timing_changes.txt w]
+puts $file "# ECO setup closure changes, written by flow/eco_timing.tcl: cell, master before, master after."
+foreach swaps [list $clock_swapped $swapped] {
+  dict for {name masters} $swaps {
+    puts $file "resized $name [join $masters { }]"
+  }
+}
+close $file
 write_db $eco_dir/6_eco_timed.odb

@@ -5,8 +5,9 @@ import zlib
 
 csv_path = sys.argv[1]
 png_path = sys.argv[2]
-# Rows of kind 'mark' (cells that an ECO added or resized) are drawn last, as black squares with a white frame, over
-# the other cells in lighter colours.
+# Rows of kind 'wire' (the wires of nets that an ECO routed) are drawn in red over the cells, and rows of kind 'mark'
+# (cells that an ECO added or resized) last, as black squares with a white frame; the other cells are then drawn in
+# lighter colours.
 width = 960
 
 palette = {
@@ -39,7 +40,7 @@ def to_pixel(x, y):
     return column, row
 
 
-marked = any(row[0] == "mark" for row in rows[1:])
+marked = any(row[0] in ("mark", "wire") for row in rows[1:])
 
 
 def lighter(colour):
@@ -65,6 +66,17 @@ for kind, unit, *box in rows[1:]:
         for column in range(left, right + 1):
             edge = row in (top, bottom) or column in (left, right)
             pixels[row][column] = (230, 230, 230) if edge else (60, 60, 70)
+
+# wires of routed nets
+for kind, unit, *box in rows[1:]:
+    if kind != "wire":
+        continue
+    x0, y0, x1, y1 = (float(value) for value in box)
+    left, top = to_pixel(x0, y1)
+    right, bottom = to_pixel(x1, y0)
+    for row in range(top, bottom + 1):
+        for column in range(left, right + 1):
+            pixels[row][column] = (220, 30, 30)
 
 # marked cells
 for kind, unit, *box in rows[1:]:

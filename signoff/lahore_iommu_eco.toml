@@ -19,9 +19,13 @@ gds = "$eco/6_final.gds"
 # they were: the new flops are spare flops that already hang on clock leaves, so the tree gains no cell and no sink.
 # The spare flops take the names of the registers they become, which the clock tree comparison sees as sinks that
 # left and came: those names are the exceptions.
+#
+# The ECO routes only the nets that it touches, on M2 to M6, so M7 and the supply grid on M8 and M9, with the vias
+# between them, stay exactly as the base has them.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 except = ["spare_*", "u_regs/control_key_wb_skip*", "u_regs/key_wb_skip_synchronizer/*"]
 reason = "spare flops renamed after the revision's three new registers; each keeps its place and its clock leaf"
 
@@ -31,10 +35,12 @@ figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 300
 
-# recorded only
+# a late change routes its own nets and leaves the rest: at most 1,000 nets, 3% of the 32,582 that the revision's
+# whole-block route of release 1.1 took up
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
+max = 1000
 
 # modes
 [[mode]]
