@@ -134,6 +134,12 @@ proc eco_route::statements {tokens widths regular} {
         if {[lindex $values 1] ne "*"} {
           set y [lindex $values 1]
         }
+        # A regular wire extends half its width past a point that gives no extension, and a special wire does
+        # not, so the held copy states the extension: without it the router saw every held wire end 9 nm short
+        # on M2 and left two corner spacing violations against them on run r14.
+        if {$regular && [llength $values] == 2} {
+          lappend values [expr {$width / 2}]
+        }
         lappend path "( [join $values { }] )"
         set half [expr {max($width, 1000)}]
         set box [extend $box [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]

@@ -97,8 +97,9 @@ lassign [eco_route::write_scratch_def $placed_def $eco_dir/${tag}_scratch.def $r
 puts "eco route: scratch design with $components cells, $held nets held as special nets and $kept nets to route"
 read_def $eco_dir/${tag}_scratch.def
 
-# The capacities of flow/global_route.tcl, with M6 the top layer: the M7 wires and V6 vias, and the supply grid
-# above them, stay as the base has them, and the revision's sign-off holds those layers frozen.
+# The capacities of flow/global_route.tcl, with M6 the top layer: new wires stay off M7, which keeps the base's
+# wires but for those of the nets routed here, and off the supply grid above it, which the revision's sign-off holds
+# frozen.
 set_routing_layers -signal M2-M6
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.25

@@ -103,7 +103,7 @@ foreach entry $clock_drivers {
     $db_inst swapMaster [$db findMaster $master]
     puts [format "eco timing: clock driver %s kept as %s, hold %.1f -> %.1f ps" $name $master $hold_before $hold_after]
   } else {
-    dict set clock_swapped $name [list $master [$new getName]]
+    dict set clock_swapped $name [list $master [$new getName] [$db_inst getName]]
     puts [format "eco timing: clock driver %s %s -> %s, clock pin slew at SS %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
       $name $master [$new getName] $slew $slew_after $hold_before $hold_after]
   }
@@ -160,7 +160,7 @@ for {set round 1} {$round <= 10} {incr round} {
       incr taken_back
     } else {
       set before [expr {[dict exists $swapped $name] ? [lindex [dict get $swapped $name] 0] : $master}]
-      dict set swapped $name [list $before [[$db_inst getMaster] getName]]
+      dict set swapped $name [list $before [[$db_inst getMaster] getName] [$db_inst getName]]
     }
   }
   puts "eco timing: round $round, [llength $ends] endpoints under $setup_margin ps, [dict size $cells] cells stepped, $taken_back taken back for hold"
@@ -185,8 +185,9 @@ if {$failed || [sta::max_slew_violation_count] > 0} {
 set file [open $eco_dir/reports/eco_timing_changes.txt w]
 puts $file "# ECO setup closure changes, written by flow/eco_timing.tcl: cell, master before, master after."
 foreach swaps [list $clock_swapped $swapped] {
-  dict for {name masters} $swaps {
-    puts $file "resized $name [join $masters { }]"
+  dict for {name entry} $swaps {
+    lassign $entry before after db_name
+    puts $file "resized $db_name $before $after"
   }
 }
 close $file

@@ -20,12 +20,12 @@ gds = "$eco/6_final.gds"
 # The spare flops take the names of the registers they become, which the clock tree comparison sees as sinks that
 # left and came: those names are the exceptions.
 #
-# The ECO routes only the nets that it touches, on M2 to M6, so M7 and the supply grid on M8 and M9, with the vias
-# between them, stay exactly as the base has them.
+# The ECO routes only the nets that it touches, on M2 to M6, so the supply grid on M8 and M9, with the vias from M7
+# up, stays exactly as the base has it. M7 and V6 are not frozen: a rerouted net loses the base's wires there.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 except = ["spare_*", "u_regs/control_key_wb_skip*", "u_regs/key_wb_skip_synchronizer/*"]
 reason = "spare flops renamed after the revision's three new registers; each keeps its place and its clock leaf"
 
