@@ -8,7 +8,8 @@ the requirements. Findings M1 to M9 are counterexamples of the protocol models t
 after both reviews. Findings F1 to F6 are faults of the implementation that the sign-off or the project's own
 checks found after RTL freeze. F7 to F10 are faults that the census of release 1.0's final database showed, and F11 is
 a fault of the scan reorder that the sign-off found on run r11's first routed database. F12 and F13 are faults of the stages after routing that
-run r11's sign-off found, and F14 is a fault of the ECO revision's stages that the same sign-off found. Every fix is part of the
+run r11's sign-off found, and F14 is a fault of the ECO revision's stages that the same sign-off found. F15 is a
+fault of the ECO revision's route that release 1.1's figures show. Every fix is part of the
 specification. Runs named ``test=NAME`` are runs of the testbench (``tb/lahore_iommu_tb.sv``), the message model's runs are ``translation`` and ``keys``, the key pipeline model's are
 ``notices`` and ``writes``, and checks marked as planned do not exist yet.
 
@@ -371,3 +372,19 @@ specification. Runs named ``test=NAME`` are runs of the testbench (``tb/lahore_i
        has still not acted on a routed revision. Open: that leaf pin reads 60.0 ps at SS in the flow's timer on the
        revision's final parasitics, a ratio of 0.93 to TT against the LVT gate's 0.79, so on an SLVT driver the SS
        bound stands for about 61 ps at TT; and a leaf buffer has no faster twin to step to.
+   * - F15
+     - medium
+     - The ECO revision routes the whole block again, clock wires included, although it adds 101 cells. On release
+       1.1 (run r13's revision) the route took up and routed again 32,582 nets, and its repair stage routed the
+       block a second time (4,036 s and 4,292 s at 14 threads). On the new wires setup at SS read -50.7 ps on 263
+       endpoints, won back by 130 resized cells and 244 Vt twins far from the change, and the worst clock pin slew
+       rose from the base's 50.1 ps to 55.7 ps at TT (limit 60 ps).
+     - The ECO routes only the nets that it touches (``flow/eco_route_nets.tcl``): every other signal net and every
+       clock net is held as fixed wiring, and a held signal net is released into the next round only when it is
+       in a violation left after the router's last iteration or when the router names one of its pins in DRT-1231. Clock nets are never
+       released. The repair after it routes only the nets whose pins, cells or footprints it changed, on M2 to M6.
+       The stages fail when a clock net's wires differ from the base's (``flow/eco_clock_wires.tcl``), and the
+       revision's sign-off holds M8, M9, V7 and V8 frozen and at most 1,000 nets rerouted.
+     - run r14 (the ECO revision on r13's base): 250 nets rerouted, 0 of 1,183 clock nets changed, clock pin slew
+       50.1 ps at TT, ``frozen`` and ``goals`` pass. Open: its sign-off failed on corner spacing between routed and held
+       wires (62 router violations, 11 deck markers), which the scratch copy's router does not keep.

@@ -432,7 +432,7 @@ and writes it back, and every later one sees the bit in the buffered or cached k
 a notice stays cleared while the frame's key stays cached with it, so firmware that sets ``key_wb_skip`` must clear
 bits only through notices. An AXI4 write-back that fails is likewise not repeated while the key stays cached.
 
-The physical change is made on the base revision's final database by three scripted sessions (``make eco``). The
+The physical change is made on the base revision's final database by scripted sessions (``make eco``). The
 first (``flow/eco.tcl`` with ``flow/eco_logic.tcl``) synthesizes nothing itself: it reads the base and the patched
 synthesized netlists and the database, simulates all three on the same patterns, matches registers by name, and finds
 the registers, outputs and memory pins whose function changed. Each changed cone is copied from the patched netlist
@@ -441,24 +441,57 @@ simulation words and then proved equal (or complementary) over the shared source
 pair sends the copy one level further down. New gates take a spare cell of the same function within 30 um, else a new
 cell in the nearest run of filler cells; the new registers take spare flops on their clock root, so the clock tree
 gains no cell and no sink, and each joins the scan chain of its nearest neighbour. A copied gate that needs an input
-port's value takes the port buffer's output, never the port's net. Every other cell keeps its place. The second
-session routes the block again, as the base's route stages do: every signal net's wires are taken up, then pin
-access, a global route of every net and the detailed router over the whole block (``flow/eco_route_block.tcl``); it
-fails if a signal net with two or more pins is left without wires. Routing only the changed nets failed in every
-form tried: in a scratch copy of the block in which every other signal net is held as fixed wiring and a held net
-that blocks a changed one is released into the next round (``flow/eco_route_nets.tcl``, ``make eco
-ECO_ROUTE=nets``), violations were left (Runs, record of the ECO on r6); in the block itself, with the other nets'
-wires kept, the router stopped on a kept pin without access points (Runs, record of run r9). The third session
-(``flow/eco_repair.tcl``) is the base's repair stage on the ECO's routed wires: it extracts them, repairs slew to 10%
-under the limit, setup with 5 ps and hold with 10 ps of margin, legalizes only the cells that it adds or resizes with
-every other cell held, fails if the revision's cells added or moved with the first session's pass 300, and routes the
-block again. Without it the revision missed setup and slew after its route (Runs, record of run r9). The fourth
-session (``flow/eco_timing.tcl``) changes no wire: it steps every clock gate or clock buffer whose worst clock pin
-reads over 66 ps at SS to its faster Vt twin, to keep the clock pin slew under 60 ps at TT on the new wires
-(design review F14; the bound is about 52 ps at TT behind an LVT gate but about 61 ps behind an SLVT driver, and a
-leaf buffer, already SLVT, has no faster twin), then every cell on a path under 5 ps of setup, and takes back a step that takes hold under
-10 ps. A Vt twin has the cell's footprint and pins. The fifth session adds filler, checks the wires again, and
-writes the final files and the extraction.
+port's value takes the port buffer's output, never the port's net. Every other cell keeps its place.
+
+The route then takes only the nets that the change touches, and every other wire stays as the base has it, the clock
+tree's wires first of all. A route pass (``flow/eco_route_nets.tcl``) runs in rounds, each a session of its own at 14
+threads. A round writes a scratch copy of the block in which every clock net and every signal net but the ones to
+route is held as special wiring, which the router keeps as it is, and routes the nets with new or changed pins afresh
+on M2 to M6, so that new wires stay off M7 and the supply grid on M8 and M9 stays unchanged. A held net is released
+into the next round, losing its wires, by two rules only: it is a signal net in a violation with a routed net that is
+left after the router's eighth iteration, or the router names one of its pins in DRT-1231 (a pin without an access
+point). A clock net is never released, so a violation against one must be cleared by the routed nets alone, and a
+round that leaves violations with no held signal net to release fails, as does round 8. A splice session
+(``flow/eco_splice.tcl``) copies the routed nets' wiring into the database and fails if a signal net with two or more
+pins has no wires or if any clock net's wires differ from the base's, shape for shape (``flow/eco_clock_wires.tcl``);
+then it extracts the block.
+
+The repair (``flow/eco_repair_nets.tcl``) is incremental in the same way. On that extraction it repairs slew, setup
+and hold violations (hold to 10 ps), which with the base's wires kept lie on paths through the change, and legalizes
+only the cells that it adds or resizes with every other cell held. It routes nothing itself: the nets whose pins
+changed, and the nets of cells that moved or took another footprint, go through a second route pass and splice. A
+Vt twin has the cell's footprint and pins, so a Vt step keeps every wire. The revision's cells added or moved with
+the first session's must stay within 300. The setup closure (``flow/eco_timing.tcl``) then steps the cells of any
+path still under zero to faster Vt twins, and takes back a step that takes hold under 10 ps. The clock driver step
+of design review F14 is left out after this route, since every clock net keeps the base's wires and loads. The final
+session adds filler, checks the wires and the clock wires again, and writes the final files and the extraction.
+
+Routing the whole block again stays selectable (``make eco ECO_ROUTE=block``: ``flow/eco_route_block.tcl``, then
+``flow/eco_repair.tcl``, which repairs with the base repair stage's margins and routes the block a second time). It
+changes every net's wires, the clock tree's among them, so the revision's frozen layers fail with it. The forms of
+the touched-nets route that were tried:
+
+=================================================== ===================================================================
+form                                                result
+=================================================== ===================================================================
+scratch copy, held nets released by violation,      14 violations left after round 1, 16 after round 2 with 10 nets
+124 nets over new cells kept as initial routing     released; stopped (Runs, record of the ECO on r6). On run r13's
+                                                    revision 82 violations were left after round 1, 12 of them shorts
+                                                    between changed nets and those kept wires
+the block itself, other wires kept                  DRT-1231 on a kept net's pin in the router's third iteration (Runs,
+                                                    record of run r9)
+scratch copy, released nets routed afresh, M2 to    run r14: round 1 left 12 shorts on M2 with 11 held nets, round 2
+M6, released only by violation or DRT-1231          none; the repair's pass routed 7 nets in one round. The sign-off
+                                                    then found 2 corner spacing violations between routed and held
+                                                    wires on M2
+the same, with the held wires' end extensions       run r14, second pass: 2 rounds and 1, as above; the sign-off found
+                                                    62 corner spacing violations (M2 to M4) and 11 corner-to-corner
+                                                    markers of the deck, each beside a routed net: the router does
+                                                    not keep corner spacing against held wires. Open
+=================================================== ===================================================================
+
+The scratch copy holds each other net as special wiring. A special wire ends at its last point, where a regular wire
+extends half its width, so the copy states that extension at every held point.
 
 The revision's RTL, testbench and reference-model changes are the patches ``eco/key_wb_skip.rtl.patch``,
 ``eco/key_wb_skip.tb.patch`` and ``eco/key_wb_skip.model.patch``; ``make eco-src`` applies them to a copy of the

@@ -40,6 +40,8 @@ r11   44ae7ad (24)   GDS, both sign-offs       -2.1         -0.005       +3.7   
 r12   44ae7ad (24)   r11 route, base sign-off  +5.0         0.0          +10.9    0              0     20,036 um2, 57%
 r13   44ae7ad (24)   release, base sign-off    +5.0         0.0          +10.9    0              0     20,036 um2, 57%
 r13e  44ae7ad+ECO    release, ECO revision     +5.1         0.0          +10.1    0              0     20,042 um2, 57%
+r14   44ae7ad+ECO    touched-nets ECO, FAIL    +0.3         0.0          +10.9    0              2     20,040 um2, 57%
+r14b  44ae7ad+ECO    touched-nets ECO, FAIL    +1.5         0.0          +10.9    0              73    20,040 um2, 57%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -83,3 +85,8 @@ Run r13 (``r13_run.rst``) is the release run of release 1.1: the flow of commit 
 its stages started as separate make targets over two sessions, and ``make release`` at commit bb2d670. Its base
 revision (row r13) reproduced r12's figures; both revisions passed their sign-off and their release bars. Row r13e
 is the ECO revision, whose figures are its sign-off's.
+
+Run r14 (``r14_run.rst``) is the ECO revision on r13's base with the route of the touched nets only: row r14 is its
+first pass (commit 1320e52), row r14b its second (commit 9d37be0). Their figures are the revision's sign-off's; DRC
+counts the router rule's violations and, for r14b, the deck's 11 markers in its sampled windows as well. Both
+failed their sign-off on corner spacing beside the rerouted nets.

@@ -16,7 +16,7 @@ green, IOTLB light blue, registers grey).
 
 | release | commit | run | base revision | ECO revision `key_wb_skip` |
 |---|---|---|---|---|
-| 1.0 | e74a203 (tag `v1.0`, at the run's commit 337b2cc) | r10, `make signoff` and `make release` from an empty build folder | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| 1.0 | e74a203 (the commit of `make release`; flow files as at the run's commit 337b2cc) | r10, `make signoff` and `make release` from an empty build folder | `SIGNOFF PASS` | `SIGNOFF PASS` |
 | 1.1 | bb2d670 (the commit of `make release`; flow files as at 34d1aa2; recorded at 61c5c0e) | r13, the stages of `make signoff` from an empty build folder, then `make release` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 Release 1.1 recovers area and power, with hold repaired at its cause. Its flow was first run as run r11
@@ -26,33 +26,43 @@ its recorded figures committed (bb2d670), and `make release` there. Both revisio
 check passing, and both pass the release bars (30 passed each). The run's stages were started as separate make
 targets over two sessions on one build folder, in the order that `make signoff` runs them, not as one command.
 
+Release 1.2 is not made yet. Its ECO revision routes only the nets that the change touches, with every clock wire and
+every other wire kept (design review F15). Run r14 (`runs/r14_run.rst`) took release 1.1's base through that flow to
+the revision's sign-off, and `views/eco` is committed from it; the release run, one `make signoff` from an empty
+build folder and then `make release`, is still to come.
+
 ## Targets and results
 
 Figures of run r13's sign-offs (the base revision's equal run r12's), unless marked as the census's (`make census`,
-`runs/census/r13_base.txt`, `runs/census/r13_eco.txt`). Release 1.0's are run r10's base revision.
+`runs/census/r13_base.txt`, `runs/census/r13_eco.txt`). Release 1.0's are run r10's base revision. The last column is
+run r14's second pass (commit 9d37be0's flow on r13's base), whose sign-off failed; it is no release.
 
-| target (specification or this job) | limit | release 1.0 (r10) | base, run r13 | ECO revision, run r13 |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, both revisions | PASS; release bars PASS | PASS; release bars PASS |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | +5.0 ps; +135.9 ps TT, +192.7 ps FF | +5.1 ps; +125.1 ps TT, +181.1 ps FF |
-| hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's), aim +10 | +22.9 / +12.3 / +5.3 ps | +35.8 / +20.6 / +10.9 ps (shift at FF +10.8) | +29.7 / +18.6 / +10.1 ps (shift the same) |
-| standard cells, final database | <= 60,000 | 63,159 | 56,815 | 56,889 |
-| `cell_area_um2` | <= 8,725 | 8,995.6 | 8,397.7 | 8,404.0 |
-| `power_mw` at the workload | <= 118.7 | 120.63 (cells 19.51) | 115.29 (cells 14.16, clock group 7.37) | 115.33 (cells 14.20, clock group 7.37) |
-| leakage at SS, standard cells | >= 25% below r10 | 1,162.2 uW (census) | 239.2 uW (census), 79% below r10 | 255.4 uW (census), 78% below r10's base |
-| hold buffers | <= 3,700 | 7,396 (census) | 1,546 (census) | 1,547 (census) |
-| SLVT share | <= 25% | 15.4% (census) | 1.0% (census) | 1.5% (census) |
-| insertion delay | <= 350 ps | 333.0 ps at SS | 283.1 ps at SS | 284.7 ps at SS |
-| clock slew at TT | <= 60 ps | -- | 50.1 ps | 55.7 ps |
-| static IR drop | <= 3% | 1.93% | 1.91% | 1.91% |
-| ECO cells added or moved | <= 300 | 137 (r10e) | -- | 101 |
-| DRC, LVS, equivalence, gate simulation | clean | pass | pass | pass |
-| hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 | 1000, 6 | 1000, 6 | 1000, 6 |
-| mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.93% | the same | the same |
-| trace match | identical port traces | 19 of 19, RTL and netlist | 19 of 19, RTL and final netlist | 21 of 21 (with the two `key_wb_skip` stimuli), final netlist |
-| outline | frozen | die 241.056 x 151.470 um | the same; 56.6% placed | the same; 56.7% placed |
+| target (specification or this job) | limit | release 1.0 (r10) | base, run r13 | ECO revision, run r13 | ECO revision, run r14 (touched-nets route) |
+|---|---|---|---|---| --- |
+| sign-off | SIGNOFF PASS | PASS, both revisions | PASS; release bars PASS | PASS; release bars PASS | FAIL: `routing` (62 corner spacing) and `drc` (11 corner-to-corner markers) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | +5.0 ps; +135.9 ps TT, +192.7 ps FF | +5.1 ps; +125.1 ps TT, +181.1 ps FF | +1.5 ps; +146.8 ps TT, +214.4 ps FF |
+| hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's), aim +10 | +22.9 / +12.3 / +5.3 ps | +35.8 / +20.6 / +10.9 ps (shift at FF +10.8) | +29.7 / +18.6 / +10.1 ps (shift the same) | +35.8 / +20.6 / +10.9 ps (shift at FF +10.9) |
+| standard cells, final database | <= 60,000 | 63,159 | 56,815 | 56,889 | 56,871 |
+| `cell_area_um2` | <= 8,725 | 8,995.6 | 8,397.7 | 8,404.0 | 8,402.5 |
+| `power_mw` at the workload | <= 118.7 | 120.63 (cells 19.51) | 115.29 (cells 14.16, clock group 7.37) | 115.33 (cells 14.20, clock group 7.37) | 115.31 |
+| leakage at SS, standard cells | >= 25% below r10 | 1,162.2 uW (census) | 239.2 uW (census), 79% below r10 | 255.4 uW (census), 78% below r10's base | not counted |
+| hold buffers | <= 3,700 | 7,396 (census) | 1,546 (census) | 1,547 (census) | not counted |
+| SLVT share | <= 25% | 15.4% (census) | 1.0% (census) | 1.5% (census) | own check passed, share not recorded |
+| insertion delay | <= 350 ps | 333.0 ps at SS | 283.1 ps at SS | 284.7 ps at SS | 283.4 ps at SS |
+| clock slew at TT | <= 60 ps | -- | 50.1 ps | 55.7 ps | 50.1 ps |
+| static IR drop | <= 3% | 1.93% | 1.91% | 1.91% | 1.91% |
+| ECO cells added or moved | <= 300 | 137 (r10e) | -- | 101 | 83 (61 resized) |
+| DRC, LVS, equivalence, gate simulation | clean | pass | pass | pass | DRC fails (above); LVS, equivalence, gate simulation pass |
+| hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 | 1000, 6 | 1000, 6 | 1000, 6 | 1000, 6 |
+| mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.93% | the same | the same | the same |
+| trace match | identical port traces | 19 of 19, RTL and netlist | 19 of 19, RTL and final netlist | 21 of 21 (with the two `key_wb_skip` stimuli), final netlist | 21 of 21, final netlist |
+| outline | frozen | die 241.056 x 151.470 um | the same; 56.6% placed | the same; 56.7% placed | the same; 56.7% placed |
+| nets rerouted by the ECO | <= 1,000 | -- | -- | 32,582 | 250 |
+| clock nets whose wires changed | 0 | -- | -- | 981 of 1,183 | 0 |
+| ECO stages, base final database to GDS | -- | -- | -- | about 9,600 s | 3,176 s |
 
-The ECO revision's layout picture is `runs/r13_eco_final.png`.
+The ECO revision's layout picture is `runs/r13_eco_final.png` (release 1.1), and `runs/r14_eco_final.png` shows run
+r14's revision with the wires of its 228 routed nets in red.
 
 ## Closed and open
 
@@ -72,19 +82,30 @@ Closed:
 - the area, power, cell count, leakage and hold buffer targets of this job, on both revisions of r13;
 - setup at SS on the input ports (F12) and hold at FF at +10.9 ps (F13) on the base, +10.1 ps on the ECO revision;
 - the ECO revision's clock pin slew (F14): 55.7 ps at TT on r13, within 60;
-- the integration notes' figures, from run r13's two revisions.
+- the integration notes' figures, from run r13's two revisions;
+- the ECO keeps the clock tree's wires (F15): the touched-nets route holds every clock net, the own check
+  `eco-clock-wires` (with its failing case `eco-clock-wires-check`) found 0 of 1,183 clock nets changed on run r14,
+  whose worst clock pin slew is the base's 50.1 ps at TT; the revision's sign-off judges nets rerouted (at most
+  1,000; 250 on r14) and holds M8, M9, V7 and V8 frozen, and r14 passed both;
+- the report of timing outside the change's cone beside the sign-offs (`make eco-cone-report`): on r14, 947 of
+  18,613 setup endpoints at SS moved by more than 1 ps, against 9,809 of 17,063 on release 1.1's revision.
 
 Open:
 
-- F14's clock driver step has still not acted on routed wires (it found no driver over its bound on r13), and its
-  bound of 66 ps at SS stands for about 61 ps at TT on an SLVT leaf buffer, which has no faster twin: the ECO
-  revision's worst clock pin keeps 4.3 ps to the limit;
+- release 1.2 is not made: the touched-nets route leaves corner spacing against held wires, which its router does
+  not keep; run r14's second pass failed `routing` (62 corner spacing violations, each between a routed and a held
+  net) and `drc` (11 corner-to-corner markers on M2 and M3 in the deck's 80 sampled windows). The route in the block
+  itself, with the other wires kept as regular wires, is the next attempt (`runs/r14_run.rst`);
+- whether each Vt step of the ECO's repair and setup closure lies inside the change's cone was not checked cell by
+  cell;
+- the integration notes' ECO figures are still release 1.1's;
+- F14's clock driver step now serves only `ECO_ROUTE=block`, where its bound of 66 ps at SS stands for about 61 ps
+  at TT on an SLVT leaf buffer, which has no faster twin;
 - the memory tap is one rule for every memory, and six memories are still clocked 1.6 to 10.0 ps after their
   registers at FF (run r13);
 - release 1.0's ECO census was not made, so the ECO revision's before column is release 1.0's sign-off figures;
 - release 1.1's run was started as separate make targets over two sessions, not as one `make signoff`;
 - the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy;
-- the ECO routes the whole block again (`runs/r9_run.rst`);
 - the mutant of `iommu_walker.sv` 430 is neither caught nor proved;
 - four points of the `rtl` check rest on its random runs.
 
@@ -102,7 +123,7 @@ It runs `signoff run signoff/lahore_iommu.toml --only lock,design,bench,mutants,
 mutants that change no output), `make ci-flow`
 (synthesis and the unread flop check, floorplan, power grid, scan swap, global placement, scan stitching and the scan enable root buffer, spare
 cells, detailed placement, the floorplan and scan check and the SLVT share), then
-`signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist. On a clean clone of the release commit `v1.0` (e74a203), with an empty HOME, `.ci/run` passed its 5 steps in 638 s
+`signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist. On a clean clone of release 1.0's commit e74a203, with an empty HOME, `.ci/run` passed its 5 steps in 638 s
 (1,059 s at ca629d1, beside the release run's detailed route).
 
 | target | what it does |
@@ -113,17 +134,17 @@ cells, detailed placement, the floorplan and scan check and the SLVT share), the
 | `make unread-flops` | the synthesized database's flops whose outputs reach no output port, memory pin or read flop; any such flop fails |
 | `make views` | the hand-off views of both revisions: GDS, abstract LEF, a Liberty timing model for each corner (each written in a session of its own, from the `func` SDC without its driving cell), netlist, SPEF and the SDC of each mode, in `build/flow/views/` (base) and `build/flow/eco/views/` (ECO); `views-base` and `views-eco` write one |
 | `make own-checks` | insertion delay, SLVT share and floorplan check of the final database, scan shift, four-state and netlist trace simulations |
-| `make signoff` | both revisions: the base to GDS, then side by side the base's views, own checks and sign-off (`make signoff-base`) and the ECO revision's stages, views, own checks and sign-off (`make eco-signoff`); `FLOW_DIR` selects another build folder |
+| `make signoff` | both revisions: the base to GDS, then side by side the base's views, own checks and sign-off (`make signoff-base`) and the ECO revision's stages, views, own checks and sign-off (`make eco-signoff`), then the report of timing outside the ECO's cone (`make eco-cone-report`); `FLOW_DIR` selects another build folder |
 | `make release` | after `make signoff`, the release bars of both revisions (`signoff run --release`), side by side, in `build/flow/release/` and `build/flow/eco/release/` |
-| `make scan-shift-check`, `four-state-check`, `trace-check`, `eco-wires-check`, `unread-flops-check` | the own checks on a broken input, which must fail (`eco-wires-check`: the ECO route's wire check on its final database with one net's wires taken away; `unread-flops-check`: the synthesized database with a flop that drives nothing and one that reads only itself) |
+| `make scan-shift-check`, `four-state-check`, `trace-check`, `eco-wires-check`, `eco-clock-wires-check`, `unread-flops-check` | the own checks on a broken input, which must fail (`eco-wires-check`: the ECO route's wire check on its final database with one net's wires taken away; `eco-clock-wires-check`: the clock wire check on the revision's final database with one clock net's wire moved by one track; `unread-flops-check`: the synthesized database with a flop that drives nothing and one that reads only itself) |
 | `make census`, `census-check`, `memory-clocks` | the final database's cells by role with area, leakage and workload power, the census on a table with a row missing (must fail), and each memory's clock arrival against its registers |
 | `make picture` | the layout picture of the placed block |
 | `make bench-depths` | the testbench at `PENDING_DEPTH` 24 and 40 |
 | `make mutant-proof` | the proofs that surviving mutants change no output of their module |
 | `make eco-src`, `eco-trace`, `eco-trace-same`, `eco-bench` | the ECO revision `key_wb_skip`: its patches applied to a copy of the sources, its trace match, the base revision's traces with the bit clear, and its testbench |
-| `make eco-synth`, `eco`, `eco-gds` | the ECO on the base's final database: the patched RTL synthesized, the changed logic copied into the database with every cut point proved, placement beside its logic, scan stitching, the route (`ECO_ROUTE=block`, the default, or `nets`), with `block` the repair after it (slew, setup and hold, then the block routed again), filler, extraction and GDS, in `build/flow/eco/` |
-| `make eco-picture` | the layout picture of the revision's final database, with the cells that the ECO and its repair added or resized marked |
-| `make eco-own-checks`, `eco-signoff`, `eco-ci` | the revision's own checks, its sign-off from the patched copy with `signoff/lahore_iommu_eco.toml`, and what CI runs on it (lock, design and bench, and `--early` on its synthesized netlist) |
+| `make eco-synth`, `eco`, `eco-gds` | the ECO on the base's final database: the patched RTL synthesized, the changed logic copied into the database with every cut point proved, placement beside its logic, scan stitching, the route of the touched nets in rounds with every clock wire and other wire kept, the repair on the violations and the route of its nets, setup closure by Vt twins, filler, extraction and GDS, in `build/flow/eco/`; `ECO_ROUTE=block` routes the whole block instead |
+| `make eco-picture` | the layout picture of the revision's final database, with the cells that the ECO and its repair added or resized marked and the wires of the nets that it routed drawn |
+| `make eco-own-checks`, `eco-signoff`, `eco-cone-report`, `eco-ci` | the revision's own checks (the base's, and every clock net with the base's wires), its sign-off from the patched copy with `signoff/lahore_iommu_eco.toml`, the endpoints outside the change's cone whose setup at SS or hold at FF moved by more than 1 ps from the base's sign-off, and what CI runs on it (lock, design and bench, and `--early` on its synthesized netlist) |
 | `make trace` | the reference model and the RTL on every stimulus in `tests/cases/`, traces compared cycle by cycle; `TRACE_DESIGN=netlist NETLIST=...` runs a gate netlist |
 | `make model` | both Murphi models (outside CI, about five minutes) |
 
