@@ -97,8 +97,9 @@ module iommu_command
   // buffers or park before it is sent, so the miss unit can track the parked ones
   assign pipeline_empty = ~req_ready & ~rq_valid & ~lk_valid & ~cmp_valid & ~kr_request_valid & ~kc_park;
 
-  assign out_left = out_ahead - 4'(out_pop_seen);
-  assign cpl_left = cpl_ahead - 4'(cpl_pop_seen);
+  // a departure of a younger request, once the older ones have left, leaves the count at zero
+  assign out_left = (out_ahead == '0) ? '0 : out_ahead - 4'(out_pop_seen);
+  assign cpl_left = (cpl_ahead == '0) ? '0 : cpl_ahead - 4'(cpl_pop_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,7 +204,8 @@ module iommu_command
   end
 
   assign command_valid = (state == CONTEXT);
-  assign admission_block = (state == DRAIN);
+  // no request is accepted from the drain until the clear has ended
+  assign admission_block = (state == DRAIN) | (state == CLEAR);
   assign tlb_fill_block = (state == CLEAR);
 
   always_comb begin

@@ -50,8 +50,9 @@ module iommu_kcn
     end
   end
 
-  assign out_left = out_ahead - 4'(out_pop_seen);
-  assign cpl_left = cpl_ahead - 4'(cpl_pop_seen);
+  // a departure of a younger request, once the older ones have left, leaves the count at zero
+  assign out_left = (out_ahead == '0) ? '0 : out_ahead - 4'(out_pop_seen);
+  assign cpl_left = (cpl_ahead == '0) ? '0 : cpl_ahead - 4'(cpl_pop_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -372,11 +372,12 @@ module iommu_regs
     .word    (fault_word)
   );
 
-  // core state seen from the apb side
+  // core state seen from the apb side; the synchronized core reset asserts
+  // without a core_clk edge, so it clears the crossing's source at once
   iommu_sync core_ready_synchronizer (
     .clk     (apb_pclk),
     .rst_n   (apb_rst_n),
-    .data_in (core_side_ready),
+    .data_in (core_side_ready & core_rst_n),
     .data_out(core_ready_sync)
   );
 
