@@ -87,6 +87,13 @@ scheme = "synchroniser"
 from = ["u_regs.control_translate", "u_regs.control_key_check", "u_regs.control_key_wb_skip", "u_regs.fault_rx.ready", "u_regs.core_side_ready"]
 reason = "control and status bits, each through its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.sync_stage2"]
+to = ["u_regs.core_ready_synchronizer.sync_stage1"]
+modes = ["func"]
+reason = "the synchronized core reset clears core_ready's source at its assertion, when core_clk may be stopped, and reaches the register side only through core_ready's synchronizer"
+
 # four-phase handshakes
 [[crossing]]
 scheme = "synchroniser"
