@@ -171,7 +171,7 @@ Contexts
 --------
 
 Every function has a 128-bit context, written and read through the ``CTX_DATA`` registers and the ``CTX_WRITE`` and
-``CTX_READ`` commands. After a core reset every context is invalid.
+``CTX_READ`` commands. After a core reset every context reads 0.
 
 ========= ===== ======================================================================
 bits      width field
@@ -191,7 +191,8 @@ Translation tables
 ------------------
 
 The table type selects the top level of the walk. Region and segment tables have 2048 entries, page tables 256, and
-every entry is 8 bytes. An entry of a table at origin frame F for index I is read at byte address F * 4096 + I * 8.
+every entry is 8 bytes. An entry of a table at origin frame F for index I is read at byte address F * 4096 + I * 8
+(modulo 2^46).
 
 ============ ================= ============================= ============================ ===============
 table type   top level         index bits of the top level   address bits that must be 0  entries read
@@ -313,7 +314,8 @@ Write-back
 
 Reference and change reach host memory through AXI4 writes to the aligned word of the record:
 
-* ``axi_awaddr`` is the same aligned address as the key read.
+* ``axi_awaddr`` is the aligned word of the frame's record at the ``key_base`` that the core holds when the
+  write-back is queued.
 * A read sets the reference byte (record byte 1). A write sets the reference and change bytes (record bytes 1 and 2).
 * ``axi_wstrb`` has exactly the bits of those bytes set, and ``axi_wdata`` holds 0x01 in each of them. Bytes without
   a strobe carry no meaning.
@@ -381,7 +383,7 @@ Walk results (cache fills and returning parked requests), notices, command steps
 bits need room. Cycles without a request give it, and when they are not enough the block makes it by holding
 ``req_ready`` low for a cycle. One such cycle can serve one user on the translation side and one on the key side. The workload run of the testbench measures
 ``hit_translations_per_kcycle`` (1000 times the translated outputs over the cycles from the first to the last output,
-at least 4,000 hits with ``out_ready`` always high), which must be at least 1000, and
+both counted, at least 4,000 hits with ``out_ready`` always high), which must be at least 1000, and
 ``hit_latency_max_cycles`` over mixed traffic, which must be at most 7.
 
 Key-change notices
@@ -420,7 +422,7 @@ are ignored, both without an error.
 address  name              access reset      fields
 ======== ================= ====== ========== =====================================================================
 0x000    ``CONTROL``       rw     0x00000000 0 translate_enable, 1 key_check_enable, 2 key_wb_skip (ECO revision)
-0x004    ``STATUS``        ro     0x00000000 0 core_ready, 1 command_busy, 2 fault_valid, 3 fault_overflow
+0x004    ``STATUS``        ro     0x00000002 0 core_ready, 1 command_busy, 2 fault_valid, 3 fault_overflow
 0x008    ``KEY_BASE_LO``   rw     0x00000000 key_base[31:0], bits 2:0 read 0
 0x00C    ``KEY_BASE_HI``   rw     0x00000000 key_base[45:32] in bits 13:0
 0x010    ``CTX_DATA0``     rw     0x00000000 context bits 31:0
@@ -439,12 +441,14 @@ address  name              access reset      fields
 Bits that the table does not name read 0. In the base revision ``CONTROL`` bit 2 is not stored and reads 0.
 
 ``STATUS.core_ready`` is 1 when the core is out of reset, its reset sweep is done and its side of every crossing
-is idle. ``STATUS.command_busy`` and ``COMMAND`` bit 31 are the same bit. The ``STATUS`` reset value shows the
-register after an APB reset, and ``core_ready`` rises once the core's state has crossed.
+is idle. ``STATUS.command_busy`` and ``COMMAND`` bit 31 are the same bit. After an APB reset, ``command_busy`` reads 1
+until the command crossing is idle, which takes a few ``apb_pclk`` cycles, or until a command that the reset cut has
+ended in the core. ``core_ready`` rises once the core's state has crossed.
 
 ``key_base`` is a 46-bit byte address with bits 2:0 ignored. A write to ``KEY_BASE_LO`` only stages the low half. A
 write to ``KEY_BASE_HI`` sends the whole 46-bit value to the core, where it changes in one cycle. Reads return the
-staged value.
+staged value. A ``key_base`` change does not empty the key cache, so keys cached from the old records stay in use
+until they are evicted, replaced by a notice or cleared by a core reset.
 
 ``CONTROL`` bits reach the core through synchronizers. A request accepted after the end of the next APB transfer
 that follows the ``CONTROL`` write is handled with the new bits.
@@ -487,13 +491,14 @@ translation. Invalidations do not touch storage keys, which change only by notic
 Fault log
 ~~~~~~~~~
 
-The fault log keeps one record, the first fault after a ``FAULT_CLEAR``. It sets ``fault_valid`` and fills
+The fault log keeps one record, the first record that arrives after a ``FAULT_CLEAR``. It sets ``fault_valid`` and fills
 ``FAULT_INFO`` and ``FAULT_ADDR`` with the request's function, tag, fault code, write bit and I/O address. Any later
-fault sets ``fault_overflow``, and both bits stay set until the next ``FAULT_CLEAR`` write, after which the next
-fault is logged. A record crosses from the core in a few ``apb_pclk`` cycles, and a fault that occurs while the
+fault sets ``fault_overflow``, and both bits stay set until the next ``FAULT_CLEAR`` write, after which the next record
+that arrives is logged. A record crosses from the core in a few ``apb_pclk`` cycles, and a fault that occurs while the
 previous record is crossing is counted as an overflow without a record, so ``fault_overflow`` can read 1 while
 ``fault_valid`` reads 0. A fault that occurred just before the ``FAULT_CLEAR`` write can still arrive after it and be
-logged. Firmware polls ``fault_valid``. The log is for firmware only. Every failed request also returns its error completion on ``cpl_``.
+logged. Firmware polls ``fault_valid``. The log is for firmware only. Every failed request also returns its error
+completion on ``cpl_``.
 
 Meeting cases
 -------------
@@ -576,7 +581,8 @@ register, or states that their order is free.
    * - A ``KEY_BASE_HI`` write and key reads
      - Each key read uses the whole old or the whole new base.
    * - Two faults
-     - The log keeps the first after the clear, and the second sets ``fault_overflow``. Both return completions.
+     - The log keeps the first record that arrives after a ``FAULT_CLEAR``, and the second sets ``fault_overflow``.
+       Both return completions.
    * - A full pending queue and a new miss behind it
      - ``req_ready`` stays low until an entry is free. Every accepted request leaves.
    * - Internal users of one cycle of room (fills, replays, notices, key updates, commands, context reads of walks)
@@ -590,11 +596,12 @@ writes with ``wlast`` 1). Each walk has at most one read outstanding and uses it
 ``axi_arid``, so up to eight reads with different IDs can be outstanding and their responses may return in any
 order. ``axi_rresp`` 0 (``OKAY``) and 1 (``EXOKAY``) are success, 2 (``SLVERR``) and 3 (``DECERR``) give fault 9.
 
-The block raises ``axi_awvalid`` and ``axi_wvalid`` of one write in the same cycle, and each may then transfer first.
-``axi_awid`` is always 0. It expects one write response for each write, in any order, and does not use ``axi_bid`` or ``axi_bresp``. A
-failed write-back is lost. Reference and change are hints that the next access sets again. In the ECO revision with
-``CONTROL.key_wb_skip`` set, the next access finds the bit in the block's copy of the key and skips, so a lost bit
-is written again only after the frame's key has left the block's key cache, or after a notice or a core reset.
+AW and W carry the writes in the same order, and either channel may run at most two writes ahead of the other.
+``axi_awid`` is always 0. The block expects one write response for each write, in any order, and does not use
+``axi_bid`` or ``axi_bresp``. A failed write-back is lost. Reference and change are hints that the next access sets
+again. In the ECO revision with ``CONTROL.key_wb_skip`` set, the next access finds the bit in the block's copy of the
+key and skips, so a lost bit is written again only after the frame's key has left the block's key cache, or after a
+notice or a core reset.
 
 Resets
 ------
@@ -610,10 +617,11 @@ requests that have not left get no completion, pending key updates and write-bac
 not completed gets no ``kcn_ready``. The host interface and the AXI4 interconnect share ``core_rst_n``, so no
 response of an earlier reset arrives afterwards.
 
-After the release, the core clears every context, cached translation, cached table entry and cached key in a sweep
-of 256 cycles, one set per cycle. ``req_ready`` and ``kcn_ready`` stay low during the sweep, and ``req_ready`` rises
-at the end of it, 260 edges after ``core_rst_n`` rises. A notice offered during the reset or the sweep waits and is
-taken after it. ``STATUS.core_ready`` is 0 from the assertion until the sweep is done and the state has crossed.
+After the release, the core clears every context, cached translation, cached table entry and cached key in a sweep of
+256 cycles, one set per cycle. ``req_ready`` and ``kcn_ready`` stay low during the sweep, and ``req_ready`` rises at the
+end of it, 260 edges after ``core_rst_n`` rises. A notice offered during the reset or the sweep waits and is taken after
+it. ``STATUS.core_ready`` falls within two ``apb_pclk`` cycles of the assertion, whether ``core_clk`` runs or not, and
+stays 0 until the sweep is done and the state has crossed.
 
 The APB registers keep their values, and ``CONTROL`` reaches the core again through its synchronizers. Every context
 reads invalid after the sweep, so the first request after the sweep, and every later one, fails with fault 2 (fault 1
@@ -626,10 +634,11 @@ with ``apb_pslverr``.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-``apb_presetn`` low returns every register to its reset value and holds ``apb_pready`` low. An access that is in
-progress at the release waits and completes once the synchronized reset is released. ``CONTROL`` reads 0 afterwards,
-and the core sees translation disabled (fault 1) and key checks off once the bits have crossed, and in the ECO
-revision ``key_wb_skip`` clear. The core's copies
-of ``key_base`` and the contexts stay as they were. A command, fault record or ``key_base`` word that is crossing
-when the reset is asserted may or may not take effect, and firmware issues it again. Traffic on the core ports
-continues throughout.
+``apb_presetn`` low returns every register to its reset value and holds ``apb_pready`` low. The registers take their
+reset values at ``apb_pclk`` edges, so while ``apb_pclk`` is stopped in the reset the core keeps the previous
+``CONTROL`` bits, which are unknown at power-up. An access that is in progress at the release waits and completes once
+the synchronized reset is released. ``CONTROL`` reads 0 afterwards, and the core sees translation disabled (fault 1) and
+key checks off once the bits have crossed, and in the ECO revision ``key_wb_skip`` clear. The core's copies of
+``key_base`` and the contexts stay as they were. A command, fault record or ``key_base`` word that is crossing when the
+reset is asserted may or may not take effect, and firmware issues it again. Traffic on the core ports continues
+throughout.

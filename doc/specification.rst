@@ -130,9 +130,9 @@ and replays are held while a notice is at ``kr`` or ``kc``. A walker's context a
 grant. A replay granted in cycle g is at ``kr`` in cycle g+1 and can transfer on ``out_`` or ``cpl_`` at edge g+4 at
 the earliest.
 
-``req_ready`` is a register output. It is high in cycle c+1 only if, in cycle c, ``core_ready`` is high, no
-invalidation is draining the pipeline, no hole is needed, and every buffer has room for the requests already on their
-way plus the one it may admit. With F = lk_valid + rq_valid + req_ready, the conditions are:
+``req_ready`` is a register output. It is high in cycle c+1 only if, in cycle c, ``core_ready`` is high, no invalidation
+is draining the pipeline or clearing the IOTLB, no hole is needed, and every buffer has room for the requests already on
+their way plus the one it may admit. With F = lk_valid + rq_valid + req_ready, the conditions are:
 
 ======================= ===========================================================================================
 buffer                  condition for ``req_ready``
@@ -281,7 +281,10 @@ during which walkers do not use it and every probe misses.
 AXI4 master. A read takes three stages: round-robin arbitration over the walkers, operand select and the address add.
 A skid register behind them lets ``axi_arready`` steer only register enables. A read response is captured and is
 decoded by ID for its walker one cycle later. ``iommu_key_wb`` holds eight write-backs, enqueued at edge 5, and
-issues one AXI4 write per cycle with ``axi_awvalid`` and ``axi_wvalid`` raised together and ``axi_awid`` 0.
+issues one AXI4 write per cycle with ``axi_awid`` 0. Each write channel has an output register and a skid register
+of its own. A write is taken only while both skid registers are empty, and it loads the output register of a free
+channel and the skid register of a stalled one. AW and W therefore carry the writes in the same order, and either
+channel may run at most two writes ahead of the other.
 
 Keys and notices
 ----------------
@@ -289,9 +292,10 @@ Keys and notices
 A notice is captured while ``kcn_valid`` is high and ``kcn_ready`` low, and only while the notice unit is idle and
 ``core_ready`` is high. It then waits for a ``kr`` slot. At ``kc`` it enters the key write buffer as a replacement of
 the whole key, so requests behind it are forwarded the new key and requests ahead of it were checked against the old
-one. At that point the occupancy of the output and completion buffers is taken as the number of requests checked
-before it, and ``kcn_ready`` pulses for one cycle once that many have left. With the notice granted its slot in cycle
-g, and L the edge at which the last of those requests left, the handshake completes at edge max(g+5, L+2).
+one. At that point the occupancy of the output buffer and that of the completion buffer are taken as the counts of
+requests checked before it. Each departure from a buffer lowers its count, a count that has reached 0 stays at 0 when
+younger requests leave, and ``kcn_ready`` pulses for one cycle once both counts are 0. With the notice granted its slot
+in cycle g, and L the edge at which the last of those requests left, the handshake completes at edge max(g+5, L+2).
 Write-backs never carry the access-control bits, so nothing still in flight can restore the old key in memory.
 
 The host updates the record in memory before it sends the notice, and treats the notice as taking effect when its
@@ -319,8 +323,8 @@ Invalidations
    and ``INV_ALL`` writes each set once in 256. ``req_ready`` stays low meanwhile.
 4. The pipeline waits until the miss unit reports no marked walker, the walk-cache clear done and every recorded
    entry freed, and then two cycles more, so that a replay that freed the last entry reaches the buffers.
-5. The occupancy of the output and completion buffers is taken, and the command is done once those requests have
-   left.
+5. The occupancy of the output and completion buffers is taken and counted down as for a notice (see
+   `Keys and notices`_), and the command is done once those requests have left.
 
 The command therefore completes only when every request accepted before the clear ended has left on ``out_`` or
 ``cpl_``, parked ones included.
@@ -336,17 +340,19 @@ The APB block runs on ``apb_pclk``. It holds the control register, the staged ``
 registers, the command registers and the fault log. Single control bits cross to the core through two-flop
 synchronizers. Words (``key_base``, commands with their operands) cross by a four-phase request and acknowledge with
 held data, into registers that the core keeps, so a word changes in the core in one cycle. Command completion, the
-context read data and fault records cross back the same way, and ``core_ready`` through a synchronizer. Each side's
-idle handshake state is its reset state. A side leaving reset waits until the other side's handshake signal is idle
-before it starts, so no handshake is taken twice or from a side that was reset.
+context read data and fault records cross back the same way, and ``core_ready`` through a synchronizer. Its input is
+gated by the synchronized core reset, whose assertion needs no ``core_clk`` edge, so ``core_ready`` falls after a core
+reset assertion even while ``core_clk`` is stopped. Each side's idle handshake state is its reset state. A side leaving
+reset waits until the other side's handshake signal is idle before it starts, so no handshake is taken twice or from a
+side that was reset.
 
 The APB side cancels a command or ``key_base`` crossing when it sees ``core_ready`` fall. A cancelled ``key_base`` is
 sent again once the core is ready, and a cancelled command ends busy without effect. In the core a ``CTX_WRITE`` is
 done one cycle after its ``lk`` grant, and a ``CTX_READ`` two cycles after it, with the data.
 
-The core sends every fault record, and the APB side keeps the first one after a ``FAULT_CLEAR``. Faults that find the
-fault crossing busy are counted as one overflow, which crosses as soon as the crossing is free, so ``fault_overflow``
-can be set while ``fault_valid`` is still 0.
+The core sends every fault record, and the APB side keeps the first one that arrives after a ``FAULT_CLEAR``. Faults
+that find the fault crossing busy are counted as one overflow, which crosses as soon as the crossing is free, so
+``fault_overflow`` can be set while ``fault_valid`` is still 0.
 
 Every synchronizer, reset synchronizer and word crossing is a wrapper module. Clock gates are inserted by synthesis
 from register enables (``ICGx1`` cells), so the RTL has no clock-gate instance.
@@ -989,7 +995,8 @@ These decisions complete the plan where it is silent.
      - Nothing is written into the key cache or the key write buffer, because memory already holds the new record
        and the next fetch reads it.
    * - write channel
-     - ``axi_awvalid`` and ``axi_wvalid`` of a write are raised together, and ``axi_awid`` is always 0.
+     - AW and W carry the writes in the same order, and either channel may run at most two writes ahead of the
+       other. ``axi_awid`` is always 0.
    * - parked order across an invalidation
      - Two parked requests of one function and page leave in acceptance order, unless an invalidation of that page
        is applied between their parks. The older one may then wait on a marked walk while the younger one's walk
@@ -1011,8 +1018,9 @@ These decisions complete the plan where it is silent.
      - The ``kr`` arbiter holds back a key fill or a replay while a notice is at ``kr`` or ``kc``, because its key
        was taken from the walker before the walker saw the notice.
    * - notice completion
-     - When the notice reaches ``kc``, the occupancy of the output and completion buffers is taken as the number of
-       requests checked before it, and ``kcn_ready`` rises once that many have left.
+     - When the notice reaches ``kc``, the occupancy of each of the output and completion buffers is taken as the
+       number of requests checked before it in that buffer, and ``kcn_ready`` rises once that many have left each
+       buffer.
    * - IOTLB fills during a clear
      - IOTLB fills wait while an invalidation clears sets.
 
