@@ -37,7 +37,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
              if paddr == 0x008:
                  low = merged(self.key_base_staging & 0xFFFFFFFF, 3, 29)
                  self.set(key_base_staging=(self.key_base_staging & ~0xFFFFFFF8) | low << 3)
-@@ -417,6 +420,7 @@
+@@ -418,6 +421,7 @@
      def __init__(self):
          self.translate_sync = Sync()
          self.key_check_sync = Sync()
@@ -45,7 +45,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
          self.key_rx = HandshakeRx(2)
          self.command_rx = HandshakeRx(2)
          self.apb_ready_sync = Sync()
-@@ -456,6 +460,8 @@
+@@ -457,6 +461,8 @@
          self.translate_sync.step(rst_n, apb.control_translate)
          self.key_check_sync.begin()
          self.key_check_sync.step(rst_n, apb.control_key_check)
@@ -54,7 +54,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
          self.key_rx.begin()
          self.key_rx.step(rst_n, apb.key_tx.req, apb.key_tx.data, 1)
          self.command_rx.begin()
-@@ -496,7 +502,8 @@
+@@ -497,7 +503,8 @@
  
      def commit(self):
          Unit.commit(self)
@@ -64,7 +64,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
              unit.commit()
  
  
-@@ -989,8 +996,17 @@
+@@ -990,8 +997,17 @@
              self.set(kc_request=op_request, kc_park_key_only=park_key_only, kc_protection=op_protection, kc_fault=fault)
          if op_request_or_replay or self.kr_notice:
              self.set(kc_frame=op_frame)
@@ -82,7 +82,7 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
  
      def commit(self):
          Unit.commit(self)
-@@ -2566,8 +2582,8 @@
+@@ -2573,8 +2589,8 @@
                       self.walk_cache.clearing)
          self.walk_cache.step(rst_n, cache_request, command.inval_valid)
          self.axi.step(rst_n, regs.key_base, requests, write, inputs)
@@ -95,8 +95,8 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
              unit.commit()
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -522,6 +522,136 @@
-     case.write(cycle + 400)
+@@ -755,6 +755,136 @@
+     case.write(cycle + 120)
  
  
 +def key_wb_skip():
@@ -232,10 +232,10 @@ Applied with patch -p1 to a copy of the sources by 'make eco-src' (eco/eco.mk).
  def main():
      os.makedirs(OUT, exist_ok=True)
      hits()
-@@ -543,6 +673,8 @@
-     join_window()
-     inval_during_walk()
-     inval_key_only_wait()
+@@ -796,6 +926,8 @@
+                                                 "a command on the register port before both come back")
+     core_clock_stop("core_reset_clock_stop", 0, "the core reset asserted and core_clk stopped 0.3 ns later, with "
+                                                 "status and a command on the register port before both come back")
 +    key_wb_skip()
 +    key_wb_skip_toggle()
  

@@ -403,8 +403,9 @@ class RegistersApb(Unit):
         self.fault_rx.begin()
         self.fault_rx.step(rst_n, core.regs.fault_tx.req, core.regs.fault_tx.data, 1)
 
+        # the synchronized core reset asserts without a core_clk edge, so it clears the crossing's source at once
         self.core_ready_sync.begin()
-        self.core_ready_sync.step(rst_n, core.regs.core_side_ready)
+        self.core_ready_sync.step(rst_n, core.regs.core_side_ready & core.core_reset[1])
 
     def commit(self):
         Unit.commit(self)
@@ -1048,6 +1049,11 @@ class OutputFifo(Unit):
             self.set(count=(self.count - 1) & 0xF)
 
 
+# a departure of a younger request, once the older ones have left, leaves the count at zero
+def departures_left(ahead, pop_seen):
+    return 0 if ahead == 0 else (ahead - pop_seen) & 0xF
+
+
 class Notices(Unit):
     IDLE, HELD, APPLY, DRAIN, READY = range(5)
 
@@ -1069,8 +1075,8 @@ class Notices(Unit):
         capture = self.state == self.IDLE and core_ready and kcn_valid
         if capture:
             self.set(notice_frame=kcn_frame, notice_key=kcn_key)
-        out_left = (self.out_ahead - out_pop_seen) & 0xF
-        cpl_left = (self.cpl_ahead - cpl_pop_seen) & 0xF
+        out_left = departures_left(self.out_ahead, out_pop_seen)
+        cpl_left = departures_left(self.cpl_ahead, cpl_pop_seen)
         if not rst_n:
             self.set(state=self.IDLE, kcn_ready=0, out_ahead=0, cpl_ahead=0)
             return
@@ -1115,9 +1121,10 @@ class Command(Unit):
     def command_valid(self):
         return 1 if self.state == self.CONTEXT else 0
 
+    # no request is accepted from the drain until the clear has ended
     @property
     def admission_block(self):
-        return 1 if self.state == self.DRAIN else 0
+        return 1 if self.state in (self.DRAIN, self.CLEAR) else 0
 
     @property
     def tlb_fill_block(self):
@@ -1150,8 +1157,8 @@ class Command(Unit):
             self.set(inval_function=cmd_function, inval_page=cmd_page, command_write=1 if cmd_opcode == COMMAND_CTX_WRITE else 0,
                      inval_scope=scope)
         pipeline_empty = not any(pipeline)
-        out_left = (self.out_ahead - out_pop_seen) & 0xF
-        cpl_left = (self.cpl_ahead - cpl_pop_seen) & 0xF
+        out_left = departures_left(self.out_ahead, out_pop_seen)
+        cpl_left = departures_left(self.cpl_ahead, cpl_pop_seen)
         if not rst_n:
             self.set(state=self.IDLE, cmd_done=0, inval_valid=0, clear_left=0, clear_counter=0, clear_phase=0, settle_count=0,
                      out_ahead=0, cpl_ahead=0)
@@ -2590,11 +2597,13 @@ class Stimulus:
     def __init__(self):
         self.cycles = 0
         self.core_resets = []
+        self.core_clock_stops = []
         self.apb_resets = []
         self.read_latency = DEFAULT_READ_LATENCY
         self.write_latency = DEFAULT_WRITE_LATENCY
         self.memory = {}
         self.errors = set()
+        self.changes = []
         self.requests = []
         self.notices = []
         self.levels = {name: [] for name in READY_NAMES}
@@ -2623,8 +2632,8 @@ class Stimulus:
         keyword = line[0]
         arguments = line[1:]
         expected = {
-            "cycles": 1, "core_reset": 2, "apb_reset": 2, "read_latency": 1, "write_latency": 1,
-            "mem": 2, "axi_error": 1, "req": 2, "kcn": 3, "apb_write": 4, "apb_read": 2,
+            "cycles": 1, "core_reset": 2, "core_clock_stop": 2, "apb_reset": 2, "read_latency": 1, "write_latency": 1,
+            "mem": 2, "mem_change": 3, "axi_error": 1, "req": 2, "kcn": 3, "apb_write": 4, "apb_read": 2,
         }
         expected.update({name: 2 for name in READY_NAMES})
         if keyword not in expected:
@@ -2636,6 +2645,8 @@ class Stimulus:
             self.cycles = int(arguments[0])
         elif keyword == "core_reset":
             self.core_resets.append((int(arguments[0]), int(arguments[1])))
+        elif keyword == "core_clock_stop":
+            self.core_clock_stops.append((int(arguments[0]), int(arguments[1])))
         elif keyword == "apb_reset":
             self.apb_resets.append((int(arguments[0]), int(arguments[1])))
         elif keyword == "read_latency":
@@ -2648,6 +2659,8 @@ class Stimulus:
                 raise ValueError("write latency below 1")
         elif keyword == "mem":
             self.memory[int(arguments[0], 16) & ~7] = int(arguments[1], 16) & (2 ** 64 - 1)
+        elif keyword == "mem_change":
+            self.changes.append((int(arguments[0]), int(arguments[1], 16) & ~7, int(arguments[2], 16) & (2 ** 64 - 1)))
         elif keyword == "axi_error":
             self.errors.add(int(arguments[0], 16) & ~7)
         elif keyword == "req":
@@ -2662,7 +2675,7 @@ class Stimulus:
             self.apb.append((int(arguments[0]), 0, int(arguments[1], 16) & 0xFFF, 0, 0))
 
     def check_order(self, path):
-        groups = [("req", self.requests), ("kcn", self.notices), ("apb", self.apb)]
+        groups = [("req", self.requests), ("kcn", self.notices), ("apb", self.apb), ("mem_change", self.changes)]
         groups += list(self.levels.items())
         for name, events in groups:
             cycles = [event[0] for event in events]
@@ -2682,6 +2695,7 @@ class Environment:
         self.memory = dict(stimulus.memory)
         self.request_head = 0
         self.notice_head = 0
+        self.change_head = 0
         self.level_index = {name: 0 for name in READY_NAMES}
         self.level_value = {name: 1 for name in READY_NAMES}
         self.reads = []
@@ -2709,6 +2723,12 @@ class Environment:
         stimulus = self.stimulus
         core_reset = self.core_reset_level(cycle)
         values = {"core_rst_n": core_reset}
+
+        # memory written by software, seen by reads from this cycle on
+        while self.change_head < len(stimulus.changes) and stimulus.changes[self.change_head][0] <= cycle:
+            _, address, word = stimulus.changes[self.change_head]
+            self.memory[address] = word
+            self.change_head += 1
 
         for name in READY_NAMES:
             events = stimulus.levels[name]
@@ -2790,13 +2810,15 @@ class Environment:
         if (cycle - 1) % APB_RATIO == 0:
             self.apb_sample = {"apb_pready": outputs["apb_pready"]}
 
-    def edge(self, cycle, inputs, outputs):
+    def edge(self, cycle, inputs, outputs, clocked):
         stimulus = self.stimulus
         if not inputs["core_rst_n"]:
             self.reads = []
             self.write_addresses = []
             self.write_data = []
             self.responses = []
+            return
+        if not clocked:
             return
 
         if inputs["req_valid"] and outputs["req_ready"]:
@@ -2876,8 +2898,12 @@ def run(stimulus, handle, pending_depth):
         handle.write(format_line(cycle, outputs, inputs) + "\n")
         if cycle % APB_RATIO == 0:
             core.apb_edge()
-        core.core_edge()
-        environment.edge(cycle, inputs, outputs)
+
+        # a cycle in a clock stop ends without a core edge, and a reset asserted in it still acts at once
+        clocked = not in_intervals(stimulus.core_clock_stops, cycle)
+        if clocked:
+            core.core_edge()
+        environment.edge(cycle, inputs, outputs, clocked)
 
 
 def main():
@@ -2885,8 +2911,10 @@ def main():
         description="cycle-exact port model of lahore_iommu",
         formatter_class=argparse.RawDescriptionHelpFormatter,
         epilog="stimulus lines (cycles decimal, values hexadecimal, '#' starts a comment):\n"
-               "  cycles N | core_reset FIRST END | apb_reset FIRST END | read_latency N | write_latency N\n"
-               "  mem ADDRESS WORD | axi_error ADDRESS | req CYCLE DATA | kcn CYCLE FRAME KEY\n"
+               "  cycles N | core_reset FIRST END | core_clock_stop FIRST END | apb_reset FIRST END\n"
+               "  read_latency N | write_latency N\n"
+               "  mem ADDRESS WORD | mem_change CYCLE ADDRESS WORD | axi_error ADDRESS\n"
+               "  req CYCLE DATA | kcn CYCLE FRAME KEY\n"
                "  out_ready|cpl_ready|arready|awready|wready CYCLE LEVEL\n"
                "  apb_write APB_CYCLE ADDRESS DATA STROBE | apb_read APB_CYCLE ADDRESS")
     parser.add_argument("stimulus")

@@ -1,5 +1,6 @@
 # generates the trace stimuli tests/cases/*.stim (python3 model/make_cases.py [output folder])
 import os
+import random
 import sys
 
 OUT = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -522,6 +523,238 @@ def inval_key_only_wait():
     case.write(cycle + 400)
 
 
+def clear_admission(name, opcode, latency, title):
+    case = Case(name, title)
+    start = case.setup()
+    case.add(f"read_latency {latency}")
+    frames = [0x1A0C0 + 0x100 * number for number in range(6)]
+    for number, frame in enumerate(frames):
+        case.map_page(0x1F0000 + 0x1000 * number, frame)
+        case.key(frame, access=number)
+    for number in range(8):
+        case.map_page(0x1E0000 + 0x1000 * number, 0x1E000 + number)
+    cycle = start
+
+    # six pages cached, their frames in one key-cache set, so the key of the first page is evicted
+    for number in range(6):
+        case.add(f"req {cycle + 2 * number} {request(0x1F0000 + 0x1000 * number, tag=number):032x}")
+    cycle += 5 * latency + 100
+
+    # every walker busy on a slow walk, so a key-only miss of the first page would wait for one
+    for number in range(8):
+        case.add(f"req {cycle + number} {request(0x1E0000 + 0x1000 * number, tag=0x10 + number):032x}")
+
+    # the first page moves to a new frame, then the invalidation with reads of that page held on req
+    cycle = (cycle // 10 + 2) * 10
+    page_entry = PAGE_TABLE * 4096 + (0x1F0000 >> 12 & 0xFF) * 8
+    case.add(f"mem_change {cycle} {page_entry:012x} {1 | 0x1B0C7 << 12:016x}")
+    case.apb_cycle = cycle // 10
+    case.apb_write(0x020, opcode | 1 << 8)
+    for number in range(48):
+        case.add(f"req {cycle + 20} {request(0x1F0000 + 8 * number, tag=0x40 + number):032x}")
+
+    # status polled until well after the command
+    for _ in range(60):
+        case.apb_read(0x004, gap=3)
+    case.write(case.apb_cycle * 10 + 200)
+
+
+def departure_pages(case, count):
+    frames = [0x1C000 + number for number in range(count)]
+    for number, frame in enumerate(frames):
+        case.map_page(0x1C0000 + 0x1000 * number, frame)
+        case.key(frame, access=9, fetch=1)
+    return frames
+
+
+def translated(number, tag):
+    return request(0x1C0000 + 0x1000 * (number % 4) + 8 * (number % 32), tag=tag, access_key=9)
+
+
+def notice_count(name, fault, title):
+    case = Case(name, title)
+    contexts = {1: context(), 2: context(valid=0)}
+    start = case.setup(functions=(1, 2), contexts=contexts)
+    frames = departure_pages(case, 4)
+    cycle = start
+    for number in range(4):
+        case.add(f"req {cycle} {translated(number, number):032x}")
+        cycle += 40
+    cycle += 100
+
+    # translated reads and refused ones at full rate, out_ready low until the output buffer is full, and
+    # a second stall while older requests are still in it
+    for number in range(40):
+        if number % 3 == 1 and fault == 8:
+            word = request(0x1C0000 + 0x1000 * (number % 4), tag=0x10 + number, access_key=3)
+        elif number % 3 == 1:
+            word = request(0x1C0000 + 0x1000 * (number % 4), function=2, tag=0x10 + number, access_key=9)
+        else:
+            word = translated(number, 0x10 + number)
+        case.add(f"req {cycle + number} {word:032x}")
+    case.add(f"out_ready {cycle + 2} 0")
+    case.add(f"kcn {cycle + 24} {frames[1]:x} {9 << 3 | 1 << 2 | 1 << 1:x}")
+    case.add(f"out_ready {cycle + 60} 1")
+    case.add(f"out_ready {cycle + 63} 0")
+    case.add(f"out_ready {cycle + 80} 1")
+    case.write(cycle + 400)
+
+
+def notice_count_random():
+    case = Case("notice_count_random", "random reads, translated and refused, with out_ready and cpl_ready stalled in "
+                                       "bursts and key-change notices among them")
+    start = case.setup()
+    frames = departure_pages(case, 4)
+    rng = random.Random(3)
+    cycle = start
+    for number in range(4):
+        case.add(f"req {cycle} {translated(number, number):032x}")
+        cycle += 40
+
+    end = cycle + 1200
+    request_cycle = cycle
+    tag = 0x10
+    while request_cycle < end:
+        if rng.random() < 0.4:
+            word = request(0x1C0000 + 0x1000 * rng.randrange(4), tag=tag, access_key=3)
+        else:
+            word = translated(rng.randrange(128), tag)
+        case.add(f"req {request_cycle} {word:032x}")
+        tag = (tag + 1) & 0x3FF
+        request_cycle += 1 if rng.random() < 0.8 else rng.randint(2, 20)
+    for port in ("out_ready", "cpl_ready"):
+        level_cycle = cycle
+        level = 1
+        while True:
+            level_cycle += rng.randint(1, 60 if level else 40)
+            if level_cycle >= end:
+                break
+            level ^= 1
+            case.add(f"{port} {level_cycle} {level}")
+        if not level:
+            case.add(f"{port} {end} 1")
+    notice_cycle = cycle + rng.randint(10, 60)
+    while notice_cycle < end:
+        key = 9 << 3 | 1 << 2 | rng.randrange(4)
+        case.add(f"kcn {notice_cycle} {frames[rng.randrange(4)]:x} {key:x}")
+        notice_cycle += rng.randint(40, 160)
+    sort_lines(case)
+    case.write(end + 600)
+
+
+def invalidation_count(name, opcode, release, title):
+    case = Case(name, title)
+    start = case.setup()
+    departure_pages(case, 12)
+    cycle = start
+    for number in range(12):
+        case.add(f"req {cycle} {request(0x1C0000 + 0x1000 * number, tag=number, access_key=9):032x}")
+        cycle += 30
+    cycle = (cycle // 10 + 1) * 10
+
+    # translated and refused reads at full rate, with out_ready low until the output buffer is full, and
+    # a second stall while older requests are still in it
+    for number in range(40):
+        access_key = 3 if number % 3 == 1 else 9
+        address = 0x1C0000 + 0x1000 * (number % 12) + 8 * (number % 32)
+        case.add(f"req {cycle + number} {request(address, tag=0x20 + number, access_key=access_key):032x}")
+    case.add(f"out_ready {cycle + 2} 0")
+    case.add(f"out_ready {cycle + release} 1")
+    case.add(f"out_ready {cycle + release + 3} 0")
+    case.add(f"out_ready {cycle + release + 150} 1")
+
+    # the invalidation during the stall, then status until the end
+    case.apb_cycle = cycle // 10 + 3
+    case.apb_write(0x024, 0x1C5000)
+    case.apb_write(0x028, 0)
+    case.apb_write(0x020, opcode | 1 << 8)
+    while case.apb_cycle * 10 < cycle + release + 450:
+        case.apb_read(0x004, gap=6)
+    case.write(case.apb_cycle * 10 + 40)
+
+
+def invalidation_count_random():
+    case = Case("invalidation_count_random", "INV_PAGE commands among translated and refused reads at full rate, with "
+                                             "out_ready stalled in random bursts of up to 300 cycles")
+    start = case.setup()
+    departure_pages(case, 12)
+    rng = random.Random(5)
+    cycle = start
+    for number in range(12):
+        case.add(f"req {cycle} {request(0x1C0000 + 0x1000 * number, tag=number, access_key=9):032x}")
+        cycle += 30
+    cycle = (cycle // 10 + 1) * 10
+
+    end = cycle + 2400
+    for number in range(end - cycle):
+        access_key = 3 if rng.random() < 0.4 else 9
+        address = 0x1C0000 + 0x1000 * rng.randrange(12) + 8 * rng.randrange(32)
+        case.add(f"req {cycle + number} {request(address, tag=(0x20 + number) & 0x3FF, access_key=access_key):032x}")
+    level_cycle = cycle
+    level = 1
+    while True:
+        level_cycle += rng.randint(1, 300)
+        if level_cycle >= end:
+            break
+        level ^= 1
+        case.add(f"out_ready {level_cycle} {level}")
+    if not level:
+        case.add(f"out_ready {end} 1")
+
+    # three page invalidations while the reads keep coming, and status every 100 ns
+    pages = {cycle // 10 + 30: 0x1C5000, cycle // 10 + 100: 0x1C9000, cycle // 10 + 170: 0x1C2000}
+    case.apb_cycle = cycle // 10 + 30
+    while case.apb_cycle * 10 < end + 400:
+        if case.apb_cycle in pages:
+            case.apb_write(0x024, pages[case.apb_cycle])
+            case.apb_write(0x028, 0)
+            case.apb_write(0x020, 3 | 1 << 8, gap=6)
+        else:
+            case.apb_read(0x004, gap=10)
+    sort_lines(case)
+    case.write(case.apb_cycle * 10 + 40)
+
+
+def core_clock_stop(name, lead, title):
+    case = Case(name, title)
+    start = case.setup()
+    case.map_page(0x1D0000, 0x1D000)
+    case.map_page(0x1D1000, 0x1D001)
+    cycle = start
+    case.add(f"req {cycle} {request(0x1D0000, tag=0):032x}")
+    cycle += 60
+
+    # core_clk stops with requests streaming, and the core reset asserts while it is stopped
+    for number in range(20):
+        case.add(f"req {cycle + number} {request(0x1D0000 + 8 * number, tag=1 + number):032x}")
+    stop_at = cycle + 10
+    reset_at = stop_at + lead
+    restart_at = reset_at + 400
+    case.add(f"core_clock_stop {stop_at} {restart_at}")
+    case.add(f"core_reset {reset_at} {restart_at + 10}")
+
+    # status and a command 50 ns after the assertion, then status while the clock stays stopped
+    case.apb_cycle = reset_at // 10 + 5
+    case.apb_read(0x004)
+    case.apb_write(0x020, 5)
+    case.apb_read(0x004)
+    case.apb_cycle += 20
+    case.apb_read(0x004)
+
+    # clock and reset back, then the context, a command and requests after the sweep
+    after = restart_at + 10 + 2 + 256 + 4
+    case.apb_cycle = after // 10 + 2
+    case.apb_read(0x004)
+    case.apb_write(0x020, 1 | 1 << 8, gap=8)
+    case.apb_write(0x020, 5, gap=8)
+    for _ in range(5):
+        case.apb_read(0x004, gap=8)
+    cycle = case.apb_cycle * 10 + 20
+    for number in range(8):
+        case.add(f"req {cycle + number} {request(0x1D1000 + 8 * number, tag=0x20 + number):032x}")
+    case.write(cycle + 120)
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     hits()
@@ -543,6 +776,26 @@ def main():
     join_window()
     inval_during_walk()
     inval_key_only_wait()
+    clear_admission("clear_admission_function", 4, 200, "reads of a page whose key was evicted, held on req through "
+                                                        "an INV_FUNCTION after the page moved, with every walker busy")
+    clear_admission("clear_admission_all", 5, 150, "reads of a page whose key was evicted, held on req through "
+                                                   "an INV_ALL after the page moved, with every walker busy")
+    notice_count("notice_count_key", 8, "a key-change notice during an out_ stall, with refused reads (fault 8) "
+                                        "leaving on cpl_ meanwhile")
+    notice_count("notice_count_context", 2, "a key-change notice during an out_ stall, with reads of an invalid "
+                                            "context (fault 2) leaving on cpl_ meanwhile")
+    notice_count_random()
+    invalidation_count("invalidation_count_page", 3, 400, "an INV_PAGE during an out_ stall, with refused reads "
+                                                          "leaving on cpl_ once out_ moves again")
+    invalidation_count("invalidation_count_function", 4, 800, "an INV_FUNCTION during an out_ stall, with refused "
+                                                              "reads leaving on cpl_ once out_ moves again")
+    invalidation_count("invalidation_count_all", 5, 500, "an INV_ALL during an out_ stall, with refused reads leaving "
+                                                         "on cpl_ once out_ moves again")
+    invalidation_count_random()
+    core_clock_stop("core_clock_stop_reset", 5, "core_clk stopped, then the core reset asserted, with status and "
+                                                "a command on the register port before both come back")
+    core_clock_stop("core_reset_clock_stop", 0, "the core reset asserted and core_clk stopped 0.3 ns later, with "
+                                                "status and a command on the register port before both come back")
 
 
 if __name__ == "__main__":

@@ -7,10 +7,15 @@ module iommu_trace_tb;
   localparam int APB_RATIO = 10;
 
   // core edge k at k + 0.5 ns and apb edge m at 10 m + 1 ns, so every crossing is deterministic
-  logic core_clk = 1'b0;
+  logic core_tick = 1'b0;
+  logic core_clock_on = 1'b1;
+  logic core_clk;
   logic apb_pclk = 1'b0;
 
-  always #0.5 core_clk = ~core_clk;
+  always #0.5 core_tick = ~core_tick;
+
+  // the gate changes only while core_tick is low, so a stopped core_clk stays low without a glitch
+  assign core_clk = core_tick & core_clock_on;
 
   initial begin
     #1.0;
@@ -151,10 +156,15 @@ module iommu_trace_tb;
   int              write_latency = 2;
   int              core_reset_start[$];
   int              core_reset_end[$];
+  int              core_stop_start[$];
+  int              core_stop_end[$];
   int              apb_reset_start[$];
   int              apb_reset_end[$];
   logic [63:0]     memory[logic [63:0]];
   bit              bus_error[logic [63:0]];
+  int              change_cycle[$];
+  logic [63:0]     change_address[$];
+  logic [63:0]     change_word[$];
   int              request_cycle[$];
   logic [127:0]    request_word[$];
   int              notice_cycle[$];
@@ -172,6 +182,7 @@ module iommu_trace_tb;
   // environment state
   int              request_head = 0;
   int              notice_head = 0;
+  int              change_head = 0;
   int              level_head = 0;
   bit              level_now[5] = '{1, 1, 1, 1, 1};
   int              read_due[$];
@@ -256,6 +267,10 @@ module iommu_trace_tb;
         count = $sscanf(line, "%s %d %d", keyword, first, second) - 2;
         core_reset_start.push_back(first);
         core_reset_end.push_back(second);
+      end else if (keyword == "core_clock_stop") begin
+        count = $sscanf(line, "%s %d %d", keyword, first, second) - 2;
+        core_stop_start.push_back(first);
+        core_stop_end.push_back(second);
       end else if (keyword == "apb_reset") begin
         count = $sscanf(line, "%s %d %d", keyword, first, second) - 2;
         apb_reset_start.push_back(first);
@@ -267,6 +282,11 @@ module iommu_trace_tb;
       end else if (keyword == "mem") begin
         count = $sscanf(line, "%s %h %h", keyword, address, data) - 2;
         memory[address & ~64'd7] = data;
+      end else if (keyword == "mem_change") begin
+        count = $sscanf(line, "%s %d %h %h", keyword, first, address, data) - 3;
+        change_cycle.push_back(first);
+        change_address.push_back(address & ~64'd7);
+        change_word.push_back(data);
       end else if (keyword == "axi_error") begin
         count = $sscanf(line, "%s %h", keyword, address) - 1;
         bus_error[address & ~64'd7] = 1;
@@ -374,6 +394,12 @@ module iommu_trace_tb;
 
     level = !in_reset(core_reset_start, core_reset_end, cycle);
     core_rst_n = level;
+
+    // memory written by software, seen by reads from this cycle on
+    while (change_head < change_cycle.size() && change_cycle[change_head] <= cycle) begin
+      memory[change_address[change_head]] = change_word[change_head];
+      change_head++;
+    end
 
     // ready levels, sorted by cycle once the stimulus is read
     while (level_head < level_cycle.size() && level_cycle[level_head] <= cycle) begin
@@ -549,6 +575,7 @@ module iommu_trace_tb;
     logic [7:0]  strobe;
     bit    read_access;
     bit    access;
+    bit    clocked;
 
     if (!$value$plusargs("stim=%s", stimulus_path) || !$value$plusargs("trace=%s", trace_path)) begin
       fail("usage: +stim=FILE +trace=FILE");
@@ -569,7 +596,7 @@ module iommu_trace_tb;
     level = core_rst_n;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(posedge core_clk);
+      @(posedge core_tick);
       #0.2;
       if (cycle > 0) begin
         settle(cycle - 1, level, request_fire, notice_fire, read_fire, response_fire, address_fire, address, identifier,
@@ -578,18 +605,20 @@ module iommu_trace_tb;
       drive(cycle);
       #0.1;
 
+      // nothing is transferred in a cycle whose closing core edge is held back
+      clocked = !in_reset(core_stop_start, core_stop_end, cycle);
       level = core_rst_n;
-      request_fire = req_valid && req_ready;
-      notice_fire = kcn_valid && kcn_ready;
-      read_fire = axi_rvalid && axi_rready;
-      response_fire = axi_bvalid && axi_bready;
-      address_fire = axi_arvalid && axi_arready;
+      request_fire = clocked && req_valid && req_ready;
+      notice_fire = clocked && kcn_valid && kcn_ready;
+      read_fire = clocked && axi_rvalid && axi_rready;
+      response_fire = clocked && axi_bvalid && axi_bready;
+      address_fire = clocked && axi_arvalid && axi_arready;
       address = axi_araddr;
       identifier = axi_arid;
-      write_address_fire = axi_awvalid && axi_awready;
+      write_address_fire = clocked && axi_awvalid && axi_awready;
       write_target = axi_awaddr;
       write_identifier = axi_awid;
-      write_data_fire = axi_wvalid && axi_wready;
+      write_data_fire = clocked && axi_wvalid && axi_wready;
       data = axi_wdata;
       strobe = axi_wstrb;
       if ((cycle - 1) % APB_RATIO == 0) begin
@@ -612,6 +641,10 @@ module iommu_trace_tb;
               show(access, $sformatf("%h", apb_pslverr)), scan_out);
       $fwrite(trace, " %h %h %h %h %h %h %h %h %h %h %h %h %h\n", core_rst_n, apb_presetn, req_valid, out_ready, cpl_ready,
               kcn_valid, axi_arready, axi_rvalid, axi_awready, axi_wready, axi_bvalid, apb_psel, apb_penable);
+
+      // gate of the edge that ends this cycle
+      #0.3;
+      core_clock_on = clocked;
     end
     $fclose(trace);
     $finish;
