@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 FLOW_DIR := build/flow
 # Thread counts are pinned: the placer and the routers give the same result again only at the same count. Synthesis
-# to global route and the recovery stage run at THREADS, detailed route, the repair stage and the final stage at
+# to global route and the recovery stage run at THREADS, detailed route, the repair stage, its hold round and the final stage at
 # ROUTE_THREADS.
 THREADS ?= 8
 ROUTE_THREADS ?= 14
@@ -13,7 +13,7 @@ FUNC_SDC := constraints/lahore_iommu.func.sdc
 SIGNOFF_CONFIG := signoff/lahore_iommu.toml
 
 PHONY_EXTRA := mutant-proof
-.PHONY: $(PHONY_EXTRA) all synth floorplan pdn place cts global_route detail_route route_repair recover final gds views ci-flow unread-flops unread-flops-check own-checks $(OWN_CHECKS) picture model bench-depths signoff signoff-base clean FORCE
+.PHONY: $(PHONY_EXTRA) all synth floorplan pdn place cts global_route detail_route route_repair route_hold recover final gds views ci-flow unread-flops unread-flops-check own-checks $(OWN_CHECKS) picture model bench-depths signoff signoff-base clean FORCE
 all: place
 
 # synthesis
@@ -107,7 +107,13 @@ $(FLOW_DIR)/route_repair.stamp: $(FLOW_DIR)/5_2_route.odb flow/corners.tcl flow/
 $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/route_repair.stamp
 	$(call timed,route_repair,$(ROUTE_OPENROAD) flow/route_repair.tcl)
 
-$(FLOW_DIR)/recover.stamp: $(FLOW_DIR)/5_3_repair.odb flow/corners.tcl flow/recover.tcl scripts/leakage.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/route_hold.stamp: $(FLOW_DIR)/5_3_repair.odb flow/corners.tcl flow/route_hold.tcl flow/wire_rc.tcl $(FUNC_SDC) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/route_hold.stamp
+	$(call timed,route_hold,$(ROUTE_OPENROAD) flow/route_hold.tcl)
+
+$(FLOW_DIR)/recover.stamp: $(FLOW_DIR)/5_3_hold.odb flow/corners.tcl flow/recover.tcl scripts/leakage.tcl $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/5_4_recover.odb: $(FLOW_DIR)/recover.stamp
@@ -123,6 +129,7 @@ cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/5_1_grt.odb
 detail_route: $(FLOW_DIR)/5_2_route.odb
 route_repair: $(FLOW_DIR)/5_3_repair.odb
+route_hold: $(FLOW_DIR)/5_3_hold.odb
 recover: $(FLOW_DIR)/5_4_recover.odb
 final: $(FLOW_DIR)/6_final.odb
 

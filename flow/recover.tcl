@@ -1,8 +1,8 @@
 set start [clock seconds]
 
 source flow/corners.tcl
-set input $::env(FLOW_DIR)/5_3_repair.odb
-set spef $::env(FLOW_DIR)/reports/route_repair_check.spef
+set input $::env(FLOW_DIR)/5_3_hold.odb
+set spef $::env(FLOW_DIR)/reports/route_hold_check.spef
 foreach file [list $input $spef] {
   if {![file exists $file]} {
     error "recover: $file is missing"
