@@ -629,6 +629,11 @@ The tree is built in the clock tree stage as follows.
   ``HB1xp67`` to ``HB4xp67``, which the flow bars everywhere else, because one delay cell stands for a chain of
   buffers. The repair stage repairs what remains on the extracted wires to 10 ps, so that a top level that times
   the block flat, where hold inside a block reads 4 to 6 ps worse, keeps its hold.
+* The repair reads estimates for the nets that it changes, and routing can take a changed path's hold well under
+  the estimate (a split net that drove 22.7 fF and then 1.2 fF took a memory input from +10.0 to -22.4 ps at FF).
+  A hold round (``flow/route_hold.tcl``) therefore reads the fresh extraction of the repaired database, and where
+  either corner's hold is negative it repairs hold to 10 ps once more on those wires and routes the block again.
+  Otherwise the database passes unchanged.
 * ``scan_en`` reaches every scan flop and clock gate, about 10,000 SE pins. The placement stage puts one buffer at
   its port; once the gate copies exist, the clock tree stage builds the tree below it by bisecting the SE pins'
   locations: leaves of at most 20 pins within 30 um on ``BUFx6f``, then branches of at most 12 within 60 and 120 um
@@ -687,10 +692,9 @@ Verification
 The specification and a Python reference model come before the RTL. The model is cycle-exact at the ports, and a
 trace script compares its port traces with those of the RTL and of the netlists on the stimuli in ``tests/cases/``.
 In a trace, core edge k is at k + 0.5 ns and APB edge m at 10m + 1 ns, and inputs are driven 0.2 ns after the edge.
-Restructuring keeps every port cycle-exact, shown by identical traces. The model matches the RTL's port traces on
-all 19 stimuli at ``PENDING_DEPTH`` 24, 32 and 40. The match of 18 stimuli at 32 and 40 stated before was wrong.
-``join_window`` differed at cycle 540, because the model counted a park written ready one cycle early, and the model
-was corrected to count it from the cycle after it is written, as the RTL does.
+A stimulus can stop ``core_clk`` over a range of cycles (``core_clock_stop``) and change a memory word from a given
+cycle on (``mem_change``). Restructuring keeps every port cycle-exact, shown by identical traces. The model matches
+the RTL's port traces on all 30 stimuli at ``PENDING_DEPTH`` 24, 32 and 40.
 
 The self-checking testbench (``tb/lahore_iommu_tb.sv``) is written from this specification and the interface
 document by other hands than the RTL's. It has nine runs, chosen with ``+test=NAME``:
@@ -702,7 +706,9 @@ run              cases
 ``core_reset``   core reset in mid-traffic, a key revoked during the reset, accesses right after the sweep,
                  ``test_mode`` raised during a reset with every output kept low, a short reset that cuts a
                  ``KEY_BASE_HI`` crossing, four frames that fill every way of one key set with all four keys
-                 revoked during a reset and walked again
+                 revoked during a reset and walked again, then ``core_rst_n`` asserted with ``core_clk``
+                 stopped (and stopped 0.3 ns after the assertion): ``STATUS``, a refused ``COMMAND`` and the
+                 block's return once the clock runs and the reset is released
 ``apb_reset``    APB reset with an access open and while idle, contexts kept in the core
 ``faults``       every fault code, error responses at every walk level and on the key, the fault log, a context
                  made invalid or given another table type while its request waits for a walker, ``CTX_WRITE``
@@ -718,20 +724,22 @@ run              cases
 ``invalidate``   all three scopes against walks in flight, parked and buffered requests, walk-cache entries,
                  a command while busy, a walk's return swept across the ``INV_PAGE`` pulse, walks of a page
                  during its walk-cache clear after its segment entry moved, key-only misses across ``INV_PAGE``
-                 in four rounds
+                 in four rounds, then reads of a moved page held on ``req_`` through ``INV_FUNCTION`` and
+                 ``INV_ALL`` (``req_ready`` low through the clear, no old frame after done), and notices and
+                 invalidations while one output stalls and the other drains younger requests
 ``random``       mixed traffic with notices, ``INV_PAGE`` and ``CONTROL`` writes
 ================ ==============================================================================================
 
 The workload run measures the hit throughput and the worst hit latency and gives the activity for power, and every
 run asserts the 7-cycle limit. ``make bench-depths`` builds the testbench at ``PENDING_DEPTH`` 24 and 40 and runs
-every run at both, and the testbench passes at both depths. Coverage, run on commit b00d6d8, and the mutant score,
-run with the directed tests for the earlier survivors described below, are:
+every run at both, and the testbench passes at both depths. Coverage and the mutant score, run on the mended RTL with the
+directed tests for the earlier survivors described below, are:
 
 ====================================== ===================
 check                                  result
 ====================================== ===================
 line coverage                          99.93%
-branch coverage                        99.86%
+branch coverage                        99.60%
 mutants caught, all modules            28 of 30
 mutants caught, control logic          19 of 20
 ====================================== ===================
@@ -762,11 +770,11 @@ test that catches it or a proof that it changes no output, or is listed as open:
        frame right behind it, and 40 hits later a write that newly sets change. Each newly set bit must take one
        cycle with ``req_ready`` low.
      - caught: the write takes none
-   * - ``iommu_command.sv`` line 146
+   * - ``iommu_command.sv`` line 147
      - The drain does not clear ``clear_phase``.
      - Proof: the command unit against its mutant, 196 registers each. Every register that decides the outcome
        is reset to 0.
-     - equal, proved by pdr in 32 s
+     - equal, proved by pdr in 11 s
    * - ``iommu_walker.sv`` line 434
      - Bit 1 of the held fault is forced to 0 when a valid entry that is not a large frame returns.
      - Proof: the walker against its mutant, 254 registers each. The fault register has no reset, and the idle

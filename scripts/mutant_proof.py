@@ -20,11 +20,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 CASES = [
     {
-        "name": "command_146",
+        "name": "command_147",
         "file": "rtl/iommu_command.sv",
         "module": "iommu_command",
         "expect": "equal",
-        "change": "line 146: the drain no longer clears clear_phase when pipeline_empty starts the clear",
+        "change": "line 147: the drain no longer clears clear_phase when pipeline_empty starts the clear",
         "old": "            inval_valid <= 1'b1;\n"
                "            clear_counter <= '0;\n"
                "            clear_phase <= 1'b0;\n",
@@ -32,7 +32,7 @@ CASES = [
                "            clear_counter <= '0;\n",
     },
     {
-        "name": "command_146_control",
+        "name": "command_147_control",
         "file": "rtl/iommu_command.sv",
         "module": "iommu_command",
         "expect": "differs",
