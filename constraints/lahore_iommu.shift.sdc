@@ -58,3 +58,7 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # Acknowledges, status bits and fault records, bounded like the forward direction.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+
+# With the reset synchronizers bypassed, core_rst_n reaches core_ready's synchronizer directly. It keeps the crossings'
+# 1 ns after its own 4 ns input delay.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks apb_pclk]
