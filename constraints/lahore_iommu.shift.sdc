@@ -13,6 +13,9 @@ set_clock_uncertainty -hold 10 [get_clocks apb_pclk]
 # shift with the reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds core_rst_n inactive while it shifts. With the synchronizers bypassed, the port would otherwise
+# reach core_ready's synchronizer in the register bus domain through the whole reset tree, which no shift cycle uses.
+set_case_analysis 1 [get_ports core_rst_n]
 
 # variation
 set_timing_derate -early 0.95 -cell_delay
@@ -59,6 +62,3 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 
-# With the reset synchronizers bypassed, core_rst_n reaches core_ready's synchronizer directly. It keeps the crossings'
-# 1 ns after its own 4 ns input delay.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks apb_pclk]

@@ -77,9 +77,9 @@ reason = "asserted asynchronously and released through the two-flop reset synchr
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "apb_presetn"]
+from = ["apb_presetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts; the shift constraints hold core_rst_n at 1, so only apb_presetn crosses there"
 
 # single bits between the register bus and the core
 [[crossing]]
