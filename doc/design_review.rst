@@ -388,3 +388,30 @@ specification. Runs named ``test=NAME`` are runs of the testbench (``tb/lahore_i
      - run r14 (the ECO revision on r13's base): 250 nets rerouted, 0 of 1,183 clock nets changed, clock pin slew
        50.1 ps at TT, ``frozen`` and ``goals`` pass. Open: its sign-off failed on corner spacing between routed and held
        wires (62 router violations, 11 deck markers), which the scratch copy's router does not keep.
+   * - F16
+     - high
+     - ``INV_FUNCTION`` and ``INV_ALL`` admitted requests during their clear. A key-only miss to a page whose entry
+       had moved, accepted 10 to 20 cycles after the ``COMMAND`` write, hit the IOTLB set that was not cleared yet,
+       parked, and left on ``out_`` with the old frame 9 cycles after ``STATUS.command_busy`` read 0.
+     - Admission is blocked from the drain until the clear has ended (``iommu_command``), so the barrier counts
+       every request accepted before the clear ended.
+     - ``invalidate`` run of the testbench (reads of the moved page held through both commands), trace stimuli
+       ``clear_admission_function`` and ``clear_admission_all``; run r15.
+   * - F17
+     - high
+     - A notice or an invalidation never completed when one output buffer drained younger requests while the other
+       still held older ones: the four-bit count of older requests in the drained buffer wrapped from 0 to 15, and
+       the unit waited for both counts to be 0 together. With ``out_ready`` held low and faults leaving on ``cpl_``,
+       ``kcn_ready`` did not rise in 2,000 idle cycles, and ``STATUS.command_busy`` stayed 1.
+     - The counts stop at 0 in both units (``iommu_kcn``, ``iommu_command``).
+     - ``invalidate`` run (notices and the three scopes behind a stalled ``out_``), trace stimuli
+       ``notice_count_*`` and ``invalidation_count_*``; run r15.
+   * - F18
+     - low
+     - With ``core_clk`` stopped, ``core_rst_n`` low left ``STATUS.core_ready`` at 1 and a ``COMMAND`` write was
+       accepted, because the crossing's source is a ``core_clk`` register with a synchronous reset.
+     - The synchronizer's input is the source gated by the synchronized core reset, which asserts without a clock
+       edge. The shift constraints hold ``core_rst_n`` at 1, as the tester does, since the gate gives the port a
+       path into the register bus domain when the synchronizers are bypassed.
+     - ``core_reset`` runs (the reset with the clock stopped, and the clock stopping 0.3 ns after it), trace
+       stimuli ``core_clock_stop_reset`` and ``core_reset_clock_stop``; run r15, ``crossings`` and ``slack`` pass.

@@ -385,7 +385,8 @@ Test
 
 The block has full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), shifted with ``scan_en`` in the
 ``shift`` mode, in which both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, which are not
-scanned. The placement stage stitches the chains in stripes of the core: chains 0 to 14 take the core flops and
+scanned. The tester holds ``core_rst_n`` inactive while it shifts, and the shift constraints hold it at 1, because
+with the synchronizers bypassed it reaches ``core_ready``'s synchronizer in the register bus domain. The placement stage stitches the chains in stripes of the core: chains 0 to 14 take the core flops and
 chain 15 the register bus flops, so no chain crosses between clocks. Once the clock tree is built, the clock tree
 stage reorders every chain by clock leaf, so that the flops of one clock gate or leaf buffer follow one another and
 shift paths rarely cross between leaves, whose skew at FF would otherwise call for hold buffers. Each chain keeps its

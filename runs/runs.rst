@@ -42,6 +42,8 @@ r13   44ae7ad (24)   release, base sign-off    +5.0         0.0          +10.9  
 r13e  44ae7ad+ECO    release, ECO revision     +5.1         0.0          +10.1    0              0     20,042 um2, 57%
 r14   44ae7ad+ECO    touched-nets ECO, FAIL    +0.3         0.0          +10.9    0              2     20,040 um2, 57%
 r14b  44ae7ad+ECO    touched-nets ECO, FAIL    +1.5         0.0          +10.9    0              73    20,040 um2, 57%
+r15   eddd35d (24)   GDS, base sign-off        +5.0         0.0          +10.4    0              0     20,190 um2, 57%
+r15e  eddd35d+ECO    touched-nets ECO, FAIL    +0.2         0.0          +10.4    0              95    20,196 um2, 57%
 ===== ============== ========================= ============ ============ ======== ============== ===== ====================
 
 The RTL column gives the commit and, in parentheses, ``PENDING_DEPTH``. A ``+`` marks a working tree ahead of that
@@ -90,3 +92,8 @@ Run r14 (``r14_run.rst``) is the ECO revision on r13's base with the route of th
 first pass (commit 1320e52), row r14b its second (commit 9d37be0). Their figures are the revision's sign-off's; DRC
 counts the router rule's violations and, for r14b, the deck's 11 markers in its sampled windows as well. Both
 failed their sign-off on corner spacing beside the rerouted nets.
+
+Run r15 (``r15_run.rst``) lays out both revisions on the mended RTL of commit eddd35d, from an empty build folder,
+with the hold round of commit 326abde after the repair stage; its sign-offs ran at commit 7afe853. Its figures are
+the sign-offs': the base passed, and the ECO revision failed on 80 corner spacing violations of the router rule and
+15 deck markers beside its rerouted nets (DRC counts both), the cause found on r14.

@@ -3,14 +3,14 @@
 LAHORE-IOMMU is the key-protected DMA address translation unit of one PCIe Gen5 x16 port of a mainframe host bridge.
 It translates each inbound DMA request from a 64-bit I/O address to a 46-bit absolute address through the requesting
 function's region, segment and page tables, checks the frame's storage key against the request's access key, and
-records reference and change. It is one flat block, `lahore_iommu`, in ASAP7 at 1.0 GHz, with about 52,000 cells
+records reference and change. It is one flat block, `lahore_iommu`, in ASAP7 at 1.0 GHz, with about 57,000 cells
 and 17 SRAM macros. The specification is in [doc/specification.rst](doc/specification.rst), and everything seen at
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed block](runs/r13_routed.png)
+![routed block](runs/r15_routed.png)
 
-Final database of run r13's base revision: macros dark, standard cells coloured by unit (pending queue blue, walkers red, key cache
-green, IOTLB light blue, registers grey).
+Final database of run r15's base revision: macros dark, standard cells coloured by unit (pending queue blue, walkers
+red, key cache green, IOTLB light blue, registers grey).
 
 ## Releases
 
@@ -18,51 +18,47 @@ green, IOTLB light blue, registers grey).
 |---|---|---|---|---|
 | 1.0 | e74a203 (the commit of `make release`; flow files as at the run's commit 337b2cc) | r10, `make signoff` and `make release` from an empty build folder | `SIGNOFF PASS` | `SIGNOFF PASS` |
 | 1.1 | bb2d670 (the commit of `make release`; flow files as at 34d1aa2; recorded at 61c5c0e) | r13, the stages of `make signoff` from an empty build folder, then `make release` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| mended RTL, not released | 7afe853 (sign-off; RTL as at eddd35d, flow as at 326abde) | r15, the stages of `make signoff` from an empty build folder | `SIGNOFF PASS` | `SIGNOFF OPEN` (routing, drc pending) |
 
-Release 1.1 recovers area and power, with hold repaired at its cause. Its flow was first run as run r11
-(`runs/r11_run.rst`, `SIGNOFF FAIL` on both revisions), fixed in r12 (`runs/r12_run.rst`), and made in run r13
-(`runs/r13_run.rst`): the flow of commit 34d1aa2 from an empty build folder, then the views of the ECO revision and
-its recorded figures committed (bb2d670), and `make release` there. Both revisions pass their sign-off with every own
-check passing, and both pass the release bars (30 passed each). The run's stages were started as separate make
-targets over two sessions on one build folder, in the order that `make signoff` runs them, not as one command.
-
-Release 1.2 is not made yet. Its ECO revision routes only the nets that the change touches, with every clock wire and
-every other wire kept (design review F15). Run r14 (`runs/r14_run.rst`) took release 1.1's base through that flow to
-the revision's sign-off, and `views/eco` is committed from it; the release run, one `make signoff` from an empty
-build folder and then `make release`, is still to come.
+Run r15 (`runs/r15_run.rst`) lays out and signs off both revisions again after three RTL mends: no request is
+admitted during an invalidation's clear, the counts of older requests that a notice or an invalidation waits for stop
+at zero, and `STATUS.core_ready` falls at a core reset assertion with `core_clk` stopped. Its stages ran as separate
+make targets in the order that `make signoff` runs them, from an empty build folder. The base revision is signed
+off. The ECO revision is not: its touched-nets route leaves corner spacing violations against the wires that it
+holds, which stand in `signoff/pending`. Release 1.1 (run r13) stays the last release whose two revisions both pass,
+and no release was made from r15, since the release bars allow nothing open.
 
 ## Targets and results
 
-Figures of run r13's sign-offs (the base revision's equal run r12's), unless marked as the census's (`make census`,
-`runs/census/r13_base.txt`, `runs/census/r13_eco.txt`). Release 1.0's are run r10's base revision. The last column is
-run r14's second pass (commit 9d37be0's flow on r13's base), whose sign-off failed; it is no release.
+Figures of run r15's sign-offs at commit 7afe853 (`runs/signoff.csv`), beside release 1.1's (run r13). The census
+figures (leakage, hold buffers, SLVT share) were not counted on r15.
 
-| target (specification or this job) | limit | release 1.0 (r10) | base, run r13 | ECO revision, run r13 | ECO revision, run r14 (touched-nets route) |
-|---|---|---|---|---| --- |
-| sign-off | SIGNOFF PASS | PASS, both revisions | PASS; release bars PASS | PASS; release bars PASS | FAIL: `routing` (62 corner spacing) and `drc` (11 corner-to-corner markers) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +3.0 ps | +5.0 ps; +135.9 ps TT, +192.7 ps FF | +5.1 ps; +125.1 ps TT, +181.1 ps FF | +1.5 ps; +146.8 ps TT, +214.4 ps FF |
-| hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's), aim +10 | +22.9 / +12.3 / +5.3 ps | +35.8 / +20.6 / +10.9 ps (shift at FF +10.8) | +29.7 / +18.6 / +10.1 ps (shift the same) | +35.8 / +20.6 / +10.9 ps (shift at FF +10.9) |
-| standard cells, final database | <= 60,000 | 63,159 | 56,815 | 56,889 | 56,871 |
-| `cell_area_um2` | <= 8,725 | 8,995.6 | 8,397.7 | 8,404.0 | 8,402.5 |
-| `power_mw` at the workload | <= 118.7 | 120.63 (cells 19.51) | 115.29 (cells 14.16, clock group 7.37) | 115.33 (cells 14.20, clock group 7.37) | 115.31 |
-| leakage at SS, standard cells | >= 25% below r10 | 1,162.2 uW (census) | 239.2 uW (census), 79% below r10 | 255.4 uW (census), 78% below r10's base | not counted |
-| hold buffers | <= 3,700 | 7,396 (census) | 1,546 (census) | 1,547 (census) | not counted |
-| SLVT share | <= 25% | 15.4% (census) | 1.0% (census) | 1.5% (census) | own check passed, share not recorded |
-| insertion delay | <= 350 ps | 333.0 ps at SS | 283.1 ps at SS | 284.7 ps at SS | 283.4 ps at SS |
-| clock slew at TT | <= 60 ps | -- | 50.1 ps | 55.7 ps | 50.1 ps |
-| static IR drop | <= 3% | 1.93% | 1.91% | 1.91% | 1.91% |
-| ECO cells added or moved | <= 300 | 137 (r10e) | -- | 101 | 83 (61 resized) |
-| DRC, LVS, equivalence, gate simulation | clean | pass | pass | pass | DRC fails (above); LVS, equivalence, gate simulation pass |
+| target (specification or this job) | limit | base, run r13 (release 1.1) | ECO revision, run r13 | base, run r15 | ECO revision, run r15 |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS; release bars PASS | PASS; release bars PASS | PASS, own checks pass | OPEN: `routing` (80 corner spacing) and `drc` (15 corner-to-corner markers), both pending; own checks pass |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 | +5.0 ps; +135.9 ps TT, +192.7 ps FF | +5.1 ps; +125.1 ps TT, +181.1 ps FF | +5.0 ps; +114.6 ps TT, +165.2 ps FF | +0.2 ps; +114.5 ps TT, +165.2 ps FF |
+| hold at SS, TT and FF, 10 ps | >= +5.3 ps at FF (release 1.0's), aim +10 | +35.8 / +20.6 / +10.9 ps (shift at FF +10.8) | +29.7 / +18.6 / +10.1 ps | +30.2 / +20.8 / +10.4 ps (shift the same at FF) | +29.9 / +20.7 / +10.4 ps (shift the same at FF) |
+| standard cells, final database | <= 60,000 | 56,815 | 56,889 | 56,887 | 56,956 |
+| `cell_area_um2` | <= 8,725 | 8,397.7 | 8,404.0 | 8,381.2 | 8,387.4 |
+| `power_mw` at the workload | <= 118.7 | 115.29 | 115.33 | 115.03 | 115.06 |
+| leakage at SS, standard cells | >= 25% below r10 | 239.2 uW (census) | 255.4 uW (census) | not counted | not counted |
+| hold buffers | <= 3,700 | 1,546 (census) | 1,547 (census) | not counted | not counted |
+| SLVT share | <= 25% | 1.0% (census) | 1.5% (census) | 1.0% (recovery stage), own check passed | own check passed |
+| insertion delay | <= 350 ps | 283.1 ps at SS | 284.7 ps at SS | 318.8 ps at SS, 234.9 ps at FF | 318.9 ps at SS, 234.9 ps at FF |
+| clock slew at TT | <= 60 ps | 50.1 ps | 55.7 ps | 45.9 ps | 45.9 ps |
+| static IR drop | <= 3% | 1.91% | 1.91% | 1.91% | 1.91% |
+| ECO cells added or moved | <= 300 | -- | 101 | -- | 97 (33 resized) |
+| nets rerouted by the ECO | <= 1,000 | -- | 32,582 | -- | 350 |
+| clock nets whose wires changed | 0 | -- | 981 of 1,183 | -- | 0 of 1,136 |
+| DRC, LVS, equivalence, gate simulation | clean | pass | pass | pass | DRC fails (above, pending); LVS, equivalence, gate simulation pass |
 | hit throughput, hit latency | >= 1000 per 1000 cycles, <= 7 | 1000, 6 | 1000, 6 | 1000, 6 | 1000, 6 |
-| mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.93% | the same | the same | the same |
-| trace match | identical port traces | 19 of 19, RTL and netlist | 19 of 19, RTL and final netlist | 21 of 21 (with the two `key_wb_skip` stimuli), final netlist | 21 of 21, final netlist |
-| outline | frozen | die 241.056 x 151.470 um | the same; 56.6% placed | the same; 56.7% placed | the same; 56.7% placed |
-| nets rerouted by the ECO | <= 1,000 | -- | -- | 32,582 | 250 |
-| clock nets whose wires changed | 0 | -- | -- | 981 of 1,183 | 0 |
-| ECO stages, base final database to GDS | -- | -- | -- | about 9,600 s | 3,176 s |
+| mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.93% | the same | 28 of 30, 19 of 20; 99.93% of lines, 99.60% of branches | the same |
+| trace match | identical port traces | 19 of 19, RTL and final netlist | 21 of 21, final netlist | 30 of 30, RTL and final netlist | 32 of 32, final netlist |
+| outline | frozen | die 241.056 x 151.470 um; 56.6% placed | the same; 56.7% placed | the same; 56.6% placed | the same; 56.6% placed |
+| ECO stages, base final database to GDS | -- | -- | about 9,600 s | -- | 1,518 s |
 
-The ECO revision's layout picture is `runs/r13_eco_final.png` (release 1.1), and `runs/r14_eco_final.png` shows run
-r14's revision with the wires of its 228 routed nets in red.
+The ECO revision's layout picture is `runs/r15_eco_final.png`, with the cells that the ECO added or resized as black
+squares and the wires of the 330 nets that it routed in red.
 
 ## Closed and open
 
@@ -70,7 +66,13 @@ Closed:
 
 - release 1.0 (run r10) and everything it closed (`runs/r10_run.rst`);
 - release 1.1 (run r13, commit bb2d670): both revisions `SIGNOFF PASS` with every own check passing, and both
-  release bars passing; `views/base` and `views/eco` rebuilt and committed from it;
+  release bars passing;
+- the three RTL mends and their tests (run r15): invalidation admission held through the clear, departure counts
+  held at zero in the notice and command units, and `core_ready`'s crossing cleared by the synchronized core reset,
+  with a directed case for each in the `core_reset` and `invalidate` runs of the testbench and eleven trace stimuli,
+  every one of which fails on the unmended RTL; the base revision `SIGNOFF PASS` on them;
+- the hold round after the repair stage (`flow/route_hold.tcl`), which repairs hold on the fresh extraction where
+  routing took it under zero (run r15: -22.4 ps at FF to +10.5 ps);
 - the census of a final database by cell role (`make census`, `census-check`), on release 1.0's base and on both
   revisions of r13 (`runs/census/`);
 - the 70 unread flops removed from the RTL, with `make unread-flops` in CI after synthesis (F7);
@@ -79,32 +81,29 @@ Closed:
   with the hold delay cells (F9), the scan reorder's chain end (F11) (`runs/c3_hold_and_clock_power.rst`);
 - the leakage recovery stage (`flow/recover.tcl`) and the ECO's setup closure by faster Vt twins
   (`flow/eco_timing.tcl`);
-- the area, power, cell count, leakage and hold buffer targets of this job, on both revisions of r13;
-- setup at SS on the input ports (F12) and hold at FF at +10.9 ps (F13) on the base, +10.1 ps on the ECO revision;
-- the ECO revision's clock pin slew (F14): 55.7 ps at TT on r13, within 60;
-- the integration notes' figures, from run r13's two revisions;
-- the ECO keeps the clock tree's wires (F15): the touched-nets route holds every clock net, the own check
-  `eco-clock-wires` (with its failing case `eco-clock-wires-check`) found 0 of 1,183 clock nets changed on run r14,
-  whose worst clock pin slew is the base's 50.1 ps at TT; the revision's sign-off judges nets rerouted (at most
-  1,000; 250 on r14) and holds M8, M9, V7 and V8 frozen, and r14 passed both;
-- the report of timing outside the change's cone beside the sign-offs (`make eco-cone-report`): on r14, 947 of
-  18,613 setup endpoints at SS moved by more than 1 ps, against 9,809 of 17,063 on release 1.1's revision.
+- setup at SS on the input ports (F12) and hold at FF of +10 ps (F13);
+- the ECO keeps the clock tree's wires (F15): the touched-nets route holds every clock net, and the own check
+  `eco-clock-wires` (with its failing case `eco-clock-wires-check`) found no clock net changed on runs r14 and r15;
+- the report of timing outside the change's cone beside the sign-offs (`make eco-cone-report`).
 
 Open:
 
-- release 1.2 is not made: the touched-nets route leaves corner spacing against held wires, which its router does
-  not keep; run r14's second pass failed `routing` (62 corner spacing violations, each between a routed and a held
-  net) and `drc` (11 corner-to-corner markers on M2 and M3 in the deck's 80 sampled windows). The route in the block
-  itself, with the other wires kept as regular wires, is the next attempt (`runs/r14_run.rst`);
+- the ECO revision is not signed off on r15: its touched-nets route, which runs in a scratch copy with the other
+  wires held as special wiring, leaves corner spacing violations against them (80 router violations and 15 deck
+  markers on r15, 62 and 11 on r14), listed in `signoff/pending`; the route in the block itself, with the other
+  wires kept as regular wires, has not been tried (`runs/r14_run.rst`, `runs/r15_run.rst`);
+- no release has been made on the mended RTL;
 - whether each Vt step of the ECO's repair and setup closure lies inside the change's cone was not checked cell by
   cell;
-- the integration notes' ECO figures are still release 1.1's;
+- the integration notes give release 1.1's figures (run r13), the last build whose two revisions are both signed
+  off; r15's were not carried into them;
 - F14's clock driver step now serves only `ECO_ROUTE=block`, where its bound of 66 ps at SS stands for about 61 ps
   at TT on an SLVT leaf buffer, which has no faster twin;
-- the memory tap is one rule for every memory, and six memories are still clocked 1.6 to 10.0 ps after their
-  registers at FF (run r13);
-- release 1.0's ECO census was not made, so the ECO revision's before column is release 1.0's sign-off figures;
-- release 1.1's run was started as separate make targets over two sessions, not as one `make signoff`;
+- the memory tap is one rule for every memory (run r13 had six memories clocked 1.6 to 10.0 ps after their
+  registers at FF; not counted on r15);
+- the census, leakage and hold buffer figures were not counted on r15;
+- release 1.0's ECO census was not made;
+- release 1.1's and r15's stages were started as separate make targets, not as one `make signoff`;
 - the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy;
 - the mutant of `iommu_walker.sv` 430 is neither caught nor proved;
 - four points of the `rtl` check rest on its random runs.
@@ -129,7 +128,7 @@ cells, detailed placement, the floorplan and scan check and the SLVT share), the
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement; each stage saves a database under `build/flow/` and reruns only when its inputs' content changes |
-| `make cts`, `global_route`, `detail_route`, `route_repair`, `recover`, `final`, `gds` | the clock gate clones, the scan enable tree, the clock tree and the scan order by clock leaf, routing, the repair stage on the routed database (extraction, slew, tie nets, setup, hold and removal repair, routing again, slew check), the leakage recovery by Vt twins, filler and extraction, and the GDS |
+| `make cts`, `global_route`, `detail_route`, `route_repair`, `route_hold`, `recover`, `final`, `gds` | the clock gate clones, the scan enable tree, the clock tree and the scan order by clock leaf, routing, the repair stage on the routed database (extraction, slew, tie nets, setup, hold and removal repair, routing again, slew check), the hold round (hold repaired again on the fresh extraction and the block routed again, only where hold is negative there), the leakage recovery by Vt twins, filler and extraction, and the GDS |
 | `make ci-flow` | synthesis and `scripts/unread_flops.tcl`, then placement, `scripts/check_floorplan.tcl` and `scripts/vt_share.tcl` |
 | `make unread-flops` | the synthesized database's flops whose outputs reach no output port, memory pin or read flop; any such flop fails |
 | `make views` | the hand-off views of both revisions: GDS, abstract LEF, a Liberty timing model for each corner (each written in a session of its own, from the `func` SDC without its driving cell), netlist, SPEF and the SDC of each mode, in `build/flow/views/` (base) and `build/flow/eco/views/` (ECO); `views-base` and `views-eco` write one |
