@@ -105,6 +105,8 @@ Open:
 - release 1.0's ECO census was not made;
 - release 1.1's and r15's stages were started as separate make targets, not as one `make signoff`;
 - the ECO revision's `lock` check is not applicable, since its sign-off runs from the patched copy;
+- the hold round (`flow/route_hold.tcl`) repeats the repair stage's hold repair and routing commands; sharing them
+  would change the repair stage's inputs and rerun it, so it waits for the next layout run;
 - the mutant of `iommu_walker.sv` 430 is neither caught nor proved;
 - four points of the `rtl` check rest on its random runs.
 
