@@ -125,7 +125,7 @@ mutants that change no output), `make ci-flow`
 (synthesis and the unread flop check, floorplan, power grid, scan swap, global placement, scan stitching and the scan enable root buffer, spare
 cells, detailed placement, the floorplan and scan check and the SLVT share), then
 `signoff run signoff/lahore_iommu.toml --early build/flow/4_place.odb`. Beside these, in the background at 4 threads, `make eco-ci` synthesizes the ECO revision and runs its sign-off configuration's `lock`, `design` and `bench` from the patched copy and `--early` on its synthesized netlist. On a clean clone of release 1.0's commit e74a203, with an empty HOME, `.ci/run` passed its 5 steps in 638 s
-(1,059 s at ca629d1, beside the release run's detailed route).
+(1,059 s at ca629d1, beside the release run's detailed route; 848 s at 7310d80).
 
 | target | what it does |
 |---|---|
